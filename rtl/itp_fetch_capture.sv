@@ -1,0 +1,44 @@
+// Lookup capture next to the west pins, broadcast to every table partition.
+module itp_fetch_capture (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic [1:0]   fetch_valid,
+  input  logic [46:0]  fetch_pc0,
+  input  logic [46:0]  fetch_pc1,
+  input  logic [511:0] fetch_hist,
+  input  logic         fetch_fp_valid,
+  input  logic [3:0]   fetch_fp,
+  output logic [1:0]   lookup_valid,
+  output logic [46:0]  lookup_pc0,
+  output logic [46:0]  lookup_pc1,
+  output logic [511:0] lookup_hist,
+  output logic         lookup_fp_valid,
+  output logic [3:0]   lookup_fp
+);
+
+  logic capture;
+
+  assign capture = |fetch_valid;
+
+  // LOOKUP VALID
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lookup_valid <= 2'b00;
+    end else begin
+      lookup_valid <= fetch_valid;
+    end
+  end
+
+  // LOOKUP PAYLOAD
+  // The partitions read the payload only with a valid bit, so it loads only with one.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      lookup_pc0 <= fetch_pc0;
+      lookup_pc1 <= fetch_pc1;
+      lookup_hist <= fetch_hist;
+      lookup_fp_valid <= fetch_fp_valid;
+      lookup_fp <= fetch_fp;
+    end
+  end
+
+endmodule

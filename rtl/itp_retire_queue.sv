@@ -1,0 +1,69 @@
+// Four-entry retire queue of paired jumps, read from the head by dispatch.
+module itp_retire_queue (
+  input  logic            clk,
+  input  logic            reset_n,
+  input  logic            enqueue,
+  input  logic [511:0]    enqueue_hist,
+  input  logic [46:0]     enqueue_pc,
+  input  logic [46:0]     enqueue_target,
+  input  logic [7:0][1:0] enqueue_op,
+  input  logic            dequeue,
+  output logic [2:0]      count_next,
+  output logic            head_valid,
+  output logic [511:0]    head_hist,
+  output logic [46:0]     head_pc,
+  output logic [46:0]     head_target,
+  output logic [7:0][1:0] head_op
+);
+
+  logic [3:0][511:0]    entry_hist;
+  logic [3:0][46:0]     entry_pc;
+  logic [3:0][46:0]     entry_target;
+  logic [3:0][7:0][1:0] entry_op;
+  logic [1:0]           write_pointer;
+  logic [1:0]           read_pointer;
+  logic [2:0]           count;
+
+  // POINTERS AND COUNT
+  assign count_next = count + 3'(enqueue) - 3'(dequeue);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      count <= count_next;
+      if (enqueue) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (dequeue) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+    end
+  end
+
+  // ENTRIES
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (enqueue && write_pointer == 2'(i)) begin
+        entry_hist[i] <= enqueue_hist;
+        entry_pc[i] <= enqueue_pc;
+        entry_target[i] <= enqueue_target;
+        entry_op[i] <= enqueue_op;
+      end
+    end
+  end
+
+  // HEAD
+  assign head_valid = count != 3'd0;
+  assign head_hist = entry_hist[read_pointer];
+  assign head_pc = entry_pc[read_pointer];
+  assign head_target = entry_target[read_pointer];
+  assign head_op = entry_op[read_pointer];
+
+  // CHECKS
+  queue_never_overflows: assert property (@(posedge clk) disable iff (!reset_n) count_next <= 3'd4);
+  dequeue_only_when_valid: assert property (@(posedge clk) disable iff (!reset_n) !dequeue || head_valid);
+
+endmodule
