@@ -1,0 +1,70 @@
+source /opt/signoff/sdc.tcl
+
+# MODE
+# Sign-off sets SDC_MODE to func or shift and holds scan_en by case analysis. Synthesis and layout leave it unset,
+# so scan_en stays free and the shift paths get hold repair at the functional period.
+set mode func
+if {[info exists ::env(SDC_MODE)]} {
+    set mode $::env(SDC_MODE)
+}
+
+# CORE CLOCK
+set core_period [expr {$mode eq "shift" ? 10000 : 1250}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# TEST CONTROL
+if {[info exists ::env(SDC_MODE)]} {
+    # scan_en is 1 in shift and 0 in function
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+# The top drives each pin from a repeater in its channel and meets each output with about 30 um of wire and a
+# repeater. Timing views are written with SDC_NO_DRIVERS set, because the abstract would add the driving cell to
+# every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 6 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The macro has a typical view only, so its delays carry 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+
+# PORT BUDGETS
+# Every input is captured next to its pin and every output leaves a register, so the top spends the cycle on wire.
+# Of the 1250 ps, the top takes 1000 (its register or capture setup and the repeated wire), uncertainty 40, and the
+# partition 210 (port buffer, wire to or from the pin register, and its setup or clock-to-output).
+set core_edge [at_mean_arrival core_clk]
+set boundary_budget 1000
+
+# lookup, update and configuration
+set data_inputs [get_ports {lk_* up_op* up_hist* up_pc* up_region* up_offset* cfg_* rst_n}]
+set_input_delay {*}$core_edge -max $boundary_budget $data_inputs
+set_input_delay {*}$core_edge -min 0 $data_inputs
+
+# results and credits
+set data_outputs [get_ports {rs_* up_credit}]
+set_output_delay {*}$core_edge -max $boundary_budget $data_outputs
+set_output_delay {*}$core_edge -min 0 $data_outputs
+
+# scan chains
+# Chains pass between partitions and the hub like data, so they get the same split.
+set_input_delay {*}$core_edge -max $boundary_budget [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max $boundary_budget [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+
+# scan enable
+# scan_en fans out to every flop and clock gate without a pin register. The top delivers it within 600 ps and the
+# partition spends the rest on its own tree.
+set_input_delay {*}$core_edge -max 600 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
