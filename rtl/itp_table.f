@@ -1,0 +1,7 @@
+rtl/itp_clock_gate.sv
+rtl/itp_sram.sv
+rtl/itp_fold.sv
+rtl/itp_set_update.sv
+rtl/itp_update_queue.sv
+rtl/itp_bank.sv
+rtl/itp_table.sv
