@@ -1,0 +1,776 @@
+Nikau-ITP implementation plan
+=============================
+
+Nikau-ITP predicts the targets of indirect jumps for two fetch blocks every
+core cycle and trains on retired jumps. It is built as eight placements of
+one hardened partition, ``itp_table``, under the top level ``nikau_itp``, on
+ASAP7 at 800 MHz. Each partition holds one tagged table of 512 sets of two
+32-bit ways in four ``fakeram7_128x64`` macros, folds the path history with
+its own length and keeps its own update queue. The top holds the input and
+output registers, both histories, the retire queue, dispatch with the region
+table, the final select and the APB registers.
+
+What is seen at the ports and registers is defined in the Nikau-ITP interface
+specification, and the memory organization in the Nikau-ITP memory plan. This
+note gives the structure, the floorplan, the clocking and the budgets. A
+figure marked (est.) is an estimate that no run has measured yet. Every
+figure that rests on the SRAM's Liberty is an estimate, because the macro
+has a typical view only.
+
+Levels and names
+----------------
+
+=====================  ====================================================
+item                   name
+=====================  ====================================================
+top level              ``nikau_itp``, partitions ``u_table0`` to
+                       ``u_table7`` (table 0 has the shortest history)
+partition              ``itp_table``, hardened once and placed eight times
+SRAM                   ``fakeram7_128x64`` behind ``itp_sram``
+synchronizer, gate     ``itp_sync``, ``itp_clock_gate``
+clocks                 ``core_clk`` 1.25 ns, ``apb_clk`` 10 ns, asynchronous
+resets                 ``core_rst_n``, ``apb_rst_n``, active low
+modes                  ``func``, and ``shift`` (both clocks at 10 ns,
+                       ``scan_en`` and ``test_mode`` at 1)
+queue depth            ``UPDQ_DEPTH`` = 16 (8 to 24 accepted)
+=====================  ====================================================
+
+The partition ports use the prefixes ``lk_`` (lookup in), ``rs_`` (results
+out), ``up_`` (update in, ``up_credit`` out) and ``cfg_`` (configuration in).
+Every partition input is captured by a register next to its pin, and every
+output comes straight from a register. The bit counts below set the top's
+wiring demand.
+
+==============  ==========================================  ========  =====
+group           content                                     dir       bits
+==============  ==========================================  ========  =====
+lookup          both valid bits, both 47-bit PCs, 512-bit   in        613
+                history, footprint and its valid bit
+update          512-bit history, 47-bit PC, region index,   in        579
+                offset
+update control  ``up_op[1:0]``                              in        2
+credit          ``up_credit``                               out       1
+results         per lookup: hit, confidence, region,        out       48
+                offset, skip
+ready           ``rs_ready`` (initialization done)          out       1
+configuration   ``cfg_hist_len[9:0]``                       in        10
+clock, test     ``core_clk``, ``scan_in[3:0]``,             both      9
+                ``scan_out[3:0]``
+shared control  ``rst_n`` (synchronous), ``scan_en``        in        2
+==============  ==========================================  ========  =====
+
+The lookup, update and shared control groups are the same nets for all eight
+partitions (1,194 broadcast nets). The other groups are each partition's own
+(71 nets).
+
+Lookup pipeline
+---------------
+
+Latency is exactly six core cycles. A lookup sampled at edge 0 has its
+prediction on ``pred_*``, from registers, after edge 6.
+
+=====  =========  ==========================================================
+edge   where      work before the edge
+=====  =========  ==========================================================
+1      hub        ``fetch_*`` captured next to the west pins
+2      partition  one cycle of top wire to all eight partitions, captured
+                  next to the partition pins
+3      partition  mask, index fold, bank decode, four-way grant, macro
+                  address and enable, tag fold registered
+4      partition  macro read, bank mux, two tag compares, way select
+5      hub        one cycle of top wire back, captured in the merge stage
+6      hub        provider and alternate select, region expansion,
+                  ``pred_*`` registers
+=====  =========  ==========================================================
+
+Edges 2 and 5 hold no logic. They exist because each crossing of the L costs
+a full cycle of wire (see Port budgets).
+The testbench prints ``FIGURE lookup_latency_cycles``, which must be 6 in
+every run that prints it.
+
+Folds
+~~~~~
+
+- Each partition keeps a 512-bit mask register, decoded from
+  ``cfg_hist_len`` when the length changes, so the mask costs one AND level
+  on the edge 3 path.
+- The index fold is an XOR tree of 57 nine-bit chunks with the PC terms
+  inside the tree, six XOR2 levels deep. The tag fold has 64 eight-bit
+  chunks. Only the index reaches the macros at edge 3. The tag is registered
+  at edge 3 and compared at edge 4, so its tree and the tag-0 substitution
+  are off the tightest path.
+- Lookup 1 is folded twice, with the footprint shifted in and without it.
+  ``lk_fp_valid`` then selects the 9-bit index and the 9-bit tag at the end,
+  which keeps the select off the 512-bit history.
+- The history pins are ordered along the partition edge by bit number modulo
+  9. Each index bit then gathers its 57 inputs from one ninth of the edge
+  (about 22 um), and only the tag trees, which have slack, span the whole
+  edge.
+
+Banks and conflicts
+~~~~~~~~~~~~~~~~~~~
+
+Index bits 1:0 select the bank (one macro) and bits 8:2 its row. Each macro
+does one access a cycle. In each bank the grant at edge 3 takes, in this
+order:
+
+#. a forced update, decided at the start of the cycle from registered wait
+   counters
+#. lookup 0
+#. lookup 1, when lookup 0 is not in that bank
+#. a set-register write-back
+#. the bank's queued update read, picked a cycle ahead
+
+A lookup that loses its bank returns no result from that table and sets its
+skip bit (bit 4+t of its meta). A forced update skips every lookup in its
+bank, lookup 0 included, because the bank has one port. With random indices
+lookup 1 loses a given table in a quarter of cycles, and a bank is free of
+both lookups in 9/16 of cycles.
+
+Training
+--------
+
+Retire and dispatch
+~~~~~~~~~~~~~~~~~~~
+
+- The retired history register in the hub takes up to two footprints for
+  each group taken on ``retire_valid`` and ``retire_ready``. A group holds
+  at most one indirect jump, which is paired with the history before its own
+  footprint and enters a four-entry retire queue.
+- ``retire_ready`` is low while the queue is full, while the core domain is
+  in reset and until every partition has finished initialization.
+- Dispatch takes one queue entry a cycle. It searches the region table for
+  the target's upper 32 bits and chooses per table one operation on
+  ``up_op``. The rule for the allocated table is the interface
+  specification's (Training, Dispatch). A provider update goes to the
+  provider table whenever the meta says a table hit. A mispredict also
+  allocates into the shortest longer table whose skip bit is 0, or into the
+  shortest longer table when all of them were skipped.
+- Dispatch is two hub stages (planned), the region search and then the
+  operation choice with the credit check. A region allocation holds
+  dispatch for one cycle.
+
+Region table
+~~~~~~~~~~~~
+
+The region table holds 32 entries of a valid bit and 32 upper target bits
+(VA 47:16) in flops. Dispatch compares all 32 entries at once, and on a miss
+writes the entry at a round-robin pointer. The merge stage reads it twice at
+edge 6, once per lookup, with the provider's or the alternate's 5-bit index.
+A replaced region is not searched for in the tables, so entries that point
+at it predict the new upper bits until training corrects them.
+
+Credits
+~~~~~~~
+
+The hub holds ``UPDQ_DEPTH`` credits for each partition. Dispatch sends only
+when every partition that it addresses holds a credit, and it takes one
+credit from each of them. A partition returns a credit on ``up_credit`` when
+an entry leaves its queue. The round trip is one cycle of wire out, one
+cycle through the queue and one cycle of wire back, about four cycles
+(est.). Eight credits, the smallest accepted depth, therefore cover one
+update a cycle, and 16 leave room for bank waits. No ready signal crosses
+the L combinationally.
+
+Partition update path
+~~~~~~~~~~~~~~~~~~~~~
+
+- An arriving update is registered next to the pins, folded with the
+  partition's own length in the next cycle, and queued with its index, tag,
+  region, offset and operation. The queue holds folded entries, not
+  histories.
+- Each bank has two set registers, each holding a row, the 64-bit word, a
+  valid bit and a dirty bit. That is eight set registers in a partition.
+- The oldest waiting update of each bank is picked a cycle ahead from
+  registered state. At edge 3 only the four-way grant among those candidates
+  remains, oldest first. One update leaves the queue a cycle, and updates of
+  one bank apply in arrival order.
+- An update whose row is held in a set register of its bank merges there,
+  with no read. Otherwise it reads its set in a free bank cycle into a clean
+  set register (the least recently used when both are clean), the operation
+  is applied when the data returns, and the register becomes dirty.
+- A dirty register writes its word back in a free bank cycle, ahead of a
+  read, because the read needs a clean register. The register stays valid
+  and clean, so later updates to that row still merge.
+- Starvation escape. A bank that has had a waiting read or write-back for 32
+  consecutive cycles without an access takes the bank in the next cycle,
+  ahead of lookups. This is the only case in which lookups yield, and it
+  bounds the wait without a fetch stall.
+- A lookup that meets an update in flight sees the set before or after it.
+  The set registers are not forwarded to lookups.
+
+Training rate
+~~~~~~~~~~~~~
+
+The target is one retired jump every two cycles with both lookup ports
+valid every cycle (at least 500 updates per 1,000 cycles). The bounds per
+bank are stated in the interface specification (Training, Rate). Two set
+registers a bank keep two-block and four-block loops, whose rows lookups
+read every cycle, above the target, because once their rows are held their
+updates merge with no read.
+The testbench prints ``FIGURE train_updates_per_kcycle`` from
+``+test=workload`` and reports the rate for a hot set (``+test=hotset``) and
+for two-block and four-block loops (``+test=loop2``, ``+test=loop4``).
+
+Initialization
+--------------
+
+After the core reset ends, each partition writes every row of its four
+macros to all zeros at once, in 128 cycles, and then sets ``rs_ready``.
+During the walk no lookup hits and no skip bit is set. The hub sets
+``STATUS.INIT_DONE`` and allows ``retire_ready`` when all eight partitions
+are ready. From the release of ``core_rst_n`` this takes two cycles of
+synchronizer, one cycle of wire to the partitions, 128 cycles of walk and
+one cycle back, about 133 core cycles (est.).
+
+Configuration and registers
+---------------------------
+
+The APB4 registers (CTRL, STATUS, ID and the eight HIST_LEN registers) are
+defined in the interface specification (APB registers). They sit in the
+``apb_clk`` domain and complete every transfer with no wait state. CTRL and
+the eight lengths reach the core domain as one 82-bit snapshot through a
+request and acknowledge handshake, with the data held stable. The hub keeps
+the core copy and drives each partition's registered ``cfg_hist_len``. The
+APB side sends the snapshot when a register has changed and after either
+reset ends, so the lengths in use always equal what APB reads back once
+``STATUS.CFG_PENDING`` is 0.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+reset synchronizer of its own clock. With ``test_mode`` at 1 the pins drive
+the resets directly. Every other register resets synchronously, because
+ASAP7 has no scan flop with an asynchronous reset. ``retire_ready`` and
+``apb_pready`` are gated by their domain's synchronized reset, which asserts
+with the pin, so neither port completes a transfer at an edge where its
+logic is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - while asserted
+     - after release
+   * - ``core_rst_n`` alone
+     - Every core register is cleared at the first core edge: histories,
+       pipeline, retire queue, region table, credits, partitions and the
+       core copy of the configuration. ``retire_ready`` is 0 from the
+       assertion. Lookups predict nothing. APB registers keep their values.
+     - The partitions initialize (about 133 cycles, est.). The APB side sees
+       the release through its synchronizer and sends every register again.
+       Until that snapshot lands the core uses the reset lengths.
+   * - ``apb_rst_n`` alone
+     - APB registers return to their reset values and ``apb_pready`` is 0.
+       Lookups and training go on with the lengths in use.
+     - The reset values are sent to the core, and ``CFG_PENDING`` is 1 until
+       they land.
+   * - both
+     - Both of the above, in any order of assertion.
+     - Either order of release. The core initializes and receives the reset
+       values.
+
+The minimum length of each reset, alone or overlapping the other, is 4
+``apb_clk`` cycles (40 ns, 32 core cycles), with both clocks running. The
+core side alone needs three core cycles, one for its synchronous registers
+and two for its synchronizer. The APB side needs one cycle to sample a core
+reset, two for the synchronizer that carries it, and one to drop a request
+in flight. The APB clock therefore sets the length of both resets. A clock
+that is stopped during reset leaves the synchronous registers uncleared.
+
+Clock domains and crossings
+---------------------------
+
+``core_clk`` and ``apb_clk`` are asynchronous. Every crossing goes through
+an ``itp_sync`` instance or is held stable under a synchronized handshake.
+Each crossing path is constrained by ``set_max_delay`` of 1.25 ns with
+``-ignore_clock_latency`` and has its hold check removed. The bound is the
+faster clock's period, so the held data settles at least one core cycle
+before the two-flop synchronized request is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - signal
+     - direction
+     - method
+   * - configuration request
+     - APB to core
+     - level, ``itp_sync`` of two ``core_clk`` flops
+   * - configuration snapshot (82 bits)
+     - APB to core
+     - held from request to acknowledge, captured after the synchronized
+       request
+   * - configuration acknowledge
+     - core to APB
+     - level, ``itp_sync`` of two ``apb_clk`` flops
+   * - ``INIT_DONE``
+     - core to APB
+     - ``itp_sync``
+   * - core domain in reset
+     - core to APB
+     - ``itp_sync``, starts the resend after a core reset
+   * - ``core_rst_n``, ``apb_rst_n``
+     - pin to domain
+     - reset synchronizer, asynchronous assertion
+
+``CFG_PENDING`` is formed in the APB domain from the handshake state. No
+other signal crosses between the clocks. Every chain stays in one clock
+domain, and no chain ends on a synchronizer's first stage.
+
+Clock gating
+------------
+
+Wide registers with a common enable are clocked through ``itp_clock_gate``
+(the kit's ICG cell), whose test enable is ``scan_en`` so that shift clocks
+every flop.
+
+- Partition: lookup capture (``lk_valid``), update capture, queue entries
+  (write enable of each entry), set registers (each register), mask
+  register (length change).
+- Hub: fetch capture (``fetch_valid``), retired history (retire handshake),
+  retire queue entries, dispatch payload, region table entries (allocation),
+  core copy of the configuration (snapshot), APB registers (write).
+
+Registers narrower than 8 bits are not gated. Each gate is placed next to
+the registers that it drives.
+
+Test
+----
+
+The block has full scan with mux-D flops. The reset synchronizers use
+asynchronous flops, stay off the chains and are bypassed by ``test_mode``.
+The kit's scan flop has only an inverted output, so the scan data inverts
+at every flop.
+
+- Each partition has four ``core_clk`` chains of about 790 flops (est., from
+  about 3,100 flops a partition).
+- The top builds 16 ``core_clk`` chains. Top chains 2n and 2n+1 each start
+  with a hub segment and then run through partition n, chain 2n through its
+  chains 0 and 1 and chain 2n+1 through its chains 2 and 3. Each top chain
+  holds about 1,950 flops (est.).
+- The ``apb_clk`` flops of the hub form chain 16 (about 150 flops, est.).
+- A lockup latch sits at every link where a chain enters or leaves a
+  partition, because the partition tree and the hub's branch differ in
+  latency over a short wire.
+- A project script shifts a pattern through every chain on the final
+  netlist.
+
+Floorplan
+---------
+
+The top is a rectangle with its northeast quarter notched out for the
+micro-op cache, which shares no signals with the block. The west column
+holds six rows and the east column the lower three. The hub takes the west
+column's third row, at the inside corner of the L, and continues as a band
+under the notch across the east column.
+
+::
+
+    +-----------+
+    | T7  R0    |
+    | T6  MX    |
+    | T5  R0    |       notch
+    |           +---------------+
+    |   hub          band       |
+    |           +---------------+
+    |           | T4  MX        |
+    | T1  R0    | T3  R0        |
+    | T0  MX    | T2  MX        |
+    +-----------+---------------+
+       west          east
+
+Partitions route M1 to M6, so over a partition the top has only M7, which
+runs north and south. The top's horizontal wiring lives in the hub, the band
+and the channels.
+
+Wiring demand
+~~~~~~~~~~~~~
+
+A partition's pins face one channel (or the hub, or the band), and the top
+feeds each partition from the hub along its column. The worst cross-section
+over a partition carries the broadcast nets and the own nets of the two
+partitions beyond it, over T5 and T1 in the west and over T4 and T3 in the
+east. All of them must use M7 there.
+
+=======================================================  ======
+nets                                                     count
+=======================================================  ======
+broadcast, B (lookup 613, update 579, shared control 2)   1,194
+own nets of one partition, P                                 71
+over a partition, B + 2P                                  1,336
+turning east through the band, B + 3P                     1,407
+south pins, up the channel between the columns              248
+=======================================================  ======
+
+Tracks per micrometre, from the kit's technology LEF:
+
+=====  =====  ======  =========  ==============  ==================
+layer  dir    pitch   raw        less power      less 25% derate
+=====  =====  ======  =========  ==============  ==================
+M2     H      0.036   27.8       24.1            18.1
+M4     H      0.048   20.8       20.8            15.6
+M6     H      0.064   15.6       13.4            10.1
+M7     V      0.064   15.6       13.8            10.3
+=====  =====  ======  =========  ==============  ==================
+
+- M2 loses one track to the rail of every 0.27 um row.
+- M6 loses twelve tracks to each VDD and VSS pair of 0.288 um straps every
+  5.4 um.
+- M7 loses twenty tracks to each pair of 0.544 um straps every 10.8 um
+  (11.9%).
+- The derate is the kit's global-route adjustment of 0.25 on every routing
+  layer. We size every top wiring region for at most 65% of the tracks that
+  remain after it.
+
+Partition width
+~~~~~~~~~~~~~~~
+
+The width is set by M7 demand, not by utilization::
+
+    w = (B + 2P) / (0.65 x 10.33 tracks/um) = 1,336 / 6.71 = 199 um
+
+We take w = 199.8 um, which is 37 pitches of the partition's 5.4 um straps
+and 3,700 placement sites. M7 over a partition is then at 64.7% of the
+router's capacity. At the 145 um of the Nikau-ITP architecture plan the same
+demand fills 89% of that capacity, which leaves no room for the drops to the
+pins. The 65% that the architecture plan quotes for 145 um holds only before
+the derate.
+
+If the first global route of the top shows M7 over a partition above 70%,
+the hub can send each PC as its two 9-bit XOR terms (``pc[8:0] ^ pc[17:9]``
+and ``pc[26:18] ^ pc[35:27]``) in place of 47 bits. That removes 87
+broadcast nets and brings the width for 65% down to about 186 um.
+
+Partition height
+~~~~~~~~~~~~~~~~
+
+The height follows from 52% utilization at the first synthesis. The core is
+inset 1.08 um (four rows and twenty sites) on every side for pin access, so
+the core is 197.64 um wide::
+
+    h_core = (A_cells + A_taps + 4 x 361.15 um2) / (0.52 x 197.64 um)
+    h      = h_core, rounded up to an even number of 0.27 um rows, + 2.16 um
+
+- A_cells is the standard-cell area of the first synthesis, entered here
+  from that run (not yet measured).
+- A_taps is the tap cells' area, about 50 um2 (est.).
+- 361.15 um2 is one macro (16.72 by 21.6 um).
+
+The architecture plan's own figures (145 by 55 um at 52%) imply about
+2,700 um2 of cells. With that figure h_core is 40.5 um and h is about
+42.7 um (est.). An even row count keeps the same rail at both edges, so the
+MX copies match the R0 copies at their boundaries.
+
+Channels
+~~~~~~~~
+
+Every channel is 12 um wide, the specification's maximum.
+
+- A horizontal channel holds two 2 um halos and about 30 rows for the
+  repeaters of the column's nets and the hold cells of the scan links. One
+  buffer for each of the 1,336 nets takes about 8% of its rows (est.).
+- The channel between the columns carries the 248 south-edge nets north to
+  the hub on M3, M5 and M7, which is 44% of its capacity after the derate.
+  It runs from the south edge up to the band.
+
+Band
+~~~~
+
+The band is owned by the top and carries the eastward turn of B + 3P nets
+on M2, M4 and M6::
+
+    b = 1,407 / (0.65 x (18.1 + 15.6 + 10.1) tracks/um) = 49.5 um
+
+We take b = 49.68 um (92 rows). At the architecture plan's 40 um the band
+would run at 80% of the router's capacity (60% before the derate).
+
+Hub and outline
+~~~~~~~~~~~~~~~
+
+The notch is an exact quarter, so the east column below it is half the
+outline's height. That fixes the hub, which takes whatever the west column
+has left::
+
+    W    = 2w + c                 = 411.6 um
+    H    = 6h + 4c + 2b           = 403 um (est.)
+    hub  = w by (h + 2b - c)      = 199.8 by 130 um (est.)
+
+Every micrometre added to the band adds two to the west column, and the hub
+takes them. The band lies within the hub's height, so the two form one
+region. The outline is fixed at RTL freeze from these formulas with the
+measured h.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - architecture plan
+     - this plan
+     - reason
+   * - M7 demand over a partition
+     - 1,200 + 65 a partition
+     - 1,336
+     - counted from the port groups
+   * - partition width
+     - 145 um
+     - 199.8 um
+     - derate and straps counted
+   * - partition height
+     - 55 um
+     - 42.7 um (est.)
+     - 52% at the new width
+   * - channels
+     - at most 12 um
+     - 12 um
+     -
+   * - band
+     - 40 um
+     - 49.7 um
+     - derate counted
+   * - hub
+     - 145 by 120 um
+     - 199.8 by 130 um (est.)
+     - follows w, h and b
+   * - outline
+     - 300 by 450 um
+     - 411.6 by 403 um (est.)
+     - follows w, h and b
+
+Partition placement and pin edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In its own R0 frame a partition has every signal pin on its south edge, on
+M3 and M5, in the same order as the top's M7 bus. The clock pin sits at the
+middle of that edge. The supply pins are the partition's M6 straps across
+its whole width. Partitions are placed R0 or MX so that pairs face each
+other across a channel.
+
+=============  ===========  ============================================
+partition      orientation  pin edge faces
+=============  ===========  ============================================
+``u_table0``   MX           north, the channel shared with ``u_table1``
+``u_table1``   R0           south, the channel shared with ``u_table0``
+``u_table2``   MX           north, the channel shared with ``u_table3``
+``u_table3``   R0           south, the channel shared with ``u_table2``
+``u_table4``   MX           north, the band
+``u_table5``   R0           south, the hub
+``u_table6``   MX           north, the channel shared with ``u_table7``
+``u_table7``   R0           south, the channel shared with ``u_table6``
+=============  ===========  ============================================
+
+The top's pins:
+
+- West edge, along the hub: ``fetch_*``, ``pred_*`` and ``core_clk`` on M4
+  and M6. ``core_clk`` enters at the middle, so the root of the tree is in
+  the hub.
+- South edge, within about 40 um of the foot of the channel between the
+  columns: ``retire_*``, ``apb_*``, ``apb_clk``, both resets, ``test_mode``,
+  ``scan_en``, ``scan_in`` and ``scan_out``, on M5 and M7. Retire has about
+  140 um of wire to its hub registers, within its 500 ps (est.).
+- Supply: the M9 straps. The north and east edges and the notch carry no
+  pins.
+
+Macros inside the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The four macros sit in a row along the north core edge of the R0 frame,
+  away from the pins and flush with the core edge, so that no short rows are
+  left above them.
+- They are mirrored in pairs. Macros 0 and 2 are placed MY and macros 1 and
+  3 R0, so each pair's M4 pins face each other across one 12 um pin channel.
+  Macros 1 and 2 stand back to back 4 um apart.
+- The row is about 95 um long and centred on the partition. The fold logic
+  sits between the pin edge and the macros, and the bank mux and tag
+  compares just south of the row.
+- Each pin channel keeps 8 um of rows between 2 um halos. They hold the
+  read-data buffers and the delay cells that the macros' 50 ps hold needs
+  on register-driven inputs (write data and the update's row), up to five a
+  pin, about 1,500 cells a partition (est.).
+
+The memory organization, pin use and timing are in the Nikau-ITP memory
+plan.
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 72 14
+
+   * - level
+     - grid
+     - pins
+   * - partition
+     - M1 and M2 rails on every row. M5 straps of 0.12 um and M6 straps of
+       0.288 um, a VDD and VSS pair every 5.4 um. The macros' M4 supply
+       stripes are joined to the M5 straps.
+     - M6
+   * - top
+     - The hub and band as in a partition. M7 straps of 0.544 um, a pair
+       every 10.8 um over the whole die, joined to the partitions' M6 pins.
+       M8 and M9 straps of 1.6 um, a pair every 10.8 um.
+     - M9
+
+- The static drop limit of 3% per rail is split, 1% inside a partition from
+  its M6 pins and 2% in the top from its feed points to the partitions' pins
+  and the hub's rails. The two add up in the chip.
+- Each macro counts at 1.5 mW, 6 mW a partition and 48 mW in all. The logic
+  counts at the power of the ``+test=workload`` activity.
+- Until the chip's bump map exists, the top is fed at points on the M9
+  straps on a 50 um grid (planned).
+- M8 and M9 carry only power.
+
+Clock tree
+----------
+
+- ``core_clk`` enters at the middle of the hub's west edge. A trunk runs to
+  the centre of the hub and branches to the eight partition clock pins and
+  to the hub's own leaf clusters. The trunk is routed on M6 and M7 with
+  double spacing, and the leaves on M4 and M5.
+- Inside a partition the macros' clock pins hang on the register tree, so
+  the macros see the flops' latency. The partition's insertion delay is
+  about 200 to 300 ps (est.).
+- The top's branches to the eight partition pins are matched. The hub's
+  registers get a latency equal to the branch delay to a partition pin plus
+  the partition's insertion delay. That delay is read from the routed
+  partition's timing views, written one corner at a time, so that hub and
+  partition registers see the clock together.
+- The partition's delay is mostly cells and the top's trunk partly wire, so
+  the two scale differently between corners. We balance at SS and check
+  hold at FF with the project's flat timing across both levels, and we keep
+  a hold margin of 10 ps inside the partition.
+- ``apb_clk`` enters on the south edge and drives a small tree inside the
+  hub only.
+
+Port budgets
+------------
+
+Every partition input is captured next to its pin and every output leaves a
+register, so the partition asks for only a small part of the cycle at each
+port. The top then sees a partition pin as a register with a small offset,
+and each crossing of the L is one full cycle of top wire with no logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 12 26
+
+   * - level
+     - ports
+     - mode
+     - max (ps)
+     - note
+   * - top
+     - ``fetch_*`` in
+     - func
+     - 440
+     - specification
+   * - top
+     - ``pred_*`` out
+     - func
+     - 560
+     - specification
+   * - top
+     - ``retire_*`` in and out
+     - func
+     - 680
+     - specification
+   * - top
+     - ``apb_p*`` in and out
+     - func
+     - 4,500
+     - specification, on ``apb_clk``
+   * - top
+     - ``scan_in``, ``scan_out``
+     - shift
+     - 3,000
+     - planned
+   * - partition
+     - ``lk_*``, ``up_*`` (in), ``cfg_*``, ``rst_n``
+     - func
+     - 950
+     - planned, min 0
+   * - partition
+     - ``rs_*``, ``up_credit``
+     - func
+     - 950
+     - planned, min 0
+   * - partition
+     - ``scan_in``, ``scan_out``
+     - shift
+     - 5,000
+     - planned
+
+Budgets count from the mean clock arrival at the registers. A partition
+input keeps 1,250 - 950 - 40 = 260 ps for its pin buffer, a short wire and
+a scan flop's setup. The top's edge 2 and edge 5 stages then have 950 ps
+from the clock at a hub register to a partition pin, or from the clock at a
+partition register to a hub register less its setup. After the hub's
+clock-to-output (about 110 ps) and 5% OCV that leaves about 800 ps for up
+to 450 um of repeated M7 and M6 wire (est.).
+
+Timing budget of edge 3
+-----------------------
+
+Edge 3 is the tightest partition stage. The estimate below is at SS in RVT,
+from the kit's Liberty at moderate slew and load (XOR2 46 to 71 ps, flop
+clock-to-output 95 to 116 ps). The macro's setup rests on its typical-only
+view.
+
+==========================================================  ==========
+step                                                        ps (est.)
+==========================================================  ==========
+history register clock-to-output with fan-out buffers       140
+length mask                                                 30
+index fold, six XOR2 levels                                 360
+wire inside the fold (one ninth of the edge)                30
+lookup 1 footprint select                                   40
+bank decode of index bits 1:0 for both lookups              40
+four-way grant (forced update, lookups, picked update)      80
+row and enable select into the macro                        50
+wire and buffers to the macro pins                          70
+macro setup, 50 ps with the 10% derate                      55
+**sum**                                                     **895**
+setup uncertainty                                           40
+5% OCV                                                      45
+**left of 1,250 ps**                                        **270**
+==========================================================  ==========
+
+The architecture plan gives about 1.2 ns for this stage. That figure held a
+16-way oldest pick and the footprint select before the fold, both now moved
+out of the stage. The fold is most of the path. If placed timing shows the
+XOR levels slower than 60 ps, the fold trees are the first cells to go to
+LVT or SLVT, within the specification's 32% SLVT limit. The partition's
+placed timing at SS must be within 5% of 1.25 ns before routing.
+
+Technology change
+-----------------
+
+The memory release withdraws ``fakeram_256x64`` (16.72 by 42.0 um), of
+which each table used two. The flow's technology set-up builds run-time
+copies of the kit's memory views under ``build/`` without that macro, so no
+step of synthesis or layout can bind it. A project script counts its
+instances in every netlist and database that ``make`` writes and fails on
+any instance, and on a file that it cannot read. Nothing else in the kit
+changes.
+
+Sizes
+-----
+
+===============  ===================================================
+item             planned
+===============  ===================================================
+partition        about 19,000 cells, 4 macros (13,000 to 16,000 from
+                 a first count, est.)
+top, own         about 18,000 cells
+whole            about 170,000 placed cells, 32 macros
+SLVT             at most 32% of cells, counted by a project script
+===============  ===================================================
+
+The first synthesis counts the partition's cells. ``UPDQ_DEPTH`` is then set
+within 8 to 24 to come nearest the estimate, and any remaining gap corrects
+the planned size. No logic is added to reach a size.
