@@ -1,0 +1,73 @@
+{
+  "top": "itp_table",
+  "files": [
+    "rtl/itp_clock_gate.sv",
+    "rtl/itp_sram.sv",
+    "rtl/itp_fold.sv",
+    "rtl/itp_set_update.sv",
+    "rtl/itp_update_queue.sv",
+    "rtl/itp_bank.sv",
+    "rtl/itp_table.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "nikau_itp_tb",
+    "files": [
+      "rtl/itp_sync.sv",
+      "rtl/itp_fetch_capture.sv",
+      "rtl/itp_select.sv",
+      "rtl/itp_region_table.sv",
+      "rtl/itp_retire.sv",
+      "rtl/itp_retire_queue.sv",
+      "rtl/itp_dispatch.sv",
+      "rtl/itp_apb_regs.sv",
+      "rtl/itp_config_send.sv",
+      "rtl/itp_config_receive.sv",
+      "rtl/nikau_itp.sv",
+      "tb/models/fakeram7_128x64.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/nikau_itp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_table0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/nikau_model.py",
+  "macros": [
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/itp_table.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "train_updates_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

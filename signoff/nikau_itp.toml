@@ -1,0 +1,53 @@
+include = "signoff/nikau_itp.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/nikau_itp/synth.v"
+def = "build/nikau_itp/final.def"
+gds = "build/nikau_itp/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/nikau_itp.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nikau_itp.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "itp_table"
+lef = "build/itp_table/itp_table.lef"
+gds = "build/itp_table/final.gds"
+lib = { slow = "build/itp_table/itp_table_slow.lib", typical = "build/itp_table/itp_table_typical.lib", fast = "build/itp_table/itp_table_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the hub's flops join the partition chains after global placement; the RTL ties scan_out[16] low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop synchronizer of each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "test_mode drives every reset straight from its pin during scan"
+
+[power]
+macro_mw.fakeram7_128x64 = 1.5
