@@ -91,9 +91,9 @@ every run that prints it.
 Folds
 ~~~~~
 
-- Each partition keeps a 512-bit mask register, decoded from
-  ``cfg_hist_len`` when the length changes, so the mask costs one AND level
-  on the edge 3 path.
+- Each partition decodes ``cfg_hist_len`` a cycle ahead into registered
+  chunk and bit masks (80 flops), so the mask costs one gate level on the
+  edge 3 path.
 - The index fold is an XOR tree of 57 nine-bit chunks with the PC terms
   inside the tree, six XOR2 levels deep. The tag fold has 64 eight-bit
   chunks. Only the index reaches the macros at edge 3. The tag is registered
@@ -186,12 +186,13 @@ Partition update path
   remains, oldest first. One update leaves the queue a cycle, and updates of
   one bank apply in arrival order.
 - An update whose row is held in a set register of its bank merges there,
-  with no read. Otherwise it reads its set in a free bank cycle into a clean
-  set register (the least recently used when both are clean), the operation
-  is applied when the data returns, and the register becomes dirty.
-- A dirty register writes its word back in a free bank cycle, ahead of a
-  read, because the read needs a clean register. The register stays valid
-  and clean, so later updates to that row still merge.
+  with no read. Otherwise it reads its set in a free bank cycle once both
+  set registers of the bank are clean, into the one used least recently.
+  The operation is applied when the data returns, and the register becomes
+  dirty.
+- A dirty register writes its word back in a free bank cycle, ahead of any
+  read of that bank. The register stays valid and clean, so later updates
+  to that row still merge.
 - Starvation escape. A bank that has had a waiting read or write-back for 32
   consecutive cycles without an access takes the bank in the next cycle,
   ahead of lookups. This is the only case in which lookups yield, and it
@@ -329,8 +330,8 @@ Wide registers with a common enable are clocked through ``itp_clock_gate``
 every flop.
 
 - Partition: lookup capture (``lk_valid``), update capture, queue entries
-  (write enable of each entry), set registers (each register), mask
-  register (length change).
+  (write enable of each entry), set registers (each register), length
+  masks (length change).
 - Hub: fetch capture (``fetch_valid``), retired history (retire handshake),
   retire queue entries, dispatch payload, region table entries (allocation),
   core copy of the configuration (snapshot), APB registers (write).
@@ -346,12 +347,12 @@ asynchronous flops, stay off the chains and are bypassed by ``test_mode``.
 The kit's scan flop has only an inverted output, so the scan data inverts
 at every flop.
 
-- Each partition has four ``core_clk`` chains of about 790 flops (est., from
-  about 3,100 flops a partition).
+- Each partition has four ``core_clk`` chains of about 680 flops (est., from
+  about 2,700 flops a partition).
 - The top builds 16 ``core_clk`` chains. Top chains 2n and 2n+1 each start
   with a hub segment and then run through partition n, chain 2n through its
   chains 0 and 1 and chain 2n+1 through its chains 2 and 3. Each top chain
-  holds about 1,950 flops (est.).
+  holds about 1,750 flops (est.).
 - The ``apb_clk`` flops of the hub form chain 16 (about 150 flops, est.).
 - A lockup latch sits at every link where a chain enters or leaves a
   partition, because the partition tree and the hub's branch differ in
