@@ -44,14 +44,14 @@ and every figure below is an estimate.
 edge 4, read stage (SS, RVT)                                ps (est.)
 ==========================================================  ==========
 clock to read data, 218 ps with the 10% derate              240
-read data from the pin channel to the bank mux              40
+read data from the pin channels to the bank mux             50
 bank mux, 4 to 1 on 64 bits, select registered at edge 3    60
 two 9-bit tag compares                                      110
 way select and hit                                          60
 result register setup                                       40
-**sum**                                                     **550**
+**sum**                                                     **560**
 setup uncertainty and 5% OCV                                70
-**left of 1,250 ps**                                        **630**
+**left of 1,250 ps**                                        **620**
 ==========================================================  ==========
 
 - Edge 3 ends at the macro's 50 ps setup (55 ps derated). Its budget, with
@@ -74,8 +74,9 @@ across the macro, and the macro blocks M1 to M4.
 
 - The four macros sit in a row along the partition's core edge away from
   the pins, flush with that edge.
-- They are mirrored in pairs (MY and R0), so that two macros share one 12 um
-  pin channel and their 276 signal pins leave it on M3 and M5.
+- They are mirrored in pairs (MY and R0), so that two macros share one
+  8.64 um pin channel for their 276 pins. The pairs are centred at a quarter
+  and at three quarters of the partition's width.
 - The partition's M5 straps cross the macros and join their M4 supply
   stripes.
 - Each macro counts at 1.5 mW in the IR analysis, 6 mW a partition and

@@ -102,10 +102,12 @@ Folds
 - Lookup 1 is folded twice, with the footprint shifted in and without it.
   ``lk_fp_valid`` then selects the 9-bit index and the 9-bit tag at the end,
   which keeps the select off the 512-bit history.
-- The history pins are ordered along the partition edge by bit number modulo
-  9. Each index bit then gathers its 57 inputs from one ninth of the edge
-  (about 22 um), and only the tag trees, which have slack, span the whole
-  edge.
+- The history pins run along the partition edge in bit order, each lookup
+  bit beside the update bit of the same number, so that both folds of a bit
+  start from one place. An index tree therefore gathers its inputs from the
+  whole history span of the edge. Ordering the pins by bit number modulo 9
+  would cut that span to a ninth, and it is the first change to make if
+  edge 3 misses.
 
 Banks and conflicts
 ~~~~~~~~~~~~~~~~~~~
@@ -372,15 +374,15 @@ under the notch across the east column.
 ::
 
     +-----------+
-    | T7  R0    |
-    | T6  MX    |
-    | T5  R0    |       notch
+    | T7  MX    |
+    | T6  R0    |
+    | T5  MX    |       notch
     |           +---------------+
     |   hub          band       |
     |           +---------------+
-    |           | T4  MX        |
-    | T1  R0    | T3  R0        |
-    | T0  MX    | T2  MX        |
+    |           | T4  R0        |
+    | T1  MX    | T3  MX        |
+    | T0  R0    | T2  R0        |
     +-----------+---------------+
        west          east
 
@@ -449,22 +451,21 @@ broadcast nets and brings the width for 65% down to about 186 um.
 Partition height
 ~~~~~~~~~~~~~~~~
 
-The height follows from 52% utilization at the first synthesis. The core is
-inset 1.08 um (four rows and twenty sites) on every side for pin access, so
-the core is 197.64 um wide::
+The height follows from 52% utilization at the first synthesis. The core
+fills the outline::
 
-    h_core = (A_cells + A_taps + 4 x 361.15 um2) / (0.52 x 197.64 um)
-    h      = h_core, rounded up to an even number of 0.27 um rows, + 2.16 um
+    h = (A_cells + 4 x 361.15 um2) / (0.52 x 199.8 um),
+        rounded up to an even number of 0.27 um rows
 
 - A_cells is the standard-cell area of the first synthesis, entered here
   from that run (not yet measured).
-- A_taps is the tap cells' area, about 50 um2 (est.).
 - 361.15 um2 is one macro (16.72 by 21.6 um).
+- The tap cells come later and add about 50 um2 (est.).
 
 The architecture plan's own figures (145 by 55 um at 52%) imply about
-2,700 um2 of cells. With that figure h_core is 40.5 um and h is about
-42.7 um (est.). An even row count keeps the same rail at both edges, so the
-MX copies match the R0 copies at their boundaries.
+2,700 um2 of cells. With that figure h is 39.96 um, about 40 um (est.). An
+even row count keeps the same rail at both edges, so the MX copies match
+the R0 copies at their boundaries.
 
 Channels
 ~~~~~~~~
@@ -497,8 +498,8 @@ outline's height. That fixes the hub, which takes whatever the west column
 has left::
 
     W    = 2w + c                 = 411.6 um
-    H    = 6h + 4c + 2b           = 403 um (est.)
-    hub  = w by (h + 2b - c)      = 199.8 by 130 um (est.)
+    H    = 6h + 4c + 2b           = 387 um (est.)
+    hub  = w by (h + 2b - c)      = 199.8 by 127 um (est.)
 
 Every micrometre added to the band adds two to the west column, and the hub
 takes them. The band lies within the hub's height, so the two form one
@@ -523,7 +524,7 @@ measured h.
      - derate and straps counted
    * - partition height
      - 55 um
-     - 42.7 um (est.)
+     - 40 um (est.)
      - 52% at the new width
    * - channels
      - at most 12 um
@@ -535,33 +536,34 @@ measured h.
      - derate counted
    * - hub
      - 145 by 120 um
-     - 199.8 by 130 um (est.)
+     - 199.8 by 127 um (est.)
      - follows w, h and b
    * - outline
      - 300 by 450 um
-     - 411.6 by 403 um (est.)
+     - 411.6 by 387 um (est.)
      - follows w, h and b
 
 Partition placement and pin edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In its own R0 frame a partition has every signal pin on its south edge, on
-M3 and M5, in the same order as the top's M7 bus. The clock pin sits at the
-middle of that edge. The supply pins are the partition's M6 straps across
+In its own R0 frame a partition has every signal pin on its north edge,
+alternating M3 and M5, in the same order as the top's M7 bus. The narrow
+control, result and clock pins sit in the middle of that edge, between the
+two halves of the history. The supply pins are the partition's M6 straps across
 its whole width. Partitions are placed R0 or MX so that pairs face each
 other across a channel.
 
 =============  ===========  ============================================
 partition      orientation  pin edge faces
 =============  ===========  ============================================
-``u_table0``   MX           north, the channel shared with ``u_table1``
-``u_table1``   R0           south, the channel shared with ``u_table0``
-``u_table2``   MX           north, the channel shared with ``u_table3``
-``u_table3``   R0           south, the channel shared with ``u_table2``
-``u_table4``   MX           north, the band
-``u_table5``   R0           south, the hub
-``u_table6``   MX           north, the channel shared with ``u_table7``
-``u_table7``   R0           south, the channel shared with ``u_table6``
+``u_table0``   R0           north, the channel shared with ``u_table1``
+``u_table1``   MX           south, the channel shared with ``u_table0``
+``u_table2``   R0           north, the channel shared with ``u_table3``
+``u_table3``   MX           south, the channel shared with ``u_table2``
+``u_table4``   R0           north, the band
+``u_table5``   MX           south, the hub
+``u_table6``   R0           north, the channel shared with ``u_table7``
+``u_table7``   MX           south, the channel shared with ``u_table6``
 =============  ===========  ============================================
 
 The top's pins:
@@ -579,18 +581,19 @@ The top's pins:
 Macros inside the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The four macros sit in a row along the north core edge of the R0 frame,
-  away from the pins and flush with the core edge, so that no short rows are
-  left above them.
+- The four macros sit along the south core edge of the R0 frame, away from
+  the pins and flush with the core edge, so that no short rows are left
+  below them.
 - They are mirrored in pairs. Macros 0 and 2 are placed MY and macros 1 and
-  3 R0, so each pair's M4 pins face each other across one 12 um pin channel.
-  Macros 1 and 2 stand back to back 4 um apart.
-- The row is about 95 um long and centred on the partition. The fold logic
-  sits between the pin edge and the macros, and the bank mux and tag
-  compares just south of the row.
-- Each pin channel keeps 8 um of rows between 2 um halos. They hold the
-  read-data buffers and the delay cells that the macros' 50 ps hold needs
-  on register-driven inputs (write data and the update's row), up to five a
+  3 R0, so each pair's M4 pins face each other across one 8.64 um pin
+  channel. The pairs are centred at a quarter and at three quarters of the
+  width.
+- The fold logic sits between the pin edge and the macros, and the bank mux
+  and the tag compares above the macros.
+- A soft blockage keeps other logic out of each pin channel, and rows stop
+  2 um short of each macro. The channel holds the buffers that drive the
+  macro pins and the delay cells that the macros' 50 ps hold needs on
+  register-driven inputs (write data and the update's row), up to five a
   pin, about 1,500 cells a partition (est.).
 
 The memory organization, pin use and timing are in the Nikau-ITP memory
@@ -686,32 +689,32 @@ and each crossing of the L is one full cycle of top wire with no logic.
      - 4,500
      - specification, on ``apb_clk``
    * - top
-     - ``scan_in``, ``scan_out``
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - shift
-     - 3,000
-     - planned
+     - 2,000
+     - a fifth of the period (250 ps in func)
    * - partition
-     - ``lk_*``, ``up_*`` (in), ``cfg_*``, ``rst_n``
-     - func
-     - 950
-     - planned, min 0
+     - ``lk_*``, ``up_*`` (in), ``cfg_*``, ``rst_n``, ``scan_in``
+     - both
+     - 1,000
+     - min 0
    * - partition
-     - ``rs_*``, ``up_credit``
-     - func
-     - 950
-     - planned, min 0
+     - ``rs_*``, ``up_credit``, ``scan_out``
+     - both
+     - 1,000
+     - min 0
    * - partition
-     - ``scan_in``, ``scan_out``
-     - shift
-     - 5,000
-     - planned
+     - ``scan_en``
+     - both
+     - 600
+     - no pin register, feeds every flop and gate
 
 Budgets count from the mean clock arrival at the registers. A partition
-input keeps 1,250 - 950 - 40 = 260 ps for its pin buffer, a short wire and
-a scan flop's setup. The top's edge 2 and edge 5 stages then have 950 ps
-from the clock at a hub register to a partition pin, or from the clock at a
-partition register to a hub register less its setup. After the hub's
-clock-to-output (about 110 ps) and 5% OCV that leaves about 800 ps for up
+port keeps 1,250 - 1,000 - 40 = 210 ps for its pin buffer, a short wire and
+a scan flop's setup or clock-to-output. The top's edge 2 and edge 5 stages
+then have 1,000 ps from the clock at a hub register to a partition pin, or
+from a partition pin to a hub register with its setup. After the hub's
+clock-to-output (about 110 ps) and 5% OCV that leaves about 840 ps for up
 to 450 um of repeated M7 and M6 wire (est.).
 
 Timing budget of edge 3
@@ -728,17 +731,17 @@ step                                                        ps (est.)
 history register clock-to-output with fan-out buffers       140
 length mask                                                 30
 index fold, six XOR2 levels                                 360
-wire inside the fold (one ninth of the edge)                30
+wire inside the fold, across the history span of the edge   90
 lookup 1 footprint select                                   40
 bank decode of index bits 1:0 for both lookups              40
 four-way grant (forced update, lookups, picked update)      80
 row and enable select into the macro                        50
 wire and buffers to the macro pins                          70
 macro setup, 50 ps with the 10% derate                      55
-**sum**                                                     **895**
+**sum**                                                     **955**
 setup uncertainty                                           40
 5% OCV                                                      45
-**left of 1,250 ps**                                        **270**
+**left of 1,250 ps**                                        **210**
 ==========================================================  ==========
 
 The architecture plan gives about 1.2 ns for this stage. That figure held a
