@@ -1,0 +1,189 @@
+Nikau-ITP integration notes
+===========================
+
+Nikau-ITP is one hard block per core. It takes two fetch lookups every
+``core_clk`` cycle with no stall and returns each prediction six cycles
+later, from registers. It trains on retired indirect jumps through a
+valid and ready retire port, and it is configured over APB4 on its own
+clock. The block is an L: a rectangle of about 412 by 387 um (est.) with its
+northeast quarter left free for the micro-op cache, which shares no signals
+with it. The port behaviour is defined in the Nikau-ITP interface
+specification, and the floorplan in the Nikau-ITP implementation plan.
+
+Ports by edge
+-------------
+
+Every input is captured by a register near its pin, and every output
+leaves a register. The budgets are external delays from the mean clock
+arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 12 12 24
+
+   * - edge
+     - ports
+     - layers (planned)
+     - clock
+     - external delay (max)
+   * - west
+     - ``fetch_valid[1:0]``, ``fetch_pc0[46:0]``, ``fetch_pc1[46:0]``,
+       ``fetch_hist[511:0]``, ``fetch_fp_valid``, ``fetch_fp[3:0]`` in
+     - M4, M6
+     - ``core_clk``
+     - 440 ps
+   * - west
+     - ``pred_valid[1:0]``, ``pred_target0[46:0]``,
+       ``pred_target1[46:0]``, ``pred_meta0[11:0]``, ``pred_meta1[11:0]``
+       out
+     - M4, M6
+     - ``core_clk``
+     - 560 ps
+   * - west
+     - ``core_clk``
+     - M4, M6
+     -
+     -
+   * - south
+     - ``retire_valid``, ``retire_taken[1:0]``, ``retire_fp0[3:0]``,
+       ``retire_fp1[3:0]``, ``retire_ijmp_valid``, ``retire_ijmp_slot``,
+       ``retire_pc[46:0]``, ``retire_target[46:0]``,
+       ``retire_mispredict``, ``retire_meta[11:0]`` in, ``retire_ready``
+       out
+     - M5, M7
+     - ``core_clk``
+     - 680 ps both ways
+   * - south
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]`` in,
+       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out
+     - M5, M7
+     - ``apb_clk``
+     - 4.5 ns both ways
+   * - south
+     - ``apb_clk``, ``core_rst_n``, ``apb_rst_n``
+     - M5, M7
+     -
+     - asynchronous resets
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[16:0]`` in,
+       ``scan_out[16:0]`` out
+     - M5, M7
+     - both
+     - a fifth of the period
+
+- The south pins sit within about 40 um of the foot of the channel between
+  the two columns of partitions. The north and east edges and the notch
+  carry no pins.
+- ``VDD`` and ``VSS`` are M9 straps, 1.6 um wide, a pair every 10.8 um.
+  The chip's grid should land on them. The block routes signals on M1 to M7
+  only, and M8 and M9 carry power.
+- The static IR drop inside the block is at most 3% of the supply, and the
+  chip's own drop comes on top of it. The block's analysis feeds it at
+  points on the M9 straps on a 50 um grid until the chip's bump map is
+  known.
+
+Clocks and resets
+-----------------
+
+=============  ========  ===================================================
+port           period    notes
+=============  ========  ===================================================
+``core_clk``   1.25 ns   800 MHz at SS, 0.63 V, 100 C, setup uncertainty
+                         40 ps
+``apb_clk``    10 ns     asynchronous to ``core_clk``, setup uncertainty
+                         300 ps
+=============  ========  ===================================================
+
+- Both resets are active low. Each may be asserted at any time, and is
+  released through a two-flop synchronizer of its own clock.
+- Hold each reset low for at least 40 ns (4 ``apb_clk`` cycles, 32
+  ``core_clk`` cycles), alone or together, with both clocks running. The
+  block's registers reset synchronously, so a stopped clock leaves them
+  uncleared.
+- ``retire_ready`` falls as ``core_rst_n`` asserts, and ``apb_pready`` falls
+  as ``apb_rst_n`` asserts. Neither port completes a transfer while the
+  logic behind it is in reset.
+- A core reset alone keeps the APB registers, and an APB reset alone leaves
+  lookups and training running. In both cases the APB side sends its
+  registers to the core again when the reset ends.
+
+Configuration
+-------------
+
+The reset values make the block usable without any writes. Prediction and
+training are enabled, and tables 0 to 7 use history lengths of 8, 16, 32,
+64, 128, 192, 320 and 512 bits.
+
+#. Release both resets.
+#. Write ``HIST_LEN_t`` (0x040 + 4t, 0 to 512) for any table to change, and
+   ``CTRL`` (0x000) for the enables. Every transfer completes without a wait
+   state, and a length above 512 returns ``apb_pslverr`` with the register
+   unchanged.
+#. Poll ``STATUS`` (0x004) until ``CFG_PENDING`` (bit 1) is 0 and
+   ``INIT_DONE`` (bit 0) is 1.
+
+All eight lengths and the enables reach the core as one snapshot, so they
+change together at one core edge. Lengths may change while the block runs.
+Entries trained under the old lengths stay in the tables until training
+replaces them. ``ID`` (0x008) reads 0x4954_0100.
+
+Initialization
+--------------
+
+After ``core_rst_n`` is released, each table clears its memories in 128
+cycles. Until ``INIT_DONE`` is 1, about 133 core cycles after the release
+(est.):
+
+- lookups are still sampled every cycle, and every prediction has
+  ``pred_valid`` at 0
+- ``retire_ready`` stays at 0, so retire must hold its groups
+- ``STATUS.INIT_DONE`` reads 0, and APB transfers complete as usual
+
+Scan
+----
+
+=============  =============================================================
+mode           settings
+=============  =============================================================
+function       ``test_mode`` = 0, ``scan_en`` = 0
+shift          ``test_mode`` = 1, ``scan_en`` = 1, both clocks at 10 ns
+capture        ``test_mode`` = 1, ``scan_en`` = 0
+=============  =============================================================
+
+- ``scan_in[15:0]`` and ``scan_out[15:0]`` are 16 chains on ``core_clk``,
+  about 1,750 flops each (est.). ``scan_in[16]`` and ``scan_out[16]`` are
+  one chain on ``apb_clk``, about 150 flops (est.).
+- With ``test_mode`` at 1 the reset pins drive the resets directly. The
+  reset synchronizers are on no chain.
+- ``scan_en`` is also the test enable of every clock gate, so shift clocks
+  every flop.
+- The kit's scan flop has only an inverted output, so the scan data inverts
+  at every flop. The final netlist shows each chain's order.
+
+Hand-off views
+--------------
+
+``make`` builds each level, ``itp_table`` and ``nikau_itp``, into
+``build/LEVEL/``. The chip needs the top's views. The partition's views are
+listed because the top is built from them.
+
+==========  ==================================================================
+view        file under ``build/LEVEL/``
+==========  ==================================================================
+GDS         ``final.gds``
+LEF         ``LEVEL.lef``
+Liberty     ``LEVEL_slow.lib`` (SS), ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+            (FF)
+netlist     ``final.v`` (planned name)
+SPEF        ``final.spef`` (planned name)
+SDC         ``constraints/LEVEL.sdc`` in the repository, with ``SDC_MODE`` set
+            to ``func`` or ``shift``
+==========  ==================================================================
+
+- Each Liberty view is written in a session with one corner loaded, from
+  the SDC without driving cells, so that no arc carries a driver's delay.
+- The macros have a typical view only. Their timing inside the views
+  carries a 10% derate and is an estimate.
+- The netlist contains no instance of the withdrawn ``fakeram_256x64``. A
+  project script checks every netlist and database for it.
