@@ -276,12 +276,19 @@ logic is in reset.
        values.
 
 The minimum length of each reset, alone or overlapping the other, is 4
-``apb_clk`` cycles (40 ns, 32 core cycles), with both clocks running. The
-core side alone needs three core cycles, one for its synchronous registers
-and two for its synchronizer. The APB side needs one cycle to sample a core
-reset, two for the synchronizer that carries it, and one to drop a request
-in flight. The APB clock therefore sets the length of both resets. A clock
-that is stopped during reset leaves the synchronous registers uncleared.
+``apb_clk`` cycles (40 ns, 32 core cycles), with both clocks running.
+
+- Every reset synchronizer clears as its pin asserts and releases two edges
+  of its own clock after the pin rises. Each domain's registers therefore
+  see at least one edge in reset, and the APB side's view of a core reset,
+  which has a clearing synchronizer of its own, drops at once.
+- A request or acknowledge in flight when a reset asserts settles within two
+  edges of the receiving clock, at most two APB cycles.
+- Four APB cycles cover that twice over and keep the length far above the
+  minimum pulse width of the clearing flops. The core side alone would need
+  three core cycles, so the APB clock sets the length of both resets.
+- A clock that is stopped during reset leaves the synchronous registers
+  uncleared.
 
 Clock domains and crossings
 ---------------------------
@@ -315,7 +322,8 @@ before the two-flop synchronized request is used.
      - ``itp_sync``
    * - core domain in reset
      - core to APB
-     - ``itp_sync``, starts the resend after a core reset
+     - ``itp_sync`` that clears as ``core_rst_n`` asserts, starts the
+       resend after a core reset
    * - ``core_rst_n``, ``apb_rst_n``
      - pin to domain
      - reset synchronizer, asynchronous assertion
@@ -394,10 +402,10 @@ Wiring demand
 ~~~~~~~~~~~~~
 
 A partition's pins face one channel (or the hub, or the band), and the top
-feeds each partition from the hub along its column. The worst cross-section
-over a partition carries the broadcast nets and the own nets of the two
-partitions beyond it, over T5 and T1 in the west and over T4 and T3 in the
-east. All of them must use M7 there.
+feeds each partition from the hub along its column. The worst cross-section,
+over T1, T5 and T6 in the west and over T3 and T4 in the east, carries the
+broadcast nets and the own nets of two partitions. All of them must use M7
+there.
 
 =======================================================  ======
 nets                                                     count
@@ -501,8 +509,9 @@ has left::
     H    = 6h + 4c + 2b           = 387 um (est.)
     hub  = w by (h + 2b - c)      = 199.8 by 127 um (est.)
 
-Every micrometre added to the band adds two to the west column, and the hub
-takes them. The band lies within the hub's height, so the two form one
+The hub's height is counted between the channels that separate it from T1
+and T5. Every micrometre added to the band adds two to the west column, and
+the hub takes them. The band lies within the hub's height, so the two form one
 region. The outline is fixed at RTL freeze from these formulas with the
 measured h.
 
@@ -549,9 +558,9 @@ Partition placement and pin edges
 In its own R0 frame a partition has every signal pin on its north edge,
 alternating M3 and M5, in the same order as the top's M7 bus. The narrow
 control, result and clock pins sit in the middle of that edge, between the
-two halves of the history. The supply pins are the partition's M6 straps across
-its whole width. Partitions are placed R0 or MX so that pairs face each
-other across a channel.
+two halves of the history. The supply pins are the partition's M6 straps
+across its whole width. Partitions are placed R0 or MX so that pairs face
+each other across a channel.
 
 =============  ===========  ============================================
 partition      orientation  pin edge faces
