@@ -11,8 +11,7 @@ output registers, both histories, the retire queue, dispatch with the region
 table, the final select and the APB registers.
 
 What is seen at the ports and registers is defined in the Nikau-ITP interface
-specification, and the memory organization in the Nikau-ITP memory plan. This
-note gives the structure, the floorplan, the clocking and the budgets. A
+specification, and the memory organization in the Nikau-ITP memory plan. A
 figure marked (est.) is an estimate that no run has measured yet. Every
 figure that rests on the SRAM's Liberty is an estimate, because the macro
 has a typical view only.
