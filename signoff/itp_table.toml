@@ -6,6 +6,22 @@ synth = "build/itp_table/synth.v"
 def = "build/itp_table/final.def"
 gds = "build/itp_table/final.gds"
 
+# PORT BUDGETS
+# The top spends 1000 ps of each boundary cycle on its register and wire, so
+# the partition keeps 210 ps after 40 ps of uncertainty. scan_en has no pin
+# register and keeps 610 ps for its own tree.
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
 # MODES
 [[mode]]
 name = "func"
