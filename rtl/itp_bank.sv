@@ -129,8 +129,8 @@ module itp_bank (
 
   // CHECKS
   // A forced read can wait three cycles behind forced reads of other banks.
-  assert property (@(posedge clk) !rst_n || blocked_q <= 6'(STARVE_CYCLES + 3));
-  assert property (@(posedge clk) !rst_n || !(&valid_q) || row_q[0] != row_q[1]);
-  assert property (@(posedge clk) !rst_n || !fill || (!dirty && !write_back));
+  assert property (@(posedge clk) rst_n !== 1'b1 || blocked_q <= 6'(STARVE_CYCLES + 3));
+  assert property (@(posedge clk) rst_n !== 1'b1 || !(&valid_q) || row_q[0] != row_q[1]);
+  assert property (@(posedge clk) rst_n !== 1'b1 || !fill || (!dirty && !write_back));
 
 endmodule

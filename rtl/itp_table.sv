@@ -500,13 +500,13 @@ module itp_table #(
   end
 
   // CHECKS
-  assert property (@(posedge core_clk) !rst_n_q || !update_valid || !queue_full);
-  assert property (@(posedge core_clk) !rst_n_q || (grant & (grant - 4'd1)) == 4'd0);
-  assert property (@(posedge core_clk) !rst_n_q || !apply_valid_q || apply_word[31:23] != apply_word[63:55] || apply_word[31:23] == 9'd0);
+  assert property (@(posedge core_clk) rst_n_q !== 1'b1 || !update_valid || !queue_full);
+  assert property (@(posedge core_clk) rst_n_q !== 1'b1 || (grant & (grant - 4'd1)) == 4'd0);
+  assert property (@(posedge core_clk) rst_n_q !== 1'b1 || !apply_valid_q || apply_word[31:23] != apply_word[63:55] || apply_word[31:23] == 9'd0);
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    assert property (@(posedge core_clk) !rst_n_q || !sram_write[b] || write_data[b][31:23] != write_data[b][63:55] || write_data[b][31:23] == 9'd0);
-    assert property (@(posedge core_clk) !rst_n_q || !force_q[b] || write_back[b] || fill[b]);
+    assert property (@(posedge core_clk) rst_n_q !== 1'b1 || !sram_write[b] || write_data[b][31:23] != write_data[b][63:55] || write_data[b][31:23] == 9'd0);
+    assert property (@(posedge core_clk) rst_n_q !== 1'b1 || !force_q[b] || write_back[b] || fill[b]);
   end
 
 endmodule
