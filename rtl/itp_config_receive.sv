@@ -2,6 +2,7 @@
 module itp_config_receive (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            scan_en,
   input  logic            request,        // from the APB domain, unsynchronized
   input  logic [81:0]     snapshot,       // held stable while the request is high
   output logic            acknowledge,
@@ -37,12 +38,21 @@ module itp_config_receive (
   end
 
   // CONFIGURATION IN USE
-  always_ff @(posedge clk) begin
+  logic config_clk;
+
+  itp_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (capture | ~reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!reset_n) begin
       pred_enable <= 1'b1;
       train_enable <= 1'b1;
       hist_len <= RESET_LENGTH;
-    end else if (capture) begin
+    end else begin
       pred_enable <= snapshot[0];
       train_enable <= snapshot[1];
       hist_len <= snapshot[81:2];

@@ -2,6 +2,7 @@
 module itp_config_send (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        core_alive,        // core reset seen in this domain, asserted asynchronously
   input  logic        config_changed,
   input  logic [81:0] config_value,
@@ -47,10 +48,17 @@ module itp_config_send (
   // SNAPSHOT
   // The snapshot has no reset, so an APB reset that drops the request leaves the data stable
   // while the core may still be capturing it.
-  always_ff @(posedge clk) begin
-    if (start) begin
-      snapshot <= config_value;
-    end
+  logic snapshot_clk;
+
+  itp_clock_gate u_snapshot_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= config_value;
   end
 
   assign pending = due | (request & ~acknowledge_seen);

@@ -4,6 +4,7 @@ module itp_dispatch #(
 ) (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            scan_en,
   input  logic            train_enable,
   input  logic            head_valid,
   input  logic [511:0]    head_hist,
@@ -82,13 +83,20 @@ module itp_dispatch #(
 
   // PAYLOAD
   // The payload follows the queue head whenever there is one, and the tables read it only with an operation.
-  always_ff @(posedge clk) begin
-    if (head_valid) begin
-      up_hist <= head_hist;
-      up_pc <= head_pc;
-      up_region <= region_hit ? region_index : region_allocate_index;
-      up_offset <= head_target[14:0];
-    end
+  logic payload_clk;
+
+  itp_clock_gate u_payload_gate (
+    .clk       (clk),
+    .enable    (head_valid),
+    .scan_en   (scan_en),
+    .gated_clk (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    up_hist <= head_hist;
+    up_pc <= head_pc;
+    up_region <= region_hit ? region_index : region_allocate_index;
+    up_offset <= head_target[14:0];
   end
 
   // CHECKS

@@ -2,6 +2,7 @@
 module itp_fetch_capture (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
   input  logic [1:0]   fetch_valid,
   input  logic [46:0]  fetch_pc0,
   input  logic [46:0]  fetch_pc1,
@@ -30,15 +31,22 @@ module itp_fetch_capture (
   end
 
   // LOOKUP PAYLOAD
-  // The partitions read the payload only with a valid bit, so it loads only with one.
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      lookup_pc0 <= fetch_pc0;
-      lookup_pc1 <= fetch_pc1;
-      lookup_hist <= fetch_hist;
-      lookup_fp_valid <= fetch_fp_valid;
-      lookup_fp <= fetch_fp;
-    end
+  // The partitions read the payload only with a valid bit, so its clock runs only with one.
+  logic payload_clk;
+
+  itp_clock_gate u_payload_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    lookup_pc0 <= fetch_pc0;
+    lookup_pc1 <= fetch_pc1;
+    lookup_hist <= fetch_hist;
+    lookup_fp_valid <= fetch_fp_valid;
+    lookup_fp <= fetch_fp;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module itp_region_table (
   input  logic              clk,
   input  logic              reset_n,
+  input  logic              scan_en,
   input  logic [31:0]       search_upper,
   output logic              search_hit,
   output logic [4:0]        search_index,
@@ -42,12 +43,23 @@ module itp_region_table (
 
   // UPPER BITS
   // Only valid entries are searched, so the upper bits need no reset.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (allocate && pointer == 5'(i)) begin
-        region_upper[i] <= search_upper;
-      end
+  for (genvar i = 0; i < 32; i++) begin : g_entry
+    logic entry_clk;
+
+    itp_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (allocate && pointer == 5'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [31:0] upper;
+
+    always_ff @(posedge entry_clk) begin
+      upper <= search_upper;
     end
+
+    assign region_upper[i] = upper;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module itp_retire (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               scan_en,
   input  logic               init_done,
   input  logic               retire_valid,
   input  logic [1:0]         retire_taken,
@@ -66,10 +67,20 @@ module itp_retire (
   assign history_after_slot0 = group_taken[0] ? {history[507:0], group_fp0} : history;
   assign history_shift = group_valid & (|group_taken);
 
-  always_ff @(posedge clk) begin
+  // The gate opens in reset too, because the history resets synchronously.
+  logic history_clk;
+
+  itp_clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (history_shift | ~reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     if (!reset_n) begin
       history <= 512'd0;
-    end else if (history_shift) begin
+    end else begin
       history <= group_taken[1] ? {history_after_slot0[507:0], group_fp1} : history_after_slot0;
     end
   end

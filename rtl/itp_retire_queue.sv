@@ -2,6 +2,7 @@
 module itp_retire_queue (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            scan_en,
   input  logic            enqueue,
   input  logic [511:0]    enqueue_hist,
   input  logic [46:0]     enqueue_pc,
@@ -44,15 +45,32 @@ module itp_retire_queue (
   end
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (enqueue && write_pointer == 2'(i)) begin
-        entry_hist[i] <= enqueue_hist;
-        entry_pc[i] <= enqueue_pc;
-        entry_target[i] <= enqueue_target;
-        entry_op[i] <= enqueue_op;
-      end
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic entry_clk;
+
+    itp_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (enqueue && write_pointer == 2'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [511:0]    hist;
+    logic [46:0]     pc;
+    logic [46:0]     target;
+    logic [7:0][1:0] op;
+
+    always_ff @(posedge entry_clk) begin
+      hist <= enqueue_hist;
+      pc <= enqueue_pc;
+      target <= enqueue_target;
+      op <= enqueue_op;
     end
+
+    assign entry_hist[i] = hist;
+    assign entry_pc[i] = pc;
+    assign entry_target[i] = target;
+    assign entry_op[i] = op;
   end
 
   // HEAD

@@ -143,6 +143,7 @@ module nikau_itp (
   itp_config_send u_config_send (
     .clk            (apb_clk),
     .reset_n        (apb_reset_n),
+    .scan_en        (scan_en),
     .core_alive     (core_alive),
     .config_changed (config_changed),
     .config_value   ({apb_hist_len, apb_train_enable, apb_pred_enable}),
@@ -155,6 +156,7 @@ module nikau_itp (
   itp_config_receive u_config_receive (
     .clk          (core_clk),
     .reset_n      (core_reset_n),
+    .scan_en      (scan_en),
     .request      (config_request),
     .snapshot     (config_snapshot),
     .acknowledge  (config_acknowledge),
@@ -174,6 +176,7 @@ module nikau_itp (
   itp_fetch_capture u_fetch_capture (
     .clk             (core_clk),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .fetch_valid     (fetch_valid),
     .fetch_pc0       (fetch_pc0),
     .fetch_pc1       (fetch_pc1),
@@ -238,6 +241,7 @@ module nikau_itp (
   itp_retire u_retire (
     .clk               (core_clk),
     .reset_n           (core_reset_n),
+    .scan_en           (scan_en),
     .init_done         (init_done),
     .retire_valid      (retire_valid),
     .retire_taken      (retire_taken),
@@ -264,6 +268,7 @@ module nikau_itp (
   itp_retire_queue u_retire_queue (
     .clk            (core_clk),
     .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
     .enqueue        (enqueue),
     .enqueue_hist   (enqueue_hist),
     .enqueue_pc     (enqueue_pc),
@@ -294,6 +299,7 @@ module nikau_itp (
   itp_region_table u_region_table (
     .clk            (core_clk),
     .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
     .search_upper   (region_search),
     .search_hit     (region_hit),
     .search_index   (region_index),
@@ -305,6 +311,7 @@ module nikau_itp (
   itp_dispatch #(.UPDQ_DEPTH(UPDQ_DEPTH)) u_dispatch (
     .clk                   (core_clk),
     .reset_n               (core_reset_n),
+    .scan_en               (scan_en),
     .train_enable          (core_train_enable),
     .head_valid            (head_valid),
     .head_hist             (head_hist),
