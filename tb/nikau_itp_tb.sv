@@ -457,13 +457,13 @@ module nikau_itp_tb;
         && retire_ready)
       fail("retire_ready is 1 before initialization can have ended");
 
-    ring[edge_count[3:0]] = now;
+    ring[int'(edge_count % 16)] = now;
 
     // outputs of the lookup that the capture registers took six edges ago
     if (zero_window) begin
       if (outputs_word() != '0) fail($sformatf("prediction outputs %h in reset or initialization", outputs_word()));
     end else if (core_reset_seen && edge_count > reset_low_edge + 1) begin
-      check_sample(ring[4'(edge_count - LATENCY)]);
+      check_sample(ring[int'((edge_count - LATENCY) % 16)]);
     end
 
     // latency probe
@@ -678,7 +678,7 @@ module nikau_itp_tb;
     b = command[71:40];
     c = command[103:72];
     d = command[135:104];
-    if (verbose) $display("%0.3f ns edge %0d: command %0d %h %h %h %h", $realtime, edge_count, op, a, b, c, d);
+    if (verbose) $display("%0.3f ns edge %0d: command %0d %h %h %h %h, %0d checked", $realtime, edge_count, op, a, b, c, d, exact_checks);
     case (op)
       CMD_LOOKUP: begin
         @(negedge core_clk);
@@ -797,7 +797,8 @@ module nikau_itp_tb;
     $readmemh($sformatf("tests/cases/%s_cmd.hex", test_name), cmd_mem);
     $readmemh($sformatf("tests/cases/%s_lk.hex", test_name), lk_mem);
     $readmemh($sformatf("tests/cases/%s_rt.hex", test_name), rt_mem);
-    #1;
+    // both resets assert before the first clock edge so that no edge sees an unreset design
+    #0.1;
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     core_assert_time = $realtime;
