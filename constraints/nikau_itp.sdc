@@ -71,10 +71,15 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # TEST
 # Test pins get a fifth of the core period: 250 ps in function, 2 ns in shift.
 set test_budget [expr {$core_period / 5}]
-set_input_delay {*}$core_edge -max $test_budget [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$apb_edge -max $test_budget -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$apb_edge -min 0 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_edge -max $test_budget [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_edge -max $test_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_edge -min 0 -add_delay [get_ports scan_en]
+
+# test_mode reaches apb_pready through the reset bypass, so it is timed against apb_clk alone. Its paths into
+# the core domain then fall under the crossing bound below.
+set_input_delay {*}$apb_edge -max $test_budget [get_ports test_mode]
+set_input_delay {*}$apb_edge -min 0 [get_ports test_mode]
 
 set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay {*}$core_edge -max $test_budget $core_chain_inputs

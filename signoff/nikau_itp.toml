@@ -7,6 +7,16 @@ synth = "build/nikau_itp/synth.v"
 def = "build/nikau_itp/final.def"
 gds = "build/nikau_itp/final.gds"
 
+# PORT BUDGETS
+# The specification's budgets stand in the limits. Test pins get a fifth of
+# the core period, and every port is driven or loaded as in the SDC.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # MODES
 [[mode]]
 name = "func"
