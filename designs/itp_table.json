@@ -51,7 +51,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/itp_model.py",
+  "model": "model/nikau_model.py",
   "macros": [
     "fakeram7_128x64"
   ],
