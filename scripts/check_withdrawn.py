@@ -50,22 +50,26 @@ def def_count(path):
     return len(layout.components), sum(c["master"] == WITHDRAWN for c in layout.components)
 
 
-def database_count(path, reader):
+def database_count(path, readers):
+    """Read a database with the first of the readers that can; the layout tool and the open one differ in schema."""
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write(DATABASE_SCRIPT.format(path=os.path.abspath(path), macro=WITHDRAWN))
+    faults = []
     try:
-        run = subprocess.run(shlex.split(reader) + [script.name], capture_output=True, text=True, timeout=1800)
+        for reader in readers:
+            run = subprocess.run(shlex.split(reader) + [script.name], capture_output=True, text=True, timeout=1800)
+            figures = {}
+            for line in run.stdout.splitlines():
+                words = line.split()
+                if len(words) == 2 and words[0].startswith("DATABASE_") and words[1].isdigit():
+                    figures[words[0]] = int(words[1])
+            if run.returncode == 0 and len(figures) == 2:
+                return figures["DATABASE_INSTANCES"], figures["DATABASE_WITHDRAWN"]
+            last = (run.stderr or run.stdout).strip().splitlines()[-2:]
+            faults.append(f"{reader.split()[0]} (exit {run.returncode}): {' | '.join(last)}")
     finally:
         os.unlink(script.name)
-    figures = {}
-    for line in run.stdout.splitlines():
-        words = line.split()
-        if len(words) == 2 and words[0].startswith("DATABASE_") and words[1].isdigit():
-            figures[words[0]] = int(words[1])
-    if run.returncode != 0 or len(figures) != 2:
-        last = (run.stderr or run.stdout).strip().splitlines()[-3:]
-        raise ValueError(f"the reader could not read it (exit {run.returncode}): {' | '.join(last)}")
-    return figures["DATABASE_INSTANCES"], figures["DATABASE_WITHDRAWN"]
+    raise ValueError("no reader could read it: " + "; ".join(faults))
 
 
 def gds_count(path):
@@ -95,11 +99,12 @@ def kind_of(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("roots", nargs="+", help="folders or files to search")
-    parser.add_argument("--reader", default=os.environ.get("PNR_CMD", "openroad -no_splash -exit"),
-                        help="command that runs a Tcl script able to read_db the flow's databases")
+    parser.add_argument("--reader", action="append", default=[],
+                        help="command that runs a Tcl script with read_db (repeatable; default: $PNR_CMD, then openroad)")
     parser.add_argument("--skip", action="append", default=[],
                         help="folder names not to enter (a sign-off run's copies, say)")
     args = parser.parse_args()
+    readers = args.reader or [command for command in (os.environ.get("PNR_CMD"), "openroad -no_splash -exit") if command]
 
     files = []
     for root in args.roots:
@@ -125,7 +130,7 @@ def main():
             elif kind == "def":
                 total, withdrawn = def_count(path)
             elif kind == "database":
-                total, withdrawn = database_count(path, args.reader)
+                total, withdrawn = database_count(path, readers)
             else:
                 total, withdrawn = gds_count(path)
         except Exception as error:  # an unreadable file is a failure, never a pass
