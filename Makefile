@@ -1,0 +1,78 @@
+include tools/tools.mk
+
+BUILD ?= build
+PYTHON ?= python3
+TECH ?= build/tech
+TECH_FILES = $(TECH)/tech.mk $(TECH)/tech.tcl
+STAMP = $(PYTHON) flow/stamp.py
+
+itp_table_RTL ?= rtl/itp_table.f
+itp_table_SDC ?= constraints/itp_table.sdc
+nikau_itp_RTL ?= rtl/nikau_itp.f
+nikau_itp_SDC ?= constraints/nikau_itp.sdc
+
+.PHONY: FORCE tech
+FORCE:
+
+# TECHNOLOGY
+tech: $(TECH_FILES)
+$(TECH_FILES) &: flow/tech/setup.py
+	$(PYTHON) flow/tech/setup.py --out $(TECH)
+
+# SETTINGS PER LEVEL
+COMMON_ENV = FLOW_DIR=$(CURDIR)/flow TECH_TCL=$(abspath $(TECH)/tech.tcl) THREADS=$(THREADS) VT_FLAVOURS="R L"
+
+itp_table_ENV = $(COMMON_ENV) DESIGN=itp_table RESULTS=$(abspath $(BUILD)/itp_table) \
+  REPORTS=$(abspath $(BUILD)/itp_table/reports) SDC_FILE=$(abspath $(itp_table_SDC)) \
+  RTL_LIST=$(abspath $(itp_table_RTL)) MACROS=fakeram7_128x64 BLACK_BOXES= BOX_LIBS= BOX_LEFS= \
+  ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SCAN_CHAINS=4
+itp_table_STAGES = floorplan pdn scan gplace place groute
+
+# STAGES
+# A stage runs again when the content of its inputs changes: its stamp file
+# holds their hash and is rewritten only on a change.
+define synth_rule
+$(BUILD)/$(1)/stamps/synth.hash: FORCE $(TECH_FILES)
+	@mkdir -p $(BUILD)/$(1)/stamps $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	@$(STAMP) $$@ tools/synth.tcl $(TECH_FILES) $($(1)_SDC) $$(BOX_FILES_$(1)) -f $($(1)_RTL) -s '$$(SYNTH_CMD)' -s '$$($(1)_ENV)'
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.hash
+	cd $(CURDIR) && env $$($(1)_ENV) $$(SYNTH_CMD) > $(BUILD)/$(1)/logs/synth.log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1)
+	grep -h "FLOW-040" $(BUILD)/$(1)/logs/synth.log
+	$(PYTHON) flow/report_cells.py $(BUILD)/$(1)/reports/synth_cells.txt > $(BUILD)/$(1)/reports/synth_summary.txt
+	cat $(BUILD)/$(1)/reports/synth_summary.txt
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+endef
+
+# $(1) level, $(2) stage, $(3) the previous stage's result, $(4) this stage's result
+define stage_rule
+$(BUILD)/$(1)/stamps/$(2).hash: FORCE $(3)
+	@$(STAMP) $$@ flow/$(1)/$(2).tcl $$(wildcard flow/common/*.tcl flow/scan/*.tcl) $(3) $($(1)_SDC) -s '$$(PNR_CMD)' -s '$$($(1)_ENV)'
+$(4): $(BUILD)/$(1)/stamps/$(2).hash
+	env $$($(1)_ENV) $$(PNR_CMD) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || (tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1)
+	$(PYTHON) flow/check_log.py $(BUILD)/$(1)/logs/$(2).log
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(4)
+endef
+
+$(eval $(call synth_rule,itp_table))
+$(eval $(call stage_rule,itp_table,floorplan,$(BUILD)/itp_table/synth.v,$(BUILD)/itp_table/1_floorplan.odb))
+$(eval $(call stage_rule,itp_table,pdn,$(BUILD)/itp_table/1_floorplan.odb,$(BUILD)/itp_table/2_pdn.odb))
+$(eval $(call stage_rule,itp_table,scan,$(BUILD)/itp_table/2_pdn.odb,$(BUILD)/itp_table/3_scan.odb))
+$(eval $(call stage_rule,itp_table,gplace,$(BUILD)/itp_table/3_scan.odb,$(BUILD)/itp_table/4_global_place.odb))
+$(eval $(call stage_rule,itp_table,place,$(BUILD)/itp_table/4_global_place.odb,$(BUILD)/itp_table/5_place.odb))
+$(eval $(call stage_rule,itp_table,groute,$(BUILD)/itp_table/5_place.odb,$(BUILD)/itp_table/6_global_route.odb))
+
+# PICTURES
+# $(1) level, $(2) DEF, $(3) picture, $(4) resolution in um a pixel, $(5) 1 for the congestion map
+define picture_rule
+$(3): $(2)
+	env $$($(1)_ENV) PICTURE_DEF=$(abspath $(2)) PICTURE_PNG=$(abspath $(3)) PICTURE_RESOLUTION=$(4) \
+	  PICTURE_CONGESTION=$(5) $$(PICTURE_CMD) flow/picture.tcl > $(BUILD)/$(1)/logs/$(notdir $(3)).log 2>&1 || \
+	  (tail -20 $(BUILD)/$(1)/logs/$(notdir $(3)).log; exit 1)
+endef
+
+$(eval $(call picture_rule,itp_table,$(BUILD)/itp_table/5_place.def,$(BUILD)/itp_table/reports/place.png,0.1,))
+$(eval $(call picture_rule,itp_table,$(BUILD)/itp_table/5_place.def,$(BUILD)/itp_table/reports/place_congestion.png,0.1,1))
+.PHONY: picture-itp_table
+picture-itp_table: $(BUILD)/itp_table/reports/place.png $(BUILD)/itp_table/reports/place_congestion.png

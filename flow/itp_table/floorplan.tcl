@@ -1,0 +1,110 @@
+source $env(FLOW_DIR)/common/libraries.tcl
+
+# DESIGN
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lef $memory_lefs {
+  if {[file rootname [file tail $lef]] in $env(MACROS)} { read_lef $lef }
+}
+read_verilog $env(RESULTS)/synth.v
+link_design $env(DESIGN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.270
+
+# OUTLINE
+# The width is fixed by the top's M7 demand over a partition, so the
+# utilization target sets only the height.
+set width 145.044
+set utilization 0.52
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} { lappend macros $inst }
+}
+set height [expr {ceil($cell_area / $utilization / $width / (2 * $row_height)) * 2 * $row_height}]
+puts "floorplan: cell and macro area [format %.1f $cell_area] um2, core $width x $height um"
+initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+source $platform_dir/openRoad/make_tracks.tcl
+source $env(FLOW_DIR)/common/timing.tcl
+
+# MACROS
+# Four macros sit on the south edge, away from the pins on the north edge.
+# Each pair is mirrored so that both pin edges face one shared channel.
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+if {[llength $macros] != 4} { error "floorplan: expected four macros, found [llength $macros]" }
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+set pin_channel 8.64
+set pair_width [expr {2 * $macro_width + $pin_channel}]
+foreach {first second} $macros centre [list [expr {$width * 0.25}] [expr {$width * 0.75}]] {
+  set left [expr {round(($centre - $pair_width / 2) / $site_width) * $site_width}]
+  set right [expr {$left + $macro_width + $pin_channel}]
+  place_macro -macro_name [$first getName] -location "$left 0" -orientation MY
+  place_macro -macro_name [$second getName] -location "$right 0" -orientation R0
+  # Logic stays out of the pin channel, so that it is left to the buffers
+  # that drive the macro pins.
+  create_blockage -region "[expr {$left + $macro_width}] 0 $right $macro_height" -soft
+}
+foreach inst $macros { $inst setPlacementStatus FIRM }
+
+# PINS
+# Every signal pin lies on the north edge, alternating M3 and M5. History bits
+# of lookup and update share a slot pair per index so that both folds start
+# from one place, and the narrow control and result pins sit in the middle.
+set buses [dict create]
+foreach port [concat [all_inputs] [all_outputs]] {
+  set port_name [get_full_name $port]
+  regexp {^([^\[]+)(\[([0-9]+)\])?$} $port_name -> base - bit
+  dict lappend buses $base [list [expr {$bit eq "" ? 0 : $bit}] $port_name]
+}
+proc bus_bits {name} {
+  set bits {}
+  foreach pair [lsort -integer -index 0 [dict get $::buses $name]] { lappend bits [lindex $pair 1] }
+  return $bits
+}
+set history {}
+foreach lookup [bus_bits lk_hist] update [bus_bits up_hist] { lappend history $lookup $update }
+set half [expr {[llength $history] / 2}]
+set middle {}
+foreach name {lk_valid lk_fp_valid lk_fp lk_pc0 lk_pc1 scan_in core_clk rst_n scan_en
+              rs_hit rs_skip rs_conf0 rs_conf1 rs_region0 rs_region1 rs_offset0 rs_offset1 rs_ready
+              up_credit scan_out up_op up_region up_offset up_pc cfg_hist_len} {
+  lappend middle {*}[bus_bits $name]
+}
+set order [concat [lrange $history 0 [expr {$half - 1}]] $middle [lrange $history $half end]]
+set placed [llength $order]
+set all_ports [llength [concat [all_inputs] [all_outputs]]]
+if {$placed != $all_ports} { error "floorplan: pin order holds $placed of $all_ports ports" }
+
+set margin 2.0
+set step [expr {($width - 2 * $margin) / ($placed - 1)}]
+set index 0
+foreach name $order {
+  set x [expr {$margin + $index * $step}]
+  if {$index % 2 == 0} {
+    set layer M3
+    set x [expr {0.009 + round(($x - 0.009) / 0.036) * 0.036}]
+    set size {0.018 0.216}
+  } else {
+    set layer M5
+    set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+    set size {0.024 0.216}
+  }
+  place_pin -pin_name $name -layer $layer -location "$x $height" -pin_size $size -force_to_die_boundary -placed_status
+  incr index
+}
+
+# TAPS
+# Rows stop two micrometres short of each macro. Endcaps and taps use the
+# kit's tap cell, 25 um apart as in the kit's own flow.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2.0 -halo_width_y 2.0
+
+report_design_area
+write_db $env(RESULTS)/1_floorplan.odb
