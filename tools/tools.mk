@@ -10,3 +10,4 @@ PNR_CMD = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit
 EQCHECK_CMD = $(EQCHECK) --config
 REF_CMD = $(GATESYN) ref --threads $(THREADS)
+EQCHECK_JOB = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) $(CURDIR)/tools/eqcheck.py
