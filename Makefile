@@ -76,3 +76,20 @@ $(eval $(call picture_rule,itp_table,$(BUILD)/itp_table/5_place.def,$(BUILD)/itp
 $(eval $(call picture_rule,itp_table,$(BUILD)/itp_table/5_place.def,$(BUILD)/itp_table/reports/place_congestion.png,0.1,1))
 .PHONY: picture-itp_table
 picture-itp_table: $(BUILD)/itp_table/reports/place.png $(BUILD)/itp_table/reports/place_congestion.png
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement, held to its constraints, macros and
+# supplies, then the stitched netlist proved against the RTL.
+.PHONY: ci-flow ci-eqcheck
+ci-flow: $(BUILD)/itp_table/4_global_place.odb
+	$(PYTHON) flow/ci_checks.py $(BUILD)/itp_table floorplan pdn scan gplace
+	$(MAKE) ci-eqcheck
+
+ci-eqcheck: $(BUILD)/itp_table/eqcheck/result.txt
+
+$(BUILD)/itp_table/eqcheck/result.txt: $(BUILD)/itp_table/4_global_place.odb
+	$(EQCHECK_JOB) --design itp_table --netlist $(BUILD)/itp_table/4_global_place.v --rtl-list $(itp_table_RTL) \
+	  --stages $(BUILD)/itp_table/synth_stages --tech-tcl $(TECH)/tech.tcl --work $(BUILD)/itp_table/eqcheck \
+	  --clock core_clk --constant scan_en=0 --remove-port scan_out --threads $(THREADS) --wall 600 \
+	  > $(BUILD)/itp_table/logs/eqcheck.log 2>&1 || (tail -20 $(BUILD)/itp_table/logs/eqcheck.log; exit 1)
+	grep -h "Verdict" $(BUILD)/itp_table/logs/eqcheck.log | tee $@

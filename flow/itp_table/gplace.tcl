@@ -23,3 +23,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set check_floorplanning 1
 source $env(FLOW_DIR)/common/checks.tcl
 write_db $env(RESULTS)/4_global_place.odb
+write_def $env(RESULTS)/4_global_place.def
+write_verilog $env(RESULTS)/4_global_place.v
