@@ -26,7 +26,18 @@ itp_table_ENV = $(COMMON_ENV) DESIGN=itp_table RESULTS=$(abspath $(BUILD)/itp_ta
   REPORTS=$(abspath $(BUILD)/itp_table/reports) SDC_FILE=$(abspath $(itp_table_SDC)) \
   RTL_LIST=$(abspath $(itp_table_RTL)) MACROS=fakeram7_128x64 BLACK_BOXES= BOX_LIBS= BOX_LEFS= \
   ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SCAN_CHAINS=4
-itp_table_STAGES = floorplan pdn scan gplace place groute
+
+# The top reads the partition as a black box, with the slow view of the placed
+# partition once that exists.
+PARTITION_VIEWS = $(BUILD)/itp_table/views
+nikau_itp_BOX_LIBS = $(wildcard $(PARTITION_VIEWS)/itp_table_SS.lib)
+nikau_itp_BOX_LEFS = $(wildcard $(PARTITION_VIEWS)/itp_table.lef)
+nikau_itp_ENV = $(COMMON_ENV) DESIGN=nikau_itp RESULTS=$(abspath $(BUILD)/nikau_itp) \
+  REPORTS=$(abspath $(BUILD)/nikau_itp/reports) SDC_FILE=$(abspath $(nikau_itp_SDC)) \
+  RTL_LIST=$(abspath $(nikau_itp_RTL)) MACROS= BLACK_BOXES=itp_table \
+  BOX_LIBS="$(abspath $(nikau_itp_BOX_LIBS))" BOX_LEFS="$(abspath $(nikau_itp_BOX_LEFS))" \
+  ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN_CHAINS=17
+BOX_FILES_nikau_itp = $(nikau_itp_BOX_LIBS) $(nikau_itp_BOX_LEFS)
 
 # STAGES
 # A stage runs again when the content of its inputs changes: its stamp file
@@ -56,6 +67,7 @@ $(2)-$(1): $(4)
 endef
 
 $(eval $(call synth_rule,itp_table))
+$(eval $(call synth_rule,nikau_itp))
 $(eval $(call stage_rule,itp_table,floorplan,$(BUILD)/itp_table/synth.v,$(BUILD)/itp_table/1_floorplan.odb))
 $(eval $(call stage_rule,itp_table,pdn,$(BUILD)/itp_table/1_floorplan.odb,$(BUILD)/itp_table/2_pdn.odb))
 $(eval $(call stage_rule,itp_table,scan,$(BUILD)/itp_table/2_pdn.odb,$(BUILD)/itp_table/3_scan.odb))
