@@ -20,8 +20,8 @@ module itp_bank (
   output logic [6:0]  write_row,
   output logic [63:0] write_data,
   output logic [1:0][63:0] set_data,
-  output logic        starved_write,
-  output logic        starved_read
+  output logic        due,             // blocked for long enough to take the bank unless served now
+  output logic        due_write        // and a dirty register will be there to write
 );
 
   localparam int STARVE_CYCLES = 32;
@@ -39,7 +39,6 @@ module itp_bank (
   logic             write_set;
   logic             waiting;
   logic             blocked;
-  logic             starved;
 
   // MERGE CHECK
   always_comb begin
@@ -114,9 +113,8 @@ module itp_bank (
   // STARVATION COUNT
   assign waiting = (head_valid && !merge) || dirty;
   assign blocked = counting && waiting && !fill && !write_back;
-  assign starved = blocked && blocked_q >= 6'(STARVE_CYCLES - 1);
-  assign starved_write = starved && (dirty || apply_valid);
-  assign starved_read = starved && !(dirty || apply_valid);
+  assign due = counting && waiting && blocked_q >= 6'(STARVE_CYCLES - 1);
+  assign due_write = due && (dirty || apply_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -128,8 +126,8 @@ module itp_bank (
   end
 
   // CHECKS
-  // A forced read can wait three cycles behind forced reads of other banks.
-  assert property (@(posedge clk) rst_n !== 1'b1 || blocked_q <= 6'(STARVE_CYCLES + 3));
+  // A bank due for a read can be held off two cycles by each lower bank due for one.
+  assert property (@(posedge clk) rst_n !== 1'b1 || blocked_q <= 6'(STARVE_CYCLES + 6));
   assert property (@(posedge clk) rst_n !== 1'b1 || !(&valid_q) || row_q[0] != row_q[1]);
   assert property (@(posedge clk) rst_n !== 1'b1 || !fill || (!dirty && !write_back));
 

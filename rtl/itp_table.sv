@@ -181,7 +181,6 @@ module itp_table #(
   logic [7:0]      lookup1_tag_fold;
   logic [8:0]      update_index;
   logic [8:0]      update_raw_tag;
-  logic [8:0]      update_tag;
 
   // Lookup 1 selects its footprint fold after folding, to keep the select off the 512-bit history.
   assign lookup1_index_fold = lookup_fp_valid_q ? footprint_index_fold : plain_index_fold;
@@ -201,8 +200,6 @@ module itp_table #(
       lookup_bank[i] = lookup_index[i][1:0];
     end
   end
-
-  assign update_tag = update_raw_tag | {8'd0, update_raw_tag == 9'd0};
 
   // INITIALIZATION
   logic       init_q;
@@ -242,7 +239,7 @@ module itp_table #(
     .enqueue         (update_valid),
     .enqueue_bank    (update_index[1:0]),
     .enqueue_row     (update_index[8:2]),
-    .enqueue_payload ({update_tag, update_op_q == 2'd2, update_region_q, update_offset_q}),
+    .enqueue_payload ({update_raw_tag, update_op_q == 2'd2, update_region_q, update_offset_q}),
     .grant           (grant),
     .payload_slot    (apply_slot_q),
     .payload         (apply_payload),
@@ -268,8 +265,8 @@ module itp_table #(
   logic [3:0]       write_back;
   logic [3:0]       fill;
   logic [3:0]       merge_grant;
-  logic [3:0]       starved_write;
-  logic [3:0]       starved_read;
+  logic [3:0]       due;
+  logic [3:0]       due_write;
   logic [3:0][6:0]  write_row;
   logic [3:0][63:0] write_data;
   logic [3:0][1:0][63:0] set_data;
@@ -309,14 +306,15 @@ module itp_table #(
   end
 
   // FORCED ACCESS
-  // Forced writes may share a cycle, but only one forced read can leave the queue in it.
+  // Forced writes may share a cycle, but only one forced read can leave the queue in it, so a bank due for a read
+  // waits while a lower bank is due for one. The order is taken from registered state to keep it off the grant.
   logic [3:0] force_next;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      force_next[b] = starved_write[b] || starved_read[b];
+      force_next[b] = due[b] && !fill[b] && !write_back[b];
       for (int c = 0; c < b; c++) begin
-        if (starved_read[c] && starved_read[b])
+        if (due[c] && !due_write[c] && !due_write[b])
           force_next[b] = 1'b0;
       end
     end
@@ -336,6 +334,7 @@ module itp_table #(
   logic        apply_set_q;
   logic [63:0] apply_source;
   logic [63:0] apply_word;
+  logic [8:0]  apply_tag;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
@@ -360,9 +359,12 @@ module itp_table #(
 
   assign apply_source = apply_fill_q ? sram_read_data[apply_bank_q] : set_data[apply_bank_q][apply_set_q];
 
+  // The queue holds the raw update tag, so its zero check stays off the enqueue path.
+  assign apply_tag = apply_payload[29:21] | {8'd0, apply_payload[29:21] == 9'd0};
+
   itp_set_update u_set_update (
     .set_word (apply_source),
-    .tag      (apply_payload[29:21]),
+    .tag      (apply_tag),
     .allocate (apply_payload[20]),
     .region   (apply_payload[19:15]),
     .offset   (apply_payload[14:0]),
@@ -392,8 +394,8 @@ module itp_table #(
       .write_row     (write_row[b]),
       .write_data    (write_data[b]),
       .set_data      (set_data[b]),
-      .starved_write (starved_write[b]),
-      .starved_read  (starved_read[b])
+      .due           (due[b]),
+      .due_write     (due_write[b])
     );
 
     itp_sram u_sram (

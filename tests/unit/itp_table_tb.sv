@@ -170,7 +170,9 @@ module itp_table_tb;
   logic [2:0][1:0]       expect_conflict = '0;
   logic [2:0][1:0][22:0] expect_result = '0;
   logic [2:0]            expect_quiet = '0;
+  logic [2:0]            expect_loose = '0;
   bit                    in_init = 1'b0;
+  bit                    loose = 1'b0;
   bit                    reset_done = 1'b0;
 
   task automatic check_results();
@@ -194,7 +196,7 @@ module itp_table_tb;
         $display("ERROR cycle %0d: lookup %0d answered during initialization", cycle, i);
         errors++;
       end
-      if (expect_valid[2][i] && expect_conflict[2][i] && !expect_quiet[2] && !rs_skip[i]) begin
+      if (expect_valid[2][i] && expect_conflict[2][i] && !expect_quiet[2] && !expect_loose[2] && !rs_skip[i]) begin
         $display("ERROR cycle %0d: bank conflict of lookup 1 not skipped", cycle);
         errors++;
       end
@@ -227,12 +229,15 @@ module itp_table_tb;
     expect_conflict[2] = expect_conflict[1];
     expect_result[2] = expect_result[1];
     expect_quiet[2] = expect_quiet[1];
+    expect_loose[2] = expect_loose[1];
     expect_valid[1] = expect_valid[0];
     expect_exact[1] = expect_exact[0];
     expect_conflict[1] = expect_conflict[0];
     expect_result[1] = expect_result[0];
     expect_quiet[1] = expect_quiet[0];
     expect_quiet[0] = 1'b0;
+    expect_loose[1] = expect_loose[0];
+    expect_loose[0] = 1'b0;
     expect_valid[0] = '0;
     expect_exact[0] = '0;
     expect_conflict[0] = '0;
@@ -267,6 +272,7 @@ module itp_table_tb;
     expect_result[0][0] = model_lookup(key0);
     expect_result[0][1] = model_lookup(key1);
     expect_quiet[0] = in_init;
+    expect_loose[0] = loose;
   endtask
 
   // Sends one update when a credit is held and applies it to the model in arrival order.
@@ -482,6 +488,47 @@ module itp_table_tb;
     step();
     idle(4);
 
+    // Forced access in two banks at once, three rows in each, under lookups to both banks every cycle
+    history = random_history();
+    for (int p = 0; p < 8; p++) begin
+      pool_hist[p] = history;
+      pool_pc[p] = random_pc();
+      pool_pc[p][1:0] = '0;
+      pool_pc[p][10:9] = '0;
+      pool_pc[p][17:11] = 7'(p);
+      if (p >= 4)
+        pool_pc[p][0] = 1'b1;
+    end
+    key = fold_key(history, 64, pool_pc[0]);
+    other = fold_key(history, 64, pool_pc[4]);
+    skips = 0;
+    for (int n = 0; n < 400; n++) begin
+      logic [46:0] pc0;
+      logic [46:0] pc1;
+      pc0 = random_pc();
+      pc1 = random_pc();
+      while (fold_key(history, 64, pc0) % 4 != key % 4)
+        pc0 = random_pc();
+      while (fold_key(history, 64, pc1) % 4 != other % 4)
+        pc1 = random_pc();
+      drive_lookup(1'b1, 1'b1, history, pc0, pc1, 1'b0, '0, 1'b0);
+      if (n >= 4 && n < 12 && n % 4 != 3)
+        drive_update(pool_hist[n - 4], pool_pc[n - 4], 1'b1, 20'(n + 12));
+      step();
+      skips += int'(rs_skip[0]) + int'(rs_skip[1]);
+    end
+    $display("two starved banks: %0d forced skips in 400 cycles, credits held %0d", skips, credits);
+    if (credits != DEPTH) begin
+      $display("ERROR: updates still queued after 400 cycles of starvation");
+      errors++;
+    end
+    drain();
+    for (int p = 8; p < POOL; p++) begin
+      pool_hist[p] = pool_hist[p % 8];
+      pool_pc[p] = pool_pc[p % 8];
+    end
+    check_pool();
+
     // Hot set: updates that merge into one held row leave one a cycle
     history = random_history();
     pc = random_pc();
@@ -501,6 +548,52 @@ module itp_table_tb;
     drive_lookup(1'b1, 1'b0, history, pc, '0, 1'b0, '0, 1'b1);
     step();
     idle(4);
+
+    // Reset in mid-traffic, then two banks that start waiting in the same cycle when initialization ends
+    for (int n = 0; n < 6; n++) begin
+      drive_update(pool_hist[n], pool_pc[n], 1'b1, 20'(n));
+      step();
+    end
+    rst_n = 1'b0;
+    reset_done = 1'b0;
+    idle(4);
+    rst_n = 1'b1;
+    reset_done = 1'b1;
+    credits = DEPTH;
+    returned = sent;
+    for (int i = 0; i < 512; i++) begin
+      model_set[i] = '0;
+    end
+    idle(2);
+    drive_update(pool_hist[0], pool_pc[0], 1'b1, 20'h00300);
+    step();
+    drive_update(pool_hist[4], pool_pc[4], 1'b1, 20'h00304);
+    step();
+    skips = 0;
+    for (int n = 0; n < 260; n++) begin
+      logic [46:0] pc0;
+      logic [46:0] pc1;
+      pc0 = random_pc();
+      pc1 = random_pc();
+      while (fold_key(history, 64, pc0) % 4 != key % 4)
+        pc0 = random_pc();
+      while (fold_key(history, 64, pc1) % 4 != other % 4)
+        pc1 = random_pc();
+      // Lookups near the end of the walk may or may not answer
+      in_init = n < 118;
+      loose = n >= 118 && n < 126;
+      drive_lookup(1'b1, 1'b1, history, pc0, pc1, 1'b0, '0, 1'b0);
+      step();
+      skips += int'(rs_skip[0]) + int'(rs_skip[1]);
+    end
+    in_init = 1'b0;
+    $display("after reset: %0d skips, credits held %0d", skips, credits);
+    if (credits != DEPTH) begin
+      $display("ERROR: updates queued during initialization did not finish");
+      errors++;
+    end
+    drain();
+    check_pool();
 
     $display("updates sent %0d, credits returned %0d", sent, returned);
     $display("lookups checked exactly %0d, of which hits %0d, skips seen %0d", checked, checked_hits, skipped);
