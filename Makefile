@@ -25,7 +25,8 @@ COMMON_ENV = FLOW_DIR=$(CURDIR)/flow TECH_TCL=$(abspath $(TECH)/tech.tcl) THREAD
 itp_table_ENV = $(COMMON_ENV) DESIGN=itp_table RESULTS=$(abspath $(BUILD)/itp_table) \
   REPORTS=$(abspath $(BUILD)/itp_table/reports) SDC_FILE=$(abspath $(itp_table_SDC)) \
   RTL_LIST=$(abspath $(itp_table_RTL)) MACROS=fakeram7_128x64 BLACK_BOXES= BOX_LIBS= BOX_LEFS= \
-  ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SCAN_CHAINS=4
+  ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SCAN_CHAINS=4 PLACE_DENSITY=$(itp_table_DENSITY)
+itp_table_DENSITY ?= 0.57
 
 # The top reads the partition as a black box, with the slow view of the placed
 # partition once that exists.
@@ -74,6 +75,19 @@ $(eval $(call stage_rule,itp_table,scan,$(BUILD)/itp_table/2_pdn.odb,$(BUILD)/it
 $(eval $(call stage_rule,itp_table,gplace,$(BUILD)/itp_table/3_scan.odb,$(BUILD)/itp_table/4_global_place.odb))
 $(eval $(call stage_rule,itp_table,place,$(BUILD)/itp_table/4_global_place.odb,$(BUILD)/itp_table/5_place.odb))
 $(eval $(call stage_rule,itp_table,groute,$(BUILD)/itp_table/5_place.odb,$(BUILD)/itp_table/6_global_route.odb))
+
+# PARTITION VIEWS
+$(BUILD)/itp_table/stamps/views.hash: FORCE $(BUILD)/itp_table/5_place.odb
+	@$(STAMP) $@ flow/itp_table/views.tcl flow/common/libraries.tcl flow/common/timing.tcl $(BUILD)/itp_table/5_place.odb \
+	  $(itp_table_SDC) -s '$(PNR_CMD)' -s '$(itp_table_ENV)'
+$(PARTITION_VIEWS)/itp_table.lef: $(BUILD)/itp_table/stamps/views.hash
+	for corner in SS TT FF; do \
+	  env $(itp_table_ENV) CORNER=$$corner $(PNR_CMD) flow/itp_table/views.tcl > $(BUILD)/itp_table/logs/views_$$corner.log 2>&1 || \
+	    { tail -20 $(BUILD)/itp_table/logs/views_$$corner.log; exit 1; }; \
+	  $(PYTHON) flow/check_log.py $(BUILD)/itp_table/logs/views_$$corner.log || exit 1; \
+	done
+.PHONY: views-itp_table
+views-itp_table: $(PARTITION_VIEWS)/itp_table.lef
 
 # PICTURES
 # $(1) level, $(2) DEF, $(3) picture, $(4) resolution in um a pixel, $(5) 1 for the congestion map

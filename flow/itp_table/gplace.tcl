@@ -4,7 +4,7 @@ source $env(FLOW_DIR)/common/timing.tcl
 source $env(FLOW_DIR)/scan/stitch.tcl
 
 # FIRST GLOBAL PLACEMENT
-global_placement -density 0.62 -skip_io
+global_placement -density $env(PLACE_DENSITY) -skip_io
 
 # SCAN CHAINS
 # The flops are dealt into vertical strips of equal count, one chain a strip

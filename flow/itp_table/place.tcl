@@ -3,7 +3,7 @@ read_db $env(RESULTS)/4_global_place.odb
 source $env(FLOW_DIR)/common/timing.tcl
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.62 -skip_io
+global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) -skip_io
 
 # REPAIR
 # scan_en and the synchronous reset reach every flop. A fanout limit for the
