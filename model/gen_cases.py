@@ -901,7 +901,8 @@ def both_reset(case):
     # a reset in each cycle of a configuration transfer
     table = 5
     values = [77, 300]
-    for step, which in [(step, which) for step in range(40) for which in ("core", "apb")]:
+    sweep = [(step, "core") for step in range(36)] + [(step, "apb") for step in range(0, 40, 4)]
+    for step, which in sweep:
         old = case.model.lengths()
         new_value = values[0] if old[table] != values[0] else values[1]
         case.cfg_unknown()

@@ -13,6 +13,8 @@ module nikau_itp_tb;
   localparam int INIT_CYCLES = 128;
   localparam int ZERO_WINDOW = INIT_CYCLES + LATENCY;
   localparam realtime MIN_RESET_NS = 40.0;
+  // The specification does not say how soon pred_* clear after core_rst_n asserts, so a few edges are left unjudged.
+  localparam int RESET_SETTLE = 3;
 
   // COMMAND CODES
   localparam int CMD_END = 0;
@@ -215,6 +217,7 @@ module nikau_itp_tb;
   logic cfg_pred_en = 1'b1;
   logic [79:0] cfg_lengths = '0;
   logic busy = 1'b0;
+  bit settled = 1'b0;
 
   // LOOKUP DRIVER
   logic [1:0] drive_mode = '0;
@@ -242,7 +245,8 @@ module nikau_itp_tb;
     drive_alt <= record[855:736];
   endtask
 
-  always @(posedge core_clk) begin
+  // Inputs change at the falling edge, clear of every rising edge, including those of gated clocks.
+  always @(negedge core_clk) begin
     if (lk_playing) begin
       drive_record(lk_mem[lk_next], 1'b1);
       lk_next++;
@@ -297,12 +301,18 @@ module nikau_itp_tb;
     retire_meta <= record[118:107];
   endtask
 
+  int retire_idle = 0;
+
+  bit taken_last = 1'b0;
+
   always @(posedge core_clk) begin
     bit taken_now;
-    logic [127:0] junk;
     taken_now = retire_valid && retire_ready;
     if (!core_rst_n && retire_ready) fail("retire_ready is 1 at an edge in core reset");
+    retire_idle = retire_valid ? 0 : retire_idle + 1;
+    if (retire_idle > 100 && settled && core_rst_n && !retire_ready) fail("retire_ready is 0 with the retire queue drained");
     if (taken_now && retire_ijmp_valid) busy = 1'b1;
+    taken_last = taken_now;
     if (taken_now && rt_from_file) begin
       if (retire_ijmp_valid) begin
         rate_jumps++;
@@ -321,11 +331,15 @@ module nikau_itp_tb;
       low_stretch = 0;
     end
 
+  end
+
+  always @(negedge core_clk) begin
+    logic [127:0] junk;
     if (rt_next < rt_end) begin
       drive_retire(rt_mem[rt_next]);
       rt_from_file <= 1'b1;
     end else if (bg_retire) begin
-      if (taken_now || !retire_valid || rt_from_file) begin
+      if (taken_last || !retire_valid || rt_from_file) begin
         junk = {random32(), random32(), random32(), random32()};
         drive_retire(junk[RT_WIDTH-1:0]);
         retire_ijmp_valid <= random32() % 4 != 0;
@@ -336,6 +350,7 @@ module nikau_itp_tb;
       retire_valid <= 1'b0;
       rt_from_file <= 1'b0;
     end
+    taken_last = 1'b0;
   end
 
   // OUTPUT MONITOR
@@ -449,20 +464,23 @@ module nikau_itp_tb;
     end
     if (core_rst_n && reset_low_edge >= 0 && reset_high_edge < reset_low_edge) reset_high_edge = edge_count;
     since_release = edge_count - reset_high_edge;
-    zero_window = core_reset_seen && edge_count > reset_low_edge &&
+    zero_window = core_reset_seen && edge_count > reset_low_edge + longint'(RESET_SETTLE) &&
                   (!core_rst_n || reset_high_edge < reset_low_edge || since_release <= longint'(ZERO_WINDOW));
     if (core_reset_seen && (!core_rst_n || reset_high_edge < reset_low_edge || since_release < longint'(INIT_CYCLES)))
       now.mode = 2'(MODE_FREE);
     if (core_reset_seen && (!core_rst_n || reset_high_edge < reset_low_edge || since_release < longint'(INIT_CYCLES))
         && retire_ready)
       fail("retire_ready is 1 before initialization can have ended");
+    settled = core_reset_seen && core_rst_n && reset_high_edge > reset_low_edge && since_release > 300;
+    if (core_reset_seen && edge_count > reset_low_edge + 1 && scan_out != '0)
+      fail($sformatf("scan_out %h outside scan test", scan_out));
 
     ring[int'(edge_count % 16)] = now;
 
     // outputs of the lookup that the capture registers took six edges ago
     if (zero_window) begin
       if (outputs_word() != '0) fail($sformatf("prediction outputs %h in reset or initialization", outputs_word()));
-    end else if (core_reset_seen && edge_count > reset_low_edge + 1) begin
+    end else if (core_reset_seen && edge_count > reset_low_edge + longint'(RESET_SETTLE)) begin
       check_sample(ring[int'((edge_count - LATENCY) % 16)]);
     end
 
@@ -681,7 +699,8 @@ module nikau_itp_tb;
     if (verbose) $display("%0.3f ns edge %0d: command %0d %h %h %h %h, %0d checked", $realtime, edge_count, op, a, b, c, d, exact_checks);
     case (op)
       CMD_LOOKUP: begin
-        @(negedge core_clk);
+        @(posedge core_clk);
+        #0.1;
         lk_next = int'(a);
         lk_end = int'(a + b);
         lk_playing = 1'b1;
@@ -689,7 +708,8 @@ module nikau_itp_tb;
         wait_core(LATENCY + 4);
       end
       CMD_RETIRE: begin
-        @(negedge core_clk);
+        @(posedge core_clk);
+        #0.1;
         rate_jumps = 0;
         rate_window_jumps = 0;
         low_stretch_max = 0;
@@ -705,7 +725,8 @@ module nikau_itp_tb;
         finish_rate();
       end
       CMD_BG_LOOKUP: begin
-        @(negedge core_clk);
+        @(posedge core_clk);
+        #0.1;
         bg_lookup = int'(a);
         bg_first = int'(b);
         bg_count = c == 0 ? 1 : int'(c);
