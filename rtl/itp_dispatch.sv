@@ -9,7 +9,8 @@ module itp_dispatch #(
   input  logic            head_valid,
   input  logic [511:0]    head_hist,
   input  logic [46:0]     head_pc,
-  input  logic [46:0]     head_target,
+  input  logic [31:0]     head_upper,
+  input  logic [14:0]     head_offset,
   input  logic [7:0][1:0] head_op,
   output logic            dequeue,
   output logic [31:0]     region_search,
@@ -28,14 +29,12 @@ module itp_dispatch #(
   localparam int CREDIT_BITS = $clog2(UPDQ_DEPTH + 1);
 
   // CREDIT RETURN CAPTURE
+  // Captured with no logic in front, because the wire from the partitions takes the cycle. The
+  // counters ignore it in reset, and the partitions return nothing while they are in reset.
   logic [7:0] credit_return;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      credit_return <= 8'd0;
-    end else begin
-      credit_return <= table_credit;
-    end
+    credit_return <= table_credit;
   end
 
   // DISPATCH DECISION
@@ -56,7 +55,7 @@ module itp_dispatch #(
   assign credit_ok = (addressed & ~has_credit) == 8'd0;
   assign send = head_valid & train_enable & credit_ok;
   assign dequeue = head_valid & (credit_ok | ~train_enable);
-  assign region_search = head_target[46:15];
+  assign region_search = head_upper;
   assign region_allocate = send & ~region_hit;
 
   // CREDITS
@@ -96,7 +95,7 @@ module itp_dispatch #(
     up_hist <= head_hist;
     up_pc <= head_pc;
     up_region <= region_hit ? region_index : region_allocate_index;
-    up_offset <= head_target[14:0];
+    up_offset <= head_offset;
   end
 
   // CHECKS

@@ -13,8 +13,9 @@ module itp_retire_queue (
   output logic            head_valid,
   output logic [511:0]    head_hist,
   output logic [46:0]     head_pc,
-  output logic [46:0]     head_target,
-  output logic [7:0][1:0] head_op
+  output logic [31:0]     head_upper,       // registered
+  output logic [14:0]     head_offset,
+  output logic [7:0][1:0] head_op           // registered
 );
 
   logic [3:0][511:0]    entry_hist;
@@ -23,10 +24,12 @@ module itp_retire_queue (
   logic [3:0][7:0][1:0] entry_op;
   logic [1:0]           write_pointer;
   logic [1:0]           read_pointer;
+  logic [1:0]           next_read_pointer;
   logic [2:0]           count;
 
   // POINTERS AND COUNT
   assign count_next = count + 3'(enqueue) - 3'(dequeue);
+  assign next_read_pointer = read_pointer + 2'(dequeue);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -35,11 +38,9 @@ module itp_retire_queue (
       count <= 3'd0;
     end else begin
       count <= count_next;
+      read_pointer <= next_read_pointer;
       if (enqueue) begin
         write_pointer <= write_pointer + 2'd1;
-      end
-      if (dequeue) begin
-        read_pointer <= read_pointer + 2'd1;
       end
     end
   end
@@ -74,11 +75,22 @@ module itp_retire_queue (
   end
 
   // HEAD
+  // The region key and the operations of the next head are registered a cycle ahead, so that the
+  // region search and the credit check start from flops rather than behind the read pointer's mux.
+  always_ff @(posedge clk) begin
+    if (count == 3'(dequeue)) begin
+      head_upper <= enqueue_target[46:15];
+      head_op <= enqueue_op;
+    end else begin
+      head_upper <= entry_target[next_read_pointer][46:15];
+      head_op <= entry_op[next_read_pointer];
+    end
+  end
+
   assign head_valid = count != 3'd0;
   assign head_hist = entry_hist[read_pointer];
   assign head_pc = entry_pc[read_pointer];
-  assign head_target = entry_target[read_pointer];
-  assign head_op = entry_op[read_pointer];
+  assign head_offset = entry_target[read_pointer][14:0];
 
   // CHECKS
   queue_never_overflows: assert property (@(posedge clk) disable iff (!reset_n) count_next <= 3'd4);

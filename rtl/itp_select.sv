@@ -64,64 +64,89 @@ module itp_select (
   end
 
   // PROVIDER AND ALTERNATE
-  logic [1:0][7:0]  provider_onehot;
-  logic [1:0][7:0]  alternate_onehot;
-  logic [1:0][7:0]  lesser_hit;
-  logic [1:0]       any_hit;
-  logic [1:0][2:0]  provider;
-  logic [1:0]       use_alternate;
-  logic [1:0][4:0]  provider_region;
-  logic [1:0][4:0]  alternate_region;
-  logic [1:0][14:0] provider_offset;
-  logic [1:0][14:0] alternate_offset;
-  logic [1:0][4:0]  chosen_region;
-  logic [1:0][14:0] chosen_offset;
-  logic [1:0][31:0] chosen_upper;
-  logic [1:0]       show;
-  logic [1:0]       predict;
+  // The region table is read for the provider and the alternate at once, each through a one-hot
+  // select built from decoded region indices, and the weak-provider choice comes last.
+  logic [1:0][7:0]       provider_onehot;
+  logic [1:0][7:0]       alternate_onehot;
+  logic [1:0][7:0]       longer_hits;
+  logic [1:0][7:0]       two_longer_hits;
+  logic [1:0][7:0][31:0] region_decode;
+  logic [1:0][31:0]      provider_region_onehot;
+  logic [1:0][31:0]      alternate_region_onehot;
+  logic [1:0]            any_hit;
+  logic [1:0][2:0]       provider;
+  logic [1:0]            use_alternate;
+  logic [1:0][14:0]      provider_offset;
+  logic [1:0][14:0]      alternate_offset;
+  logic [1:0][31:0]      provider_upper;
+  logic [1:0][31:0]      alternate_upper;
+  logic [1:0][46:0]      target;
+  logic [1:0]            show;
+  logic [1:0][7:0][14:0] shown_offset;
 
+  // A lookup that is invalid or not shown reads no region and no offset, so its target comes out 0
+  // without a gate behind the select.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      show[p] = valid_edge5[p] & pred_enable;
       for (int t = 0; t < 8; t++) begin
         provider_onehot[p][t] = hit[p][t] & ((hit[p] & (8'hfe << t)) == 8'h00);
+        shown_offset[p][t] = show[p] ? offset[p][t] : 15'd0;
+        for (int r = 0; r < 32; r++) begin
+          region_decode[p][t][r] = show[p] & (region[p][t] == 5'(r));
+        end
       end
 
-      lesser_hit[p] = hit[p] & ~provider_onehot[p];
-
+      // The alternate is the hit with exactly one longer hit, found without waiting for the provider.
       for (int t = 0; t < 8; t++) begin
-        alternate_onehot[p][t] = lesser_hit[p][t] & ((lesser_hit[p] & (8'hfe << t)) == 8'h00);
+        longer_hits[p][t] = 1'b0;
+        two_longer_hits[p][t] = 1'b0;
+        for (int u = t + 1; u < 8; u++) begin
+          longer_hits[p][t] = longer_hits[p][t] | hit[p][u];
+          for (int v = u + 1; v < 8; v++) begin
+            two_longer_hits[p][t] = two_longer_hits[p][t] | (hit[p][u] & hit[p][v]);
+          end
+        end
+        alternate_onehot[p][t] = hit[p][t] & longer_hits[p][t] & ~two_longer_hits[p][t];
       end
 
       any_hit[p] = |hit[p];
 
       provider[p] = 3'd0;
-      provider_region[p] = 5'd0;
       provider_offset[p] = 15'd0;
-      alternate_region[p] = 5'd0;
       alternate_offset[p] = 15'd0;
+      provider_region_onehot[p] = 32'd0;
+      alternate_region_onehot[p] = 32'd0;
       use_alternate[p] = 1'b0;
       for (int t = 0; t < 8; t++) begin
         if (provider_onehot[p][t]) begin
           provider[p] = provider[p] | 3'(t);
-          provider_region[p] = provider_region[p] | region[p][t];
-          provider_offset[p] = provider_offset[p] | offset[p][t];
+          provider_offset[p] = provider_offset[p] | shown_offset[p][t];
+          provider_region_onehot[p] = provider_region_onehot[p] | region_decode[p][t];
           use_alternate[p] = use_alternate[p] | (conf[p][t] == 2'd0);
         end
         if (alternate_onehot[p][t]) begin
-          alternate_region[p] = alternate_region[p] | region[p][t];
-          alternate_offset[p] = alternate_offset[p] | offset[p][t];
+          alternate_offset[p] = alternate_offset[p] | shown_offset[p][t];
+          alternate_region_onehot[p] = alternate_region_onehot[p] | region_decode[p][t];
+        end
+      end
+
+      provider_upper[p] = 32'd0;
+      alternate_upper[p] = 32'd0;
+      for (int r = 0; r < 32; r++) begin
+        if (provider_region_onehot[p][r]) begin
+          provider_upper[p] = provider_upper[p] | region_upper[r];
+        end
+        if (alternate_region_onehot[p][r]) begin
+          alternate_upper[p] = alternate_upper[p] | region_upper[r];
         end
       end
 
       // Weak provider: its confidence is 0 and a shorter table also hit.
       use_alternate[p] = use_alternate[p] & (|alternate_onehot[p]);
 
-      chosen_region[p] = use_alternate[p] ? alternate_region[p] : provider_region[p];
-      chosen_offset[p] = use_alternate[p] ? alternate_offset[p] : provider_offset[p];
-      chosen_upper[p] = region_upper[chosen_region[p]];
-
-      show[p] = valid_edge5[p] & pred_enable;
-      predict[p] = show[p] & any_hit[p];
+      // With no hit both one-hot selects are empty, so the target is already 0.
+      target[p] = use_alternate[p] ? {alternate_upper[p], alternate_offset[p]} : {provider_upper[p], provider_offset[p]};
     end
   end
 
@@ -134,9 +159,9 @@ module itp_select (
       pred_meta0 <= 12'd0;
       pred_meta1 <= 12'd0;
     end else begin
-      pred_valid <= predict;
-      pred_target0 <= predict[0] ? {chosen_upper[0], chosen_offset[0]} : 47'd0;
-      pred_target1 <= predict[1] ? {chosen_upper[1], chosen_offset[1]} : 47'd0;
+      pred_valid <= show & any_hit;
+      pred_target0 <= target[0];
+      pred_target1 <= target[1];
       pred_meta0 <= show[0] ? {skip[0], any_hit[0], provider[0]} : 12'd0;
       pred_meta1 <= show[1] ? {skip[1], any_hit[1], provider[1]} : 12'd0;
     end

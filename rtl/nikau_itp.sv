@@ -79,20 +79,30 @@ module nikau_itp (
     .q         (core_alive)
   );
 
-  // TABLE RESET AND INITIALIZATION
-  logic       table_reset_n;
+  // LOGIC RESET
+  // The hub and the partitions reset synchronously from a register of the synchronized reset, which
+  // gives the reset tree a full cycle. The retire port is gated by the synchronizer itself, so it
+  // stops taking groups as soon as the reset pin is asserted.
+  logic logic_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    logic_reset_n <= core_reset_n;
+  end
+
+  // TABLE INITIALIZATION
   logic [7:0] table_ready;
   logic [7:0] table_ready_seen;
   logic       init_done;
 
+  // The partitions' ready bits are captured with no logic in front, because their wire takes the cycle.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      table_reset_n <= 1'b0;
-      table_ready_seen <= 8'd0;
+    table_ready_seen <= table_ready;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!logic_reset_n) begin
       init_done <= 1'b0;
     end else begin
-      table_reset_n <= 1'b1;
-      table_ready_seen <= table_ready;
       init_done <= &table_ready_seen;
     end
   end
@@ -155,7 +165,7 @@ module nikau_itp (
 
   itp_config_receive u_config_receive (
     .clk          (core_clk),
-    .reset_n      (core_reset_n),
+    .reset_n      (logic_reset_n),
     .scan_en      (scan_en),
     .request      (config_request),
     .snapshot     (config_snapshot),
@@ -175,7 +185,7 @@ module nikau_itp (
 
   itp_fetch_capture u_fetch_capture (
     .clk             (core_clk),
-    .reset_n         (core_reset_n),
+    .reset_n         (logic_reset_n),
     .scan_en         (scan_en),
     .fetch_valid     (fetch_valid),
     .fetch_pc0       (fetch_pc0),
@@ -204,7 +214,7 @@ module nikau_itp (
 
   itp_select u_select (
     .clk           (core_clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (logic_reset_n),
     .pred_enable   (core_pred_enable),
     .lookup_valid  (lookup_valid),
     .table_hit     (table_hit),
@@ -235,12 +245,13 @@ module nikau_itp (
   logic            head_valid;
   logic [511:0]    head_hist;
   logic [46:0]     head_pc;
-  logic [46:0]     head_target;
+  logic [31:0]     head_upper;
+  logic [14:0]     head_offset;
   logic [7:0][1:0] head_op;
 
   itp_retire u_retire (
     .clk               (core_clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (logic_reset_n),
     .scan_en           (scan_en),
     .init_done         (init_done),
     .retire_valid      (retire_valid),
@@ -267,7 +278,7 @@ module nikau_itp (
 
   itp_retire_queue u_retire_queue (
     .clk            (core_clk),
-    .reset_n        (core_reset_n),
+    .reset_n        (logic_reset_n),
     .scan_en        (scan_en),
     .enqueue        (enqueue),
     .enqueue_hist   (enqueue_hist),
@@ -279,7 +290,8 @@ module nikau_itp (
     .head_valid     (head_valid),
     .head_hist      (head_hist),
     .head_pc        (head_pc),
-    .head_target    (head_target),
+    .head_upper     (head_upper),
+    .head_offset    (head_offset),
     .head_op        (head_op)
   );
 
@@ -298,7 +310,7 @@ module nikau_itp (
 
   itp_region_table u_region_table (
     .clk            (core_clk),
-    .reset_n        (core_reset_n),
+    .reset_n        (logic_reset_n),
     .scan_en        (scan_en),
     .search_upper   (region_search),
     .search_hit     (region_hit),
@@ -310,13 +322,14 @@ module nikau_itp (
 
   itp_dispatch #(.UPDQ_DEPTH(UPDQ_DEPTH)) u_dispatch (
     .clk                   (core_clk),
-    .reset_n               (core_reset_n),
+    .reset_n               (logic_reset_n),
     .scan_en               (scan_en),
     .train_enable          (core_train_enable),
     .head_valid            (head_valid),
     .head_hist             (head_hist),
     .head_pc               (head_pc),
-    .head_target           (head_target),
+    .head_upper            (head_upper),
+    .head_offset           (head_offset),
     .head_op               (head_op),
     .dequeue               (dequeue),
     .region_search         (region_search),
@@ -348,9 +361,13 @@ module nikau_itp (
 
   assign scan_out[16] = 1'b0;
 
+  // CHECKS
+  no_retire_in_reset: assert property (@(posedge core_clk) !(retire_valid && retire_ready) || (core_reset_n && logic_reset_n));
+  no_apb_in_reset: assert property (@(posedge apb_clk) !(apb_psel && apb_penable && apb_pready) || apb_reset_n);
+
   itp_table u_table0 (
     .core_clk     (core_clk),
-    .rst_n        (table_reset_n),
+    .rst_n        (logic_reset_n),
     .scan_en      (scan_en),
     .scan_in      (table_scan_in[0]),
     .scan_out     (table_scan_out[0]),
@@ -380,7 +397,7 @@ module nikau_itp (
 
   itp_table u_table1 (
     .core_clk     (core_clk),
-    .rst_n        (table_reset_n),
+    .rst_n        (logic_reset_n),
     .scan_en      (scan_en),
     .scan_in      (table_scan_in[1]),
     .scan_out     (table_scan_out[1]),
@@ -410,7 +427,7 @@ module nikau_itp (
 
   itp_table u_table2 (
     .core_clk     (core_clk),
-    .rst_n        (table_reset_n),
+    .rst_n        (logic_reset_n),
     .scan_en      (scan_en),
     .scan_in      (table_scan_in[2]),
     .scan_out     (table_scan_out[2]),
@@ -440,7 +457,7 @@ module nikau_itp (
 
   itp_table u_table3 (
     .core_clk     (core_clk),
-    .rst_n        (table_reset_n),
+    .rst_n        (logic_reset_n),
     .scan_en      (scan_en),
     .scan_in      (table_scan_in[3]),
     .scan_out     (table_scan_out[3]),
@@ -470,7 +487,7 @@ module nikau_itp (
 
   itp_table u_table4 (
     .core_clk     (core_clk),
-    .rst_n        (table_reset_n),
+    .rst_n        (logic_reset_n),
     .scan_en      (scan_en),
     .scan_in      (table_scan_in[4]),
     .scan_out     (table_scan_out[4]),
@@ -500,7 +517,7 @@ module nikau_itp (
 
   itp_table u_table5 (
     .core_clk     (core_clk),
-    .rst_n        (table_reset_n),
+    .rst_n        (logic_reset_n),
     .scan_en      (scan_en),
     .scan_in      (table_scan_in[5]),
     .scan_out     (table_scan_out[5]),
@@ -530,7 +547,7 @@ module nikau_itp (
 
   itp_table u_table6 (
     .core_clk     (core_clk),
-    .rst_n        (table_reset_n),
+    .rst_n        (logic_reset_n),
     .scan_en      (scan_en),
     .scan_in      (table_scan_in[6]),
     .scan_out     (table_scan_out[6]),
@@ -560,7 +577,7 @@ module nikau_itp (
 
   itp_table u_table7 (
     .core_clk     (core_clk),
-    .rst_n        (table_reset_n),
+    .rst_n        (logic_reset_n),
     .scan_en      (scan_en),
     .scan_in      (table_scan_in[7]),
     .scan_out     (table_scan_out[7]),
