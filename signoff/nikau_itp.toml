@@ -54,6 +54,26 @@ modes = ["func"]
 reason = "asserted asynchronously and released through a two-flop synchronizer of each clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_config_send.request*"]
+reason = "configuration request, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_receive.acknowledge*"]
+reason = "acknowledge of the four-phase configuration transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["init_done*"]
+reason = "INIT_DONE status level, read over APB"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_send.snapshot*"]
+reason = "the snapshot is held while the request is high and captured on the synchronized request"
+
+[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
