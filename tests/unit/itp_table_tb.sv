@@ -1,8 +1,9 @@
 // Unit test of one itp_table partition against an in-order table model.
 `timescale 1ns/1ps
-module itp_table_tb;
+module itp_table_tb #(
+  parameter int DEPTH = 16
+);
 
-  localparam int DEPTH = 16;
   localparam int POOL = 48;
 
   // DUT PORTS
@@ -34,7 +35,9 @@ module itp_table_tb;
 
   always #0.625 core_clk = ~core_clk;
 
-  itp_table dut (
+  itp_table #(
+    .UPDQ_DEPTH (DEPTH)
+  ) dut (
     .core_clk     (core_clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
@@ -357,7 +360,7 @@ module itp_table_tb;
     end
     idle(3);
     in_init = 1'b0;
-    $display("rs_ready after %0d cycles", first_ready);
+    $display("queue depth %0d, rs_ready after %0d cycles", DEPTH, first_ready);
     if (first_ready < 128 || first_ready > 134) begin
       $display("ERROR: initialization took %0d cycles", first_ready);
       errors++;
