@@ -283,7 +283,7 @@ module itp_table #(
       needs_read[b] = head_valid[b] && !merge[b];
       write_back[b] = dirty[b] && (force_q[b] || bank_free[b]);
       forced_read[b] = force_q[b] && !dirty[b] && needs_read[b];
-      can_go[b] = !init_q && ((head_valid[b] && merge[b]) || (needs_read[b] && !dirty[b] && bank_free[b] && !force_q[b]));
+      can_go[b] = !init_q && (merge[b] || (needs_read[b] && !dirty[b] && bank_free[b] && !force_q[b]));
     end
   end
 
