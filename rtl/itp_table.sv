@@ -357,9 +357,6 @@ module itp_table #(
     end
   end
 
-  // A credit returns in the cycle that the departing update is applied.
-  assign up_credit = apply_valid_q;
-
   assign apply_source = apply_fill_q ? sram_read_data[apply_bank_q] : set_data[apply_bank_q][apply_set_q];
 
   // The queue holds the raw update tag, so its zero check stays off the enqueue path.
@@ -480,16 +477,19 @@ module itp_table #(
     end
   end
 
+  // up_credit equals the apply stage's valid bit but keeps a register of its own, so the port sees one load.
   always_ff @(posedge core_clk) begin
     if (!rst_n_q) begin
       rs_hit <= '0;
       rs_skip <= '0;
       rs_ready <= 1'b0;
+      up_credit <= 1'b0;
     end
     else begin
       rs_hit <= result_hit;
       rs_skip <= lookup_skip_q;
       rs_ready <= !init_q;
+      up_credit <= |grant;
     end
   end
 
