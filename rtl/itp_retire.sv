@@ -15,6 +15,7 @@ module itp_retire (
   input  logic               retire_mispredict,
   input  logic [11:0]        retire_meta,
   output logic               ready,              // registered, gated by the reset outside
+  input  logic               port_ready,         // retire_ready as the port shows it
   input  logic [2:0]         queue_count_next,
   output logic               enqueue,
   output logic [511:0]       enqueue_hist,
@@ -43,7 +44,7 @@ module itp_retire (
     if (!reset_n) begin
       group_valid <= 1'b0;
     end else begin
-      group_valid <= retire_valid & ready;
+      group_valid <= retire_valid & port_ready;
     end
   end
 
@@ -132,7 +133,7 @@ module itp_retire (
   // Ready promises room for one more jump in the queue or the input stage, counting a jump taken at this edge.
   logic jump_taken;
 
-  assign jump_taken = retire_valid & ready & retire_ijmp_valid;
+  assign jump_taken = retire_valid & port_ready & retire_ijmp_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

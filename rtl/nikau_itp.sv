@@ -265,6 +265,7 @@ module nikau_itp (
     .retire_mispredict (retire_mispredict),
     .retire_meta       (retire_meta),
     .ready             (retire_ready_registered),
+    .port_ready        (retire_ready),
     .queue_count_next  (queue_count_next),
     .enqueue           (enqueue),
     .enqueue_hist      (enqueue_hist),
