@@ -654,6 +654,7 @@ def conflict(case):
         jumps.append((table, pc, history, target))
     case.play_retires(first)
     case.settle()
+    case.check_probe(jumps[3][1], jumps[3][2])
     case.check_block([(pc, history) for _, pc, history, _ in jumps], variants=1)
 
     # a bank conflict in every table

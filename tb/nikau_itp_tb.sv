@@ -284,6 +284,8 @@ module nikau_itp_tb;
   int rate_jumps = 0;
   longint rate_start_edge = 0;
   longint rate_last_edge = 0;
+  realtime rate_start_time = 0.0;
+  realtime rate_last_time = 0.0;
   int rate_window_jumps = 0;
   int low_stretch = 0;
   int low_stretch_max = 0;
@@ -316,9 +318,13 @@ module nikau_itp_tb;
     if (taken_now && rt_from_file) begin
       if (retire_ijmp_valid) begin
         rate_jumps++;
-        if (rate_jumps == rate_warm) rate_start_edge = edge_count;
+        if (rate_jumps == rate_warm) begin
+          rate_start_edge = edge_count;
+          rate_start_time = $realtime;
+        end
         if (rate_jumps > rate_warm) begin
           rate_last_edge = edge_count;
+          rate_last_time = $realtime;
           rate_window_jumps = rate_jumps - rate_warm;
         end
       end
@@ -679,7 +685,11 @@ module nikau_itp_tb;
     rate = int'((longint'(rate_window_jumps) * 1000) / (rate_last_edge - rate_start_edge));
     $display("training rate: %0d jumps in %0d cycles, longest retire_ready low %0d cycles",
              rate_window_jumps, rate_last_edge - rate_start_edge, low_stretch_max);
-    if (rate_print) $display("FIGURE train_updates_per_kcycle %0d", rate);
+    if (rate_print) begin
+      $display("FIGURE train_updates_per_kcycle %0d", rate);
+      $display("FIGURE steady_start_ns %0d", longint'(rate_start_time));
+      $display("FIGURE steady_end_ns %0d", longint'(rate_last_time));
+    end
     if (rate < rate_min) fail($sformatf("training rate %0d below %0d per 1000 cycles", rate, rate_min));
     if (rate_max_low != 0 && low_stretch_max > rate_max_low)
       fail($sformatf("retire_ready stayed low for %0d cycles", low_stretch_max));
