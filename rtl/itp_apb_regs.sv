@@ -68,8 +68,8 @@ module itp_apb_regs (
     end
   end
 
-  // The response registers load in every cycle of a transfer and have no reset, so that a transfer
-  // held through the end of an APB reset completes with the right response at the first ready edge.
+  // The response registers load in every cycle and have no reset, so that a transfer held through
+  // the end of an APB reset completes with the right response at the first ready edge.
   always_ff @(posedge clk) begin
     pslverr <= psel & error;
     prdata <= (psel && !pwrite && !error) ? read_value : 32'd0;
