@@ -22,7 +22,8 @@ UTILIZATION_PCT = 52.0             # partition starting utilization
 UTILIZATION_TOLERANCE_PCT = 1.5    # rounding of the outline to whole row pairs
 CHANNEL_MAX_UM = 12.0
 REGION_MIN_UM = 30.0               # a wider gap between partitions is the hub or the band, not a channel
-KEEPOUT_UM = 2.0                   # no standard cell this close to a macro
+KEEPOUT_UM = {PARTITION: 2.0,      # no standard cell this close to an SRAM, whose pins need repair room
+              TOP: 1.0}            # nor this close to a partition at the top
 TOP_LAYER = {PARTITION: "M6", TOP: "M7"}
 PARTITION_PIN_LAYERS = {"M3", "M5"}
 PARTITION_ORIENTATIONS = {"N", "FS"}   # R0 and MX
@@ -145,30 +146,34 @@ def check_utilization(report, layout, macros, synth):
     print(f"     placed cells and macros now fill {100.0 * placed / core_area:.1f}% of the core")
 
 
-def check_keepouts(report, layout, macros):
+def check_keepouts(report, layout, macros, keepout, legal):
+    """Rows must stop short of every macro; once placement is legal, so must every cell."""
     units = layout.units
     blocks = [c for c in layout.components if macros.get(c["master"], {}).get("class", "").startswith("BLOCK")]
-    if not blocks:
-        report.item(False, "keepouts", "no macro found")
+    if not blocks or not layout.rows:
+        report.item(False, "keepouts", f"{len(blocks)} macros and {len(layout.rows)} rows found")
         return
     boxes = [(c["name"], box_of(c, macros, units)) for c in blocks]
-    closest = {}
-    for component in layout.components:
-        if component["status"] not in ("PLACED", "FIXED") or component in blocks:
-            continue
-        cell = box_of(component, macros, units)
-        if cell is None:
-            continue
-        for name, box in boxes:
-            distance = gap(cell, box)
-            if distance < KEEPOUT_UM - 1e-3 and distance < closest.get(name, (KEEPOUT_UM, ""))[0]:
-                closest[name] = (distance, component["name"])
+    heights = sorted({row["y"] for row in layout.rows})
+    pitch = min((b - a for a, b in zip(heights, heights[1:])), default=0) / units
+    shapes = []
+    for row in layout.rows:
+        x0, y0 = row["x"] / units, row["y"] / units
+        shapes.append((f"row at ({x0:.2f}, {y0:.2f})", (x0, y0, x0 + row["count"] * row["step"] / units, y0 + pitch)))
+    if legal:
+        for component in layout.components:
+            if component["status"] in ("PLACED", "FIXED") and not any(component is block for block in blocks):
+                box = box_of(component, macros, units)
+                if box is not None:
+                    shapes.append((component["name"], box))
     for name, box in boxes:
-        if name in closest:
-            distance, cell = closest[name]
-            report.item(False, f"keepout/{name}", f"{cell} lies {distance:.2f} um from it (at least {KEEPOUT_UM:g})")
+        near = [(gap(shape, box), label) for label, shape in shapes if gap(shape, box) < keepout - 1e-3]
+        if near:
+            distance, label = min(near)
+            report.item(False, f"keepout/{name}", f"{label} lies {distance:.2f} um from it (at least {keepout:g})")
         else:
-            report.item(True, f"keepout/{name}", f"no standard cell within {KEEPOUT_UM:g} um")
+            what = "row or placed cell" if legal else "row"
+            report.item(True, f"keepout/{name}", f"no {what} within {keepout:g} um")
 
 
 def check_partition_pins(report, layout):
@@ -357,6 +362,7 @@ def check_chains(report, level, settings, layout, macros):
             report.item(False, name, f"scan_in[{chain}] drives nothing")
             continue
         flops = 0
+        segments = 0
         clocks = set()
         end = None
         problem = None
@@ -369,11 +375,13 @@ def check_chains(report, level, settings, layout, macros):
             if instance == "PIN":
                 end = pin
                 break
-            if instance in on_chain:
-                problem = f"{instance} is reached twice"
+            element = (instance, pin) if masters[instance] == PARTITION else instance
+            if element in on_chain:
+                problem = f"{instance} {pin} is reached twice"
                 break
-            on_chain.add(instance)
+            on_chain.add(element)
             if masters[instance] == PARTITION:
+                segments += 1
                 clocks.add(root_clock(instance, "core_clk"))
                 index = pin[len("scan_in"):]
                 net = net_of.get((instance, f"scan_out{index}"))
@@ -390,7 +398,8 @@ def check_chains(report, level, settings, layout, macros):
         if problem is None and clocks != {clock}:
             problem = f"clocked by {', '.join(sorted(str(c) for c in clocks))}, not {clock} alone"
         report.item(problem is None, name,
-                    problem or f"scan_in[{chain}] to scan_out[{chain}] through {flops} flops on {clock}")
+                    problem or f"scan_in[{chain}] to scan_out[{chain}] through {flops} flops"
+                    + (f" and {segments} partition chains" if segments else "") + f" on {clock}")
 
     scan_flops = {c["name"] for c in layout.components if c["master"].startswith("SDF")}
     missing = sorted(scan_flops - on_chain)
@@ -417,6 +426,7 @@ def main():
     parser.add_argument("--synth", help="the level's synthesized netlist, for the starting utilization")
     parser.add_argument("--tech", default="build/tech/tech.mk", help="the flow's list of kit files")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files (a partition's abstract)")
+    parser.add_argument("--legal", action="store_true", help="placement is legalized, so every cell is held too")
     args = parser.parse_args()
 
     report = Report()
@@ -436,13 +446,13 @@ def main():
             check_utilization(report, layout, macros, args.synth)
         else:
             report.item(False, "utilization", "no synthesized netlist given")
-        check_keepouts(report, layout, macros)
+        check_keepouts(report, layout, macros, KEEPOUT_UM[PARTITION], args.legal)
         pin_side = check_partition_pins(report, layout)
         check_partition_macros(report, layout, macros, pin_side)
     else:
         check_top_pins(report, layout)
         check_top_partitions(report, layout, macros)
-        check_keepouts(report, layout, macros)
+        check_keepouts(report, layout, macros, KEEPOUT_UM[TOP], args.legal)
     check_layers(report, args.level, settings, layout)
     check_chains(report, args.level, settings, layout, macros)
 

@@ -35,9 +35,9 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "itp_table"
-lef = "build/itp_table/itp_table.lef"
+lef = "build/itp_table/views/itp_table.lef"
 gds = "build/itp_table/final.gds"
-lib = { slow = "build/itp_table/itp_table_slow.lib", typical = "build/itp_table/itp_table_typical.lib", fast = "build/itp_table/itp_table_fast.lib" }
+lib = { slow = "build/itp_table/views/itp_table_SS.lib", typical = "build/itp_table/views/itp_table_TT.lib", fast = "build/itp_table/views/itp_table_FF.lib" }
 
 # SCAN
 [[inserted]]
