@@ -36,7 +36,7 @@ def fold(history, pc, length):
         fold8 ^= value & 0xFF
         value >>= 8
     index = fold9 ^ (pc & 0x1FF) ^ ((pc >> 9) & 0x1FF)
-    raw = fold8 ^ ((pc >> 18) & 0x1FF) ^ ((pc >> 27) & 0x1FF)
+    raw = fold8 ^ ((pc >> 18) & 0x1FF) ^ ((pc >> 27) & 0x1FF) ^ ((pc >> 36) & 0x1FF) ^ ((pc >> 45) & 0x3)
     tag = raw if raw else 1
     return index, tag, raw
 

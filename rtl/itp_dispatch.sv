@@ -1,6 +1,6 @@
 // Update dispatch: region lookup, per-partition credits and the update payload to all tables.
 module itp_dispatch #(
-  parameter int UPDQ_DEPTH = 16
+  parameter int UPDQ_DEPTH = 24
 ) (
   input  logic            clk,
   input  logic            reset_n,
@@ -8,7 +8,7 @@ module itp_dispatch #(
   input  logic            train_enable,
   input  logic            head_valid,
   input  logic [511:0]    head_hist,
-  input  logic [46:0]     head_pc,
+  input  logic [17:0]     head_pc,
   input  logic [31:0]     head_upper,
   input  logic [14:0]     head_offset,
   input  logic [7:0][1:0] head_op,
@@ -21,7 +21,7 @@ module itp_dispatch #(
   input  logic [7:0]      table_credit,
   output logic [7:0][1:0] up_op,
   output logic [511:0]    up_hist,
-  output logic [46:0]     up_pc,
+  output logic [17:0]     up_pc,
   output logic [4:0]      up_region,
   output logic [14:0]     up_offset
 );

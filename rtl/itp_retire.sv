@@ -19,7 +19,7 @@ module itp_retire (
   input  logic [2:0]         queue_count_next,
   output logic               enqueue,
   output logic [511:0]       enqueue_hist,
-  output logic [46:0]        enqueue_pc,
+  output logic [17:0]        enqueue_pc,
   output logic [46:0]        enqueue_target,
   output logic [7:0][1:0]    enqueue_op
 );
@@ -35,7 +35,7 @@ module itp_retire (
   logic [3:0]  group_fp1;
   logic        group_ijmp_valid;
   logic        group_ijmp_slot;
-  logic [46:0] group_pc;
+  logic [17:0] group_pc;
   logic [46:0] group_target;
   logic        group_mispredict;
   logic [11:0] group_meta;
@@ -48,13 +48,20 @@ module itp_retire (
     end
   end
 
+  logic [17:0] retire_pc_hash;
+
+  itp_pc_hash u_pc_hash (
+    .pc   (retire_pc),
+    .hash (retire_pc_hash)
+  );
+
   always_ff @(posedge clk) begin
     group_taken <= retire_taken;
     group_fp0 <= retire_fp0;
     group_fp1 <= retire_fp1;
     group_ijmp_valid <= retire_ijmp_valid;
     group_ijmp_slot <= retire_ijmp_slot;
-    group_pc <= retire_pc;
+    group_pc <= retire_pc_hash;
     group_target <= retire_target;
     group_mispredict <= retire_mispredict;
     group_meta <= retire_meta;

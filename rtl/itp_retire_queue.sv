@@ -5,21 +5,21 @@ module itp_retire_queue (
   input  logic            scan_en,
   input  logic            enqueue,
   input  logic [511:0]    enqueue_hist,
-  input  logic [46:0]     enqueue_pc,
+  input  logic [17:0]     enqueue_pc,
   input  logic [46:0]     enqueue_target,
   input  logic [7:0][1:0] enqueue_op,
   input  logic            dequeue,
   output logic [2:0]      count_next,
   output logic            head_valid,
   output logic [511:0]    head_hist,
-  output logic [46:0]     head_pc,
+  output logic [17:0]     head_pc,
   output logic [31:0]     head_upper,       // registered
   output logic [14:0]     head_offset,
   output logic [7:0][1:0] head_op           // registered
 );
 
   logic [3:0][511:0]    entry_hist;
-  logic [3:0][46:0]     entry_pc;
+  logic [3:0][17:0]     entry_pc;
   logic [3:0][46:0]     entry_target;
   logic [3:0][7:0][1:0] entry_op;
   logic [1:0]           write_pointer;
@@ -57,7 +57,7 @@ module itp_retire_queue (
     );
 
     logic [511:0]    hist;
-    logic [46:0]     pc;
+    logic [17:0]     pc;
     logic [46:0]     target;
     logic [7:0][1:0] op;
 

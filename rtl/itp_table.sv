@@ -1,6 +1,6 @@
 // Indirect target table partition with its folds, four SRAM banks and update queue.
 module itp_table #(
-  parameter int UPDQ_DEPTH = 16
+  parameter int UPDQ_DEPTH = 24
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -8,14 +8,14 @@ module itp_table #(
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out,
   input  logic [1:0]   lk_valid,
-  input  logic [46:0]  lk_pc0,
-  input  logic [46:0]  lk_pc1,
+  input  logic [17:0]  lk_pc0,
+  input  logic [17:0]  lk_pc1,
   input  logic [511:0] lk_hist,
   input  logic         lk_fp_valid,
   input  logic [3:0]   lk_fp,
   input  logic [1:0]   up_op,
   input  logic [511:0] up_hist,
-  input  logic [46:0]  up_pc,
+  input  logic [17:0]  up_pc,
   input  logic [4:0]   up_region,
   input  logic [14:0]  up_offset,
   input  logic [9:0]   cfg_hist_len,
@@ -40,13 +40,13 @@ module itp_table #(
   logic                 rst_n_q;
   logic [1:0]           lookup_valid_q;
   logic [511:0]         lookup_hist_q;
-  logic [35:0]          lookup_pc0_q;     // the fold reads PC bits 35:0 only
-  logic [35:0]          lookup_pc1_q;
+  logic [17:0]          lookup_pc0_q;     // index term 8:0, tag term 17:9
+  logic [17:0]          lookup_pc1_q;
   logic                 lookup_fp_valid_q;
   logic [3:0]           lookup_fp_q;
   logic [1:0]           update_op_q;
   logic [511:0]         update_hist_q;
-  logic [35:0]          update_pc_q;
+  logic [17:0]          update_pc_q;
   logic [4:0]           update_region_q;
   logic [14:0]          update_offset_q;
   logic [9:0]           hist_len_q;
@@ -109,14 +109,14 @@ module itp_table #(
   end
 
   always_ff @(posedge lookup_clk[4]) begin
-    lookup_pc0_q <= lk_pc0[35:0];
-    lookup_pc1_q <= lk_pc1[35:0];
+    lookup_pc0_q <= lk_pc0;
+    lookup_pc1_q <= lk_pc1;
     lookup_fp_valid_q <= lk_fp_valid;
     lookup_fp_q <= lk_fp;
   end
 
   always_ff @(posedge update_clk[4]) begin
-    update_pc_q <= up_pc[35:0];
+    update_pc_q <= up_pc;
     update_region_q <= up_region;
     update_offset_q <= up_offset;
   end
@@ -186,12 +186,12 @@ module itp_table #(
   assign lookup1_index_fold = lookup_fp_valid_q ? footprint_index_fold : plain_index_fold;
   assign lookup1_tag_fold = lookup_fp_valid_q ? footprint_tag_fold : plain_tag_fold;
 
-  assign lookup_index[0] = plain_index_fold ^ lookup_pc0_q[8:0] ^ lookup_pc0_q[17:9];
-  assign lookup_index[1] = lookup1_index_fold ^ lookup_pc1_q[8:0] ^ lookup_pc1_q[17:9];
-  assign lookup_raw_tag[0] = {1'b0, plain_tag_fold} ^ lookup_pc0_q[26:18] ^ lookup_pc0_q[35:27];
-  assign lookup_raw_tag[1] = {1'b0, lookup1_tag_fold} ^ lookup_pc1_q[26:18] ^ lookup_pc1_q[35:27];
-  assign update_index = update_index_fold ^ update_pc_q[8:0] ^ update_pc_q[17:9];
-  assign update_raw_tag = {1'b0, update_tag_fold} ^ update_pc_q[26:18] ^ update_pc_q[35:27];
+  assign lookup_index[0] = plain_index_fold ^ lookup_pc0_q[8:0];
+  assign lookup_index[1] = lookup1_index_fold ^ lookup_pc1_q[8:0];
+  assign lookup_raw_tag[0] = {1'b0, plain_tag_fold} ^ lookup_pc0_q[17:9];
+  assign lookup_raw_tag[1] = {1'b0, lookup1_tag_fold} ^ lookup_pc1_q[17:9];
+  assign update_index = update_index_fold ^ update_pc_q[8:0];
+  assign update_raw_tag = {1'b0, update_tag_fold} ^ update_pc_q[17:9];
 
   // Tag 0 marks an empty way, so a folded tag of 0 becomes 1.
   always_comb begin

@@ -46,7 +46,7 @@ module nikau_itp (
   output logic         apb_pslverr
 );
 
-  localparam int UPDQ_DEPTH = 16;
+  localparam int UPDQ_DEPTH = 24;
 
   // RESET SYNCHRONIZERS
   logic core_reset_n;
@@ -177,8 +177,8 @@ module nikau_itp (
 
   // LOOKUP CAPTURE
   logic [1:0]   lookup_valid;
-  logic [46:0]  lookup_pc0;
-  logic [46:0]  lookup_pc1;
+  logic [17:0]  lookup_pc0;
+  logic [17:0]  lookup_pc1;
   logic [511:0] lookup_hist;
   logic         lookup_fp_valid;
   logic [3:0]   lookup_fp;
@@ -238,13 +238,13 @@ module nikau_itp (
   logic [2:0]      queue_count_next;
   logic            enqueue;
   logic [511:0]    enqueue_hist;
-  logic [46:0]     enqueue_pc;
+  logic [17:0]     enqueue_pc;
   logic [46:0]     enqueue_target;
   logic [7:0][1:0] enqueue_op;
   logic            dequeue;
   logic            head_valid;
   logic [511:0]    head_hist;
-  logic [46:0]     head_pc;
+  logic [17:0]     head_pc;
   logic [31:0]     head_upper;
   logic [14:0]     head_offset;
   logic [7:0][1:0] head_op;
@@ -305,7 +305,7 @@ module nikau_itp (
   logic [7:0]      table_credit;
   logic [7:0][1:0] up_op;
   logic [511:0]    up_hist;
-  logic [46:0]     up_pc;
+  logic [17:0]     up_pc;
   logic [4:0]      up_region;
   logic [14:0]     up_offset;
 

@@ -10,14 +10,14 @@ module itp_table_tb #(
   logic         core_clk = 1'b0;
   logic         rst_n = 1'b0;
   logic [1:0]   lk_valid = '0;
-  logic [46:0]  lk_pc0 = '0;
-  logic [46:0]  lk_pc1 = '0;
+  logic [17:0]  lk_pc0 = '0;
+  logic [17:0]  lk_pc1 = '0;
   logic [511:0] lk_hist = '0;
   logic         lk_fp_valid = 1'b0;
   logic [3:0]   lk_fp = '0;
   logic [1:0]   up_op = '0;
   logic [511:0] up_hist = '0;
-  logic [46:0]  up_pc = '0;
+  logic [17:0]  up_pc = '0;
   logic [4:0]   up_region = '0;
   logic [14:0]  up_offset = '0;
   logic [9:0]   cfg_hist_len = 10'd64;
@@ -80,11 +80,16 @@ module itp_table_tb #(
   int           checked_hits = 0;
   int           skipped = 0;
 
+  function automatic logic [17:0] pc_hash(input logic [46:0] pc);
+    return {pc[26:18] ^ pc[35:27] ^ pc[44:36] ^ {7'd0, pc[46:45]}, pc[8:0] ^ pc[17:9]};
+  endfunction
+
   function automatic logic [17:0] fold_key(input logic [511:0] history, input int length, input logic [46:0] pc);
     logic [512:0] masked;
     logic [8:0]   index;
     logic [7:0]   fold8;
     logic [8:0]   tag;
+    logic [17:0]  hash;
     masked = '0;
     for (int i = 0; i < 512; i++) begin
       if (i < length)
@@ -98,8 +103,9 @@ module itp_table_tb #(
     for (int k = 0; k < 64; k++) begin
       fold8 = fold8 ^ masked[8 * k +: 8];
     end
-    index = index ^ pc[8:0] ^ pc[17:9];
-    tag = {1'b0, fold8} ^ pc[26:18] ^ pc[35:27];
+    hash = pc_hash(pc);
+    index = index ^ hash[8:0];
+    tag = {1'b0, fold8} ^ hash[17:9];
     if (tag == 9'd0)
       tag = 9'd1;
     return {tag, index};
@@ -264,8 +270,8 @@ module itp_table_tb #(
     key1 = fold_key(history1, int'(cfg_hist_len), pc1);
     lk_valid = {valid1, valid0};
     lk_hist = history;
-    lk_pc0 = pc0;
-    lk_pc1 = pc1;
+    lk_pc0 = pc_hash(pc0);
+    lk_pc1 = pc_hash(pc1);
     lk_fp_valid = fp_valid;
     lk_fp = fp;
     expect_valid[0] = {valid1, valid0};
@@ -287,7 +293,7 @@ module itp_table_tb #(
     key = fold_key(history, int'(cfg_hist_len), pc);
     up_op = allocate ? 2'd2 : 2'd1;
     up_hist = history;
-    up_pc = pc;
+    up_pc = pc_hash(pc);
     up_region = target[19:15];
     up_offset = target[14:0];
     credits--;
