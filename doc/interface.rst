@@ -17,7 +17,8 @@ Conventions
 - A history is 512 bits. Bit 0 is the newest. A footprint of 4 bits enters
   at the bottom: ``h' = ((h << 4) | fp) mod 2^512``.
 - A cycle is one period of ``core_clk``. "Edge n" is the n-th rising edge of
-  ``core_clk`` counted from the edge that samples a request.
+  ``core_clk`` after edge 0, the edge at which fetch launches a lookup. The
+  top's input registers sample the lookup at edge 1.
 - Every core-domain register resets synchronously. Resets are asserted
   asynchronously and released through synchronizers (see Resets).
 
@@ -27,18 +28,18 @@ Ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-================  =====  ===================================================
-port              dir    description
-================  =====  ===================================================
-``core_clk``      in     core clock, 1.25 ns
-``apb_clk``       in     APB clock, 10 ns, asynchronous to ``core_clk``
-``core_rst_n``    in     core-domain reset, active low
-``apb_rst_n``     in     APB-domain reset, active low
-``test_mode``     in     1 in scan test; bypasses the reset synchronizers
-``scan_en``       in     scan shift enable, also the clock gates' test enable
-``scan_in[16:0]`` in     chains 0 to 15 on ``core_clk``, chain 16 on ``apb_clk``
-``scan_out[16:0]`` out   chain outputs (0 in the RTL, stitched in layout)
-================  =====  ===================================================
+==================  =====  ===================================================
+port                dir    description
+==================  =====  ===================================================
+``core_clk``        in     core clock, 1.25 ns
+``apb_clk``         in     APB clock, 10 ns, asynchronous to ``core_clk``
+``core_rst_n``      in     core-domain reset, active low
+``apb_rst_n``       in     APB-domain reset, active low
+``test_mode``       in     1 in scan test, bypasses the reset synchronizers
+``scan_en``         in     scan shift enable, also the clock gates' test enable
+``scan_in[16:0]``   in     chains 0 to 15 on ``core_clk``, chain 16 on ``apb_clk``
+``scan_out[16:0]``  out    chain outputs (stitched in layout)
+==================  =====  ===================================================
 
 Lookup and prediction (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -59,7 +60,7 @@ port                    dir    description
 ``pred_meta1[11:0]``    out    training information for lookup 1
 ======================  =====  ================================================
 
-There is no stall. A lookup is sampled at every edge at which its
+There is no stall. A lookup is taken at every edge at which its
 ``fetch_valid`` bit is 1.
 
 Retire (south edge)
@@ -98,15 +99,15 @@ Table entry
 A set holds two ways of 32 bits. Way 0 is bits 31:0 of the 64-bit macro
 word and way 1 bits 63:32.
 
-======  =====  ===============================================
-bits    field  meaning
-======  =====  ===============================================
-31:23   tag    9-bit tag, 0 marks an empty way
-22:21   conf   confidence, 0 (weak) to 3, with hysteresis
-20      useful set by a correct provider update
-19:15   region index into the 32-entry region table
-14:0    offset target bits VA 15:1
-======  =====  ===============================================
+======  ======  ===============================================
+bits    field   meaning
+======  ======  ===============================================
+31:23   tag     9-bit tag, 0 marks an empty way
+22:21   conf    confidence, 0 (weak) to 3, with hysteresis
+20      useful  set by a correct provider update
+19:15   region  index into the 32-entry region table
+14:0    offset  target bits VA 15:1
+======  ======  ===============================================
 
 An empty way (tag 0) never hits. Initialization writes every set to all
 zeros.
@@ -123,13 +124,17 @@ through APB. For a history ``h`` and a block PC ``pc``:
 - ``m = h & (2^L - 1)``, the newest ``L`` bits.
 - ``fold9(m)`` is the XOR of ``m[9k+8:9k]`` for k = 0 to 56 (bits above
   511 read as 0). ``fold8(m)`` is the XOR of ``m[8k+7:8k]`` for k = 0 to 63.
-- ``index = fold9(m) ^ pc[8:0] ^ pc[17:9]``
-- ``raw = {1'b0, fold8(m)} ^ pc[26:18] ^ pc[35:27]``
+- ``pc_index = pc[8:0] ^ pc[17:9]``
+- ``pc_tag = pc[26:18] ^ pc[35:27] ^ pc[44:36] ^ {7'b0, pc[46:45]}``
+- ``index = fold9(m) ^ pc_index``
+- ``raw = {1'b0, fold8(m)} ^ pc_tag``
 - ``tag = raw`` when ``raw`` is not 0, else ``tag = 1``.
 - ``bank = index[1:0]`` selects one of the four macros and ``row = index[8:2]``
   its word.
 
-Lookup 0 uses ``fetch_hist`` and ``fetch_pc0``. Lookup 1 uses ``fetch_pc1``
+The hub forms ``pc_index`` and ``pc_tag`` as it captures a PC, so each
+partition receives 18 bits of every PC (``lk_pc0``, ``lk_pc1``, ``up_pc``,
+tag term in bits 17:9). Lookup 0 uses ``fetch_hist`` and ``fetch_pc0``. Lookup 1 uses ``fetch_pc1``
 and the history ``{fetch_hist[507:0], fetch_fp}`` when ``fetch_fp_valid`` is
 1, else ``fetch_hist``. Training uses the paired retired history and
 ``retire_pc``, folded with the table's length at the time the update reaches
@@ -186,8 +191,9 @@ bits     meaning
 Latency
 ~~~~~~~
 
-A lookup sampled at edge 0 has its prediction on ``pred_*`` from registers
-after edge 6 (six cycles), in every case.
+A lookup launched by fetch at edge 0 and sampled by the top at edge 1 has
+its prediction on ``pred_*`` from registers after edge 6 (six cycles), in
+every case.
 
 =====  =========  ========================================================
 edge   where      work before the edge
@@ -217,14 +223,18 @@ four-entry retire queue. The other fields are ignored when
 
 ``retire_ready`` is 0 while the queue is full, while the core domain is in
 reset (from the moment ``core_rst_n`` is asserted) and until table
-initialization has finished. ``R`` resets to 0.
+initialization has finished, and 1 otherwise. A group taken at an edge is
+registered before use, so the queue counts it from that edge. ``R`` resets
+to 0.
 
 Dispatch
 ~~~~~~~~
 
 Dispatch takes one queue entry a cycle at most. It searches the region
 table for ``retire_target[46:15]``. On a miss it allocates the entry at a
-round-robin pointer (a region allocation costs at most one cycle). It then
+round-robin pointer, for every queue entry while ``CTRL.TRAIN_EN`` is 1,
+whether or not a table gets an operation. A region allocation costs at most
+one cycle. It then
 chooses one operation for each table:
 
 - Provider update. When meta bit 3 is 1, the provider table (meta 2:0) gets
@@ -295,9 +305,13 @@ row, its 64-bit word and a dirty bit.
 - One update leaves the queue a cycle. The oldest waiting update of each
   bank is picked a cycle ahead, and the oldest of these that can go is
   granted. Updates of one bank apply in arrival order.
+- Write-back comes first. A read issues only when both set registers of
+  its bank are clean.
 - Starvation. A bank that has had a waiting read or write-back for 32
   consecutive cycles without access takes the bank in the next cycle, ahead
-  of lookups (see Bank rules).
+  of lookups (see Bank rules). It writes back if a register is dirty and
+  reads otherwise. Only one forced read is served a cycle, lowest bank
+  first, so a bank waits at most 38 cycles.
 
 A lookup that meets an update in flight may see the set before or after
 it. A set register's newer contents are not forwarded to lookups.
@@ -321,14 +335,25 @@ Initialization
 After the core reset ends, each partition writes all 128 rows of its four
 macros to zero at once (128 cycles), then sets ``rs_ready``. The top sets
 ``STATUS.INIT_DONE`` and allows ``retire_ready`` when all eight are ready.
+``retire_ready`` rises between 128 and 140 cycles after ``core_rst_n`` is
+released. Lookups taken before then predict nothing and set no skip bit.
 
 APB registers
 -------------
 
-``apb_paddr[1:0]`` is ignored. Transfers complete with no wait state.
+``apb_paddr[1:0]`` is ignored. Transfers complete with no wait state:
+``apb_pready`` is 1 whenever the APB domain is out of reset.
 ``apb_pslverr`` is 1 for an address not listed, a write to a read-only
-register, or a history length above 512 (the register then keeps its
-value). ``apb_pstrb`` selects the bytes written. Read data is 0 on an error.
+register, or a history length above 512 after the byte strobes are applied
+(the register then keeps its value). ``apb_pstrb`` selects the bytes
+written, and a write with no strobe changes nothing. Write data bits that no
+field holds are ignored, and such bits read 0. Read data is 0 on an error
+and on a write.
+
+``apb_prdata`` and ``apb_pslverr`` come from registers that load at every
+``apb_clk`` edge. At an edge with ``apb_psel`` 1 they take the response to
+the address and direction present, and at an edge with ``apb_psel`` 0 they
+take 0, so the access phase shows the response.
 
 ========  ===========  ====  ============  ====================================
 offset    name         type  reset         fields
@@ -358,7 +383,8 @@ resets directly.
 - ``core_rst_n`` alone clears every core-domain register: histories, retire
   queue, region table, credits, partitions (which initialize again) and the
   core copy of the configuration. ``retire_ready`` drops as the reset is
-  asserted. The APB registers keep their values and are sent again when the
+  asserted. ``pred_*`` read 0 from the third ``core_clk`` edge after the
+  assertion. The APB registers keep their values and are sent again when the
   core reset ends. ``STATUS.INIT_DONE`` reads 0 until initialization ends.
 - ``apb_rst_n`` alone returns the APB registers to their reset values.
   ``apb_pready`` is 0 from assertion until the synchronized reset is
