@@ -9,6 +9,7 @@
     "rtl/itp_bank.sv",
     "rtl/itp_update_queue.sv",
     "rtl/itp_table.sv",
+    "rtl/itp_pc_hash.sv",
     "rtl/itp_fetch_capture.sv",
     "rtl/itp_select.sv",
     "rtl/itp_region_table.sv",

@@ -26,6 +26,7 @@
     "top": "nikau_itp_tb",
     "files": [
       "rtl/itp_sync.sv",
+      "rtl/itp_pc_hash.sv",
       "rtl/itp_fetch_capture.sv",
       "rtl/itp_select.sv",
       "rtl/itp_region_table.sv",
