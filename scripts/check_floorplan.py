@@ -30,7 +30,7 @@ PARTITION_ORIENTATIONS = {"N", "FS"}   # R0 and MX
 CHAINS = {PARTITION: {chain: "core_clk" for chain in range(4)},
           TOP: {**{chain: "core_clk" for chain in range(16)}, 16: "apb_clk"}}
 TOP_PIN_SIDES = [
-    (re.compile(r"^(fetch_|pred_|core_clk$)"), "west"),
+    (re.compile(r"^(fetch|pred)_"), "west"),
     (re.compile(r"^(retire_|apb_p|apb_clk$|core_rst_n$|apb_rst_n$|test_mode$|scan_en$|scan_in\[|scan_out\[)"), "south"),
 ]
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
