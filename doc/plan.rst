@@ -43,10 +43,10 @@ wiring demand.
 ==============  ==========================================  ========  =====
 group           content                                     dir       bits
 ==============  ==========================================  ========  =====
-lookup          both valid bits, both 47-bit PCs, 512-bit   in        613
+lookup          both valid bits, both 18-bit PC terms,      in        555
                 history, footprint and its valid bit
-update          512-bit history, 47-bit PC, region index,   in        579
-                offset
+update          512-bit history, 18-bit PC term, region     in        550
+                index, offset
 update control  ``up_op[1:0]``                              in        2
 credit          ``up_credit``                               out       1
 results         per lookup: hit, confidence, region,        out       48
@@ -59,7 +59,7 @@ shared control  ``rst_n`` (synchronous), ``scan_en``        in        2
 ==============  ==========================================  ========  =====
 
 The lookup, update and shared control groups are the same nets for all eight
-partitions (1,194 broadcast nets). The other groups are each partition's own
+partitions (1,107 broadcast nets). The other groups are each partition's own
 (71 nets).
 
 Lookup pipeline
@@ -409,10 +409,10 @@ there.
 =======================================================  ======
 nets                                                     count
 =======================================================  ======
-broadcast, B (lookup 613, update 579, shared control 2)   1,194
+broadcast, B (lookup 555, update 550, shared control 2)   1,107
 own nets of one partition, P                                 71
-over a partition, B + 2P                                  1,336
-turning east through the band, B + 3P                     1,407
+over a partition, B + 2P                                  1,249
+turning east through the band, B + 3P                     1,320
 south pins, up the channel between the columns              248
 =======================================================  ======
 
@@ -441,19 +441,18 @@ Partition width
 
 The width is set by M7 demand, not by utilization::
 
-    w = (B + 2P) / (0.65 x 10.33 tracks/um) = 1,336 / 6.71 = 199 um
+    w = (B + 2P) / (0.65 x 10.33 tracks/um) = 1,249 / 6.71 = 186 um
 
-We take w = 199.8 um, which is 37 pitches of the partition's 5.4 um straps
-and 3,700 placement sites. M7 over a partition is then at 64.7% of the
+We take w = 189.0 um, which is 35 pitches of the partition's 5.4 um straps
+and 3,500 placement sites. M7 over a partition is then at 64% of the
 router's capacity. At the 145 um of the Nikau-ITP architecture plan the same
-demand fills 89% of that capacity, which leaves no room for the drops to the
-pins. The 65% that the architecture plan quotes for 145 um holds only before
-the derate.
+demand fills 83% of that capacity, which leaves little room for the drops
+to the pins. The 65% that the architecture plan quotes for 145 um holds only
+before the derate.
 
-If the first global route of the top shows M7 over a partition above 70%,
-the hub can send each PC as its two 9-bit XOR terms (``pc[8:0] ^ pc[17:9]``
-and ``pc[26:18] ^ pc[35:27]``) in place of 47 bits. That removes 87
-broadcast nets and brings the width for 65% down to about 186 um.
+The count already assumes that the hub sends each PC as its two 9-bit XOR
+terms (see the interface specification, Index and tag) in place of 47 bits.
+With full PCs the demand would be 1,336 nets and the width 199.8 um.
 
 Partition height
 ~~~~~~~~~~~~~~~~
@@ -461,7 +460,7 @@ Partition height
 The height follows from 52% utilization at the first synthesis. The core
 fills the outline::
 
-    h = (A_cells + 4 x 361.15 um2) / (0.52 x 199.8 um),
+    h = (A_cells + 4 x 361.15 um2) / (0.52 x 189.0 um),
         rounded up to an even number of 0.27 um rows
 
 - A_cells is the standard-cell area of the first synthesis, entered here
@@ -470,7 +469,7 @@ fills the outline::
 - The tap cells come later and add about 50 um2 (est.).
 
 The architecture plan's own figures (145 by 55 um at 52%) imply about
-2,700 um2 of cells. With that figure h is 39.96 um, about 40 um (est.). An
+2,700 um2 of cells. With that figure h is 42.12 um (est.). An
 even row count keeps the same rail at both edges, so the MX copies match
 the R0 copies at their boundaries.
 
@@ -481,7 +480,7 @@ Every channel is 12 um wide, the specification's maximum.
 
 - A horizontal channel holds two 2 um halos and about 30 rows for the
   repeaters of the column's nets and the hold cells of the scan links. One
-  buffer for each of the 1,336 nets takes about 8% of its rows (est.).
+  buffer for each of the 1,249 nets takes about 8% of its rows (est.).
 - The channel between the columns carries the 248 south-edge nets north to
   the hub on M3, M5 and M7, which is 44% of its capacity after the derate.
   It runs from the south edge up to the band.
@@ -492,10 +491,10 @@ Band
 The band is owned by the top and carries the eastward turn of B + 3P nets
 on M2, M4 and M6::
 
-    b = 1,407 / (0.65 x (18.1 + 15.6 + 10.1) tracks/um) = 49.5 um
+    b = 1,320 / (0.65 x (18.1 + 15.6 + 10.1) tracks/um) = 46.4 um
 
-We take b = 49.68 um (92 rows). At the architecture plan's 40 um the band
-would run at 80% of the router's capacity (60% before the derate).
+We take b = 46.44 um (86 double rows). At the architecture plan's 40 um the
+band would run at 75% of the router's capacity (57% before the derate).
 
 Hub and outline
 ~~~~~~~~~~~~~~~
@@ -504,9 +503,9 @@ The notch is an exact quarter, so the east column below it is half the
 outline's height. That fixes the hub, which takes whatever the west column
 has left::
 
-    W    = 2w + c                 = 411.6 um
-    H    = 6h + 4c + 2b           = 387 um (est.)
-    hub  = w by (h + 2b - c)      = 199.8 by 127 um (est.)
+    W    = 2w + c                 = 390.0 um
+    H    = 6h + 4c + 2b           = 394 um (est.)
+    hub  = w by (h + 2b - c)      = 189.0 by 123 um (est.)
 
 The hub's height is counted between the channels that separate it from T1
 and T5. Every micrometre added to the band adds two to the west column, and
@@ -524,15 +523,15 @@ measured h.
      - reason
    * - M7 demand over a partition
      - 1,200 + 65 a partition
-     - 1,336
+     - 1,249
      - counted from the port groups
    * - partition width
      - 145 um
-     - 199.8 um
-     - derate and straps counted
+     - 189.0 um
+     - derate and straps counted, PC terms sent
    * - partition height
      - 55 um
-     - 40 um (est.)
+     - 42 um (est.)
      - 52% at the new width
    * - channels
      - at most 12 um
@@ -540,15 +539,15 @@ measured h.
      -
    * - band
      - 40 um
-     - 49.7 um
+     - 46.4 um
      - derate counted
    * - hub
      - 145 by 120 um
-     - 199.8 by 127 um (est.)
+     - 189.0 by 123 um (est.)
      - follows w, h and b
    * - outline
      - 300 by 450 um
-     - 411.6 by 387 um (est.)
+     - 390.0 by 394 um (est.)
      - follows w, h and b
 
 Partition placement and pin edges

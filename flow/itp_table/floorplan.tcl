@@ -17,7 +17,7 @@ set row_height 0.270
 # OUTLINE
 # The width is fixed by the top's M7 demand over a partition, so the
 # utilization target sets only the height.
-set width 145.044
+set width 189.0
 set utilization 0.52
 set cell_area 0.0
 set macros {}
