@@ -163,3 +163,167 @@ The floorplan sizes were recomputed after the review with the global-route
 derate and the power straps counted, which widens the partition to
 199.8 um and the band to 49.7 um (implementation plan, Floorplan). This
 changes sizes, not structure, and has not been reviewed.
+
+Review of the changed plan
+--------------------------
+
+The changed plan was reviewed in the same way, with only the specification
+and the three plan documents at hand. The changes are the PC terms folded in
+the hub, the 189 um partition with a 46.44 um band and an outline of about
+390 by 394 um, the skip mask with the new allocation rule, forced updates
+that remove every lookup in their bank, two set registers a bank, and an
+update queue of 24 entries. The figures in the note just above (199.8 um and
+49.7 um) are replaced by these.
+
+We worked each case by hand. Timing figures are estimates at SS in RVT from
+the kit's Liberty, and track counts come from the kit's technology LEF. None
+of the runs below has been made, and none of the fixes is applied yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 29 16 6
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 14
+     - Lookup 1 after a block that falls through. With ``fetch_fp_valid`` at
+       0 both lookups fold the same history, so their indices differ only by
+       the PC terms, and by the same bits in all eight tables. The two
+       lookups share a bank in every table or in none. Blocks at VA 0x1000
+       and 0x1020 have PC index terms 0x004 and 0x014, both in bank 0, so
+       lookup 1 gets no result from any table and sets all eight skip bits.
+       This happens for 31 of 32 consecutive aligned 32-byte blocks and for
+       a quarter of unrelated pairs, where the memory plan's figures assume
+       independent tables. The jump in block 1 is never predicted. Every
+       mispredict allocates into table 0, where the own-tag rule sets the
+       useful bit of an entry that is never read.
+     - high
+     - Open. Take the bank as index bits 1:0 XOR a hash of the row bits
+       that the table's own length register selects. The set mapping stays
+       one to one, a PC difference that leaves bits 1:0 equal moves the bank
+       in most tables, and no pin is added. It costs one XOR level at edge 3
+       (about 60 of the 210 ps left). The conflict figures are restated for
+       ``fetch_fp_valid`` at 0.
+     - ``+test=conflict`` with ``fetch_fp_valid`` 0 and blocks at VA 0x1000
+       and 0x1020, the block 1 jump trained and then predicted
+     - not run
+   * - 15
+     - ``retire_ready`` and ``pred_*`` miss their output budgets. Their
+       registers get the hub's latency, which equals a partition's
+       insertion (200 to 300 ps) plus the branch to the farthest partition
+       pin (about 320 um to ``u_table2``, three or more stages of about
+       50 ps for BUFx8 at SS) and the root (about 50 ps), 400 to 550 ps in
+       all. ``retire_ready`` must reach its pin by 1,250 - 680 - 40 = 530 ps
+       and arrives at 1.05 x 400 + 110 + 50 (140 um) = 580 ps, 50 to 210 ps
+       late over the range. ``pred_*`` must arrive by 650 ps and fail above
+       about 485 ps of latency (1.05 x 550 + 110 + 30 = 718 ps).
+     - high
+     - Open. Clock the registers that drive ``pred_*`` and ``retire_ready``
+       from a tap near the ``core_clk`` pin (about 100 ps) and budget the
+       300 to 450 ps of skew into edge 6 and into the full flag in front of
+       ``retire_ready``. Edge 6 then has about 800 ps for the final select
+       and region expansion.
+     - top timing at SS after routing, output paths of ``pred_*`` and
+       ``retire_ready``
+     - not run
+   * - 16
+     - A three-block loop of correctly predicted jumps whose three rows in
+       their provider table fall in one bank. The blocks pair as (A,B),
+       (C,A), (B,C), so port 0 reads that bank in every cycle, and the
+       table is trained from the port 0 lookups in the order A, C, B. Three
+       rows cycle through two set registers and never merge. Each update
+       waits for a forced write-back and a forced read (about 66 cycles),
+       the table's queue fills and dispatch stops for every table. Training
+       falls to about 30 updates per 1,000 cycles against 500. One loop in
+       16 has its three rows in one bank of a given table. The planned
+       two-block and four-block loops pair the same blocks every time and
+       never train more than two rows of one bank.
+     - high
+     - Open. Share the eight set registers of a partition among its four
+       banks, matched on bank and row, so that one bank can hold up to
+       eight hot rows. The flop count stays the same, and the match grows
+       from two compares to eight, made a cycle ahead.
+     - ``+test=loop3`` with the three rows in one bank of one table, at
+       least 500 updates per 1,000 cycles
+     - not run
+   * - 17
+     - The lookup and update pin registers are clock-gated by ``lk_valid``
+       and by the update's operation, which reach the pins at the same edge
+       as the data. The enable then has only the port's 210 ps, which was
+       sized for a flop's setup. A clock gate needs about 60 ps of setup at
+       SS and sees the clock 60 to 95 ps ahead of its flops (ICGx4 clock to
+       gated clock). After a 40 ps pin buffer at most 50 ps remain for a
+       net from the middle of the edge to gates spread over 189 um, with
+       nothing left for OCV.
+     - medium
+     - Open. Leave the pin registers ungated, since both ports are valid
+       in nearly every cycle, and gate the stage behind them with the
+       registered valid.
+     - partition timing at SS after placement, paths from ``lk_valid`` and
+       ``up_op`` to the gate enables
+     - not run
+   * - 18
+     - The edge 2 budget covers up to 450 um of wire. Lookups are captured
+       next to the west pins, and the farthest lookup pin is at the east end
+       of ``u_table2``'s pin edge, about 390 um east and 108 um south of the
+       band's west end, so about 500 um. The budget also leaves out 5% OCV
+       on the 350 to 500 ps of clock that each end does not share, 35 to
+       50 ps. That leaves about 795 ps for 500 um, 1.6 ps/um against the
+       1.87 ps/um that the plan allows.
+     - medium
+     - Open. Capture ``fetch_*`` on the east side of the hub beside the
+       band. The input stage has 770 ps plus the capture latency for the
+       190 um from the pins, and the longest edge 2 haul drops to about
+       385 um (to the west end of ``u_table7``). Count the clock OCV in the
+       port budgets.
+     - top timing at SS after routing, edge 2 paths to ``u_table2`` and
+       ``u_table7``
+     - not run
+   * - 19
+     - The tag's PC term uses only PC bits 46:18, so two blocks in one
+       512 KiB window with equal index terms also have equal tag terms.
+       Blocks at VA 0x402000 and 0x402402 both give index term 0x008 and
+       tag term 0x008. Under any history that folds alike (in table 0, the
+       same last two footprints) they share one entry in every table, and
+       no longer table separates them. The tag catches none of the 1 in 512
+       in-window pairs whose index terms collide.
+     - low
+     - Open. XOR PC bits 17:9 into the tag term in the hub. Two blocks of
+       one window then share index and tag only when their PCs are equal,
+       and the broadcast stays at 18 bits a PC.
+     - ``+test=directed``, jumps at VA 0x402000 and 0x402402 with
+       different targets under one history, each predicted after training
+     - not run
+   * - 20
+     - The strap losses assume minimum spacing, but the technology LEF sets
+       0.072 um next to a wire wider than 0.032 um. A 0.544 um M7 strap then
+       blocks 11 tracks and a 0.288 um M6 strap 7, which is 22 and 14 a pair
+       instead of 20 and 12. M7 over a 189 um partition is at 64.9%, which
+       still fits. The band needs 46.71 um and runs at 65.4% at 46.44 um.
+       The height formula with 2,700 um2 of cells gives 156.2 rows, which
+       rounds up to 158 rows (42.66 um), not 42.12 um.
+     - low
+     - Open. Give the band 87 double rows (46.98 um) and round h up. With
+       the architecture plan's cell area the outline becomes about 390 by
+       398 um and the hub 189 by 125 um (est.).
+     - top global route, use per layer in the band and over the west
+       column
+     - not run
+   * - 21
+     - The queue is 24 entries deep, but the plan's names table and credit
+       text and the interface specification (Training, Dispatch) still give
+       16, and the flop count (2,700) and chain length (680) rest on 16. A
+       reference model written from the interface holds eight fewer
+       credits, so with a bank held it expects ``retire_ready`` to fall
+       eight updates early.
+     - low
+     - Open. State 24 once in the interface specification and refer to it
+       from the plan. Recount the partition at about 3,000 flops and its
+       chains at about 750.
+     - ``+test=hotset``, ``retire_ready`` compared with the reference model
+       while one bank is held
+     - not run
