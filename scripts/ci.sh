@@ -34,8 +34,19 @@ make_variable() {
 run_step bench signoff run signoff/nikau_itp.toml -j "$THREADS" --only lock,design,bench
 
 # PARTITION TO GLOBAL PLACEMENT
+# ci-flow ends with the equivalence job, which writes its verdict only when the proof holds.
+proved() {
+  local verdict=build/itp_table/eqcheck/result.txt
+  if [ "$verdict" -nt build/itp_table/4_global_place.v ]; then
+    cat "$verdict"
+  else
+    tail -n 5 build/itp_table/logs/eqcheck.log
+    return 1
+  fi
+}
+
 run_step flow make ci-flow THREADS="$THREADS"
-run_step equivalence make ci-eqcheck THREADS="$THREADS"
+run_step equivalence proved
 
 # EARLY SIGN-OFF
 run_step early-itp_table signoff run signoff/itp_table.toml -j "$THREADS" --early "$PARTITION_DEF"
