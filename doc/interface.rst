@@ -124,8 +124,10 @@ through APB. For a history ``h`` and a block PC ``pc``:
 - ``m = h & (2^L - 1)``, the newest ``L`` bits.
 - ``fold9(m)`` is the XOR of ``m[9k+8:9k]`` for k = 0 to 56 (bits above
   511 read as 0). ``fold8(m)`` is the XOR of ``m[8k+7:8k]`` for k = 0 to 63.
-- ``pc_index = pc[8:0] ^ pc[17:9]``
-- ``pc_tag = pc[26:18] ^ pc[35:27] ^ pc[44:36] ^ {7'b0, pc[46:45]}``
+- ``pc_index = {pc[3:0], pc[8:4]} ^ pc[17:9]``, so that VA bits 6:5 reach
+  the bank select and consecutive fetch blocks of 32 or 64 bytes fall in
+  different banks
+- ``pc_tag = pc[26:18] ^ pc[35:27] ^ pc[44:36] ^ {7'b0, pc[46:45]} ^ pc[17:9]``
 - ``index = fold9(m) ^ pc_index``
 - ``raw = {1'b0, fold8(m)} ^ pc_tag``
 - ``tag = raw`` when ``raw`` is not 0, else ``tag = 1``.
@@ -250,7 +252,7 @@ no region allocation. The payload (``up_hist``, ``up_pc``, ``up_region``,
 ``up_offset``) goes to all eight partitions together, with ``up_op[1:0]``
 for each (0 none, 1 provider update, 2 allocation).
 
-The top holds ``UPDQ_DEPTH`` credits for each partition (16). Dispatch sends
+The top holds ``UPDQ_DEPTH`` credits for each partition (24). Dispatch sends
 only when every partition that it addresses holds a credit, and a credit
 returns on ``up_credit`` when an entry leaves that partition's queue.
 

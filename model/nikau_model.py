@@ -35,8 +35,11 @@ def fold(history, pc, length):
     while value:
         fold8 ^= value & 0xFF
         value >>= 8
-    index = fold9 ^ (pc & 0x1FF) ^ ((pc >> 9) & 0x1FF)
-    raw = fold8 ^ ((pc >> 18) & 0x1FF) ^ ((pc >> 27) & 0x1FF) ^ ((pc >> 36) & 0x1FF) ^ ((pc >> 45) & 0x3)
+    low = pc & 0x1FF
+    pc_index = (((low & 0xF) << 5) | (low >> 4)) ^ ((pc >> 9) & 0x1FF)
+    pc_tag = ((pc >> 18) & 0x1FF) ^ ((pc >> 27) & 0x1FF) ^ ((pc >> 36) & 0x1FF) ^ ((pc >> 45) & 0x3) ^ ((pc >> 9) & 0x1FF)
+    index = fold9 ^ pc_index
+    raw = fold8 ^ pc_tag
     tag = raw if raw else 1
     return index, tag, raw
 

@@ -202,7 +202,7 @@ module nikau_itp_tb;
     logic [8:0] index;
     masked = '0;
     masked[511:0] = length >= 10'd512 ? history : history & ((512'd1 << length) - 512'd1);
-    index = pc[8:0] ^ pc[17:9];
+    index = {pc[3:0], pc[8:4]} ^ pc[17:9];
     for (int k = 0; k < 58; k++) index ^= masked[9*k +: 9];
     return index[1:0];
   endfunction

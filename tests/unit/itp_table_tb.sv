@@ -81,7 +81,7 @@ module itp_table_tb #(
   int           skipped = 0;
 
   function automatic logic [17:0] pc_hash(input logic [46:0] pc);
-    return {pc[26:18] ^ pc[35:27] ^ pc[44:36] ^ {7'd0, pc[46:45]}, pc[8:0] ^ pc[17:9]};
+    return {pc[26:18] ^ pc[35:27] ^ pc[44:36] ^ {7'd0, pc[46:45]} ^ pc[17:9], {pc[3:0], pc[8:4]} ^ pc[17:9]};
   endfunction
 
   function automatic logic [17:0] fold_key(input logic [511:0] history, input int length, input logic [46:0] pc);
