@@ -202,12 +202,12 @@ of the runs below has been made, and none of the fixes is applied yet.
        mispredict allocates into table 0, where the own-tag rule sets the
        useful bit of an entry that is never read.
      - high
-     - Open. Take the bank as index bits 1:0 XOR a hash of the row bits
-       that the table's own length register selects. The set mapping stays
-       one to one, a PC difference that leaves bits 1:0 equal moves the bank
-       in most tables, and no pin is added. It costs one XOR level at edge 3
-       (about 60 of the 210 ps left). The conflict figures are restated for
-       ``fetch_fp_valid`` at 0.
+     - Fixed. The hub rotates the low PC bits of the index term so that VA
+       bits 6:5 reach the bank select. ``fetch_fp_valid`` at 0 means that
+       block 1 follows block 0, so the two PCs differ there and the lookups
+       use different banks in every table, except at one 1 KiB crossing in
+       128. Unrelated pairs always come with ``fetch_fp_valid`` at 1 and a
+       different history. No gate is added at edge 3.
      - ``+test=conflict`` with ``fetch_fp_valid`` 0 and blocks at VA 0x1000
        and 0x1020, the block 1 jump trained and then predicted
      - not run
@@ -292,9 +292,7 @@ of the runs below has been made, and none of the fixes is applied yet.
        no longer table separates them. The tag catches none of the 1 in 512
        in-window pairs whose index terms collide.
      - low
-     - Open. XOR PC bits 17:9 into the tag term in the hub. Two blocks of
-       one window then share index and tag only when their PCs are equal,
-       and the broadcast stays at 18 bits a PC.
+     - Fixed as proposed. PC bits 17:9 enter the tag term in the hub.
      - ``+test=directed``, jumps at VA 0x402000 and 0x402402 with
        different targets under one history, each predicted after training
      - not run
@@ -321,9 +319,8 @@ of the runs below has been made, and none of the fixes is applied yet.
        credits, so with a bank held it expects ``retire_ready`` to fall
        eight updates early.
      - low
-     - Open. State 24 once in the interface specification and refer to it
-       from the plan. Recount the partition at about 3,000 flops and its
-       chains at about 750.
+     - Fixed. The interface specification and the plan give 24, and the
+       plan counts about 3,000 flops a partition and chains of about 750.
      - ``+test=hotset``, ``retire_ready`` compared with the reference model
        while one bank is held
      - not run

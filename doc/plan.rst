@@ -31,7 +31,7 @@ clocks                 ``core_clk`` 1.25 ns, ``apb_clk`` 10 ns, asynchronous
 resets                 ``core_rst_n``, ``apb_rst_n``, active low
 modes                  ``func``, and ``shift`` (both clocks at 10 ns,
                        ``scan_en`` and ``test_mode`` at 1)
-queue depth            ``UPDQ_DEPTH`` = 16 (8 to 24 accepted)
+queue depth            ``UPDQ_DEPTH`` = 24 (8 to 24 accepted)
 =====================  ====================================================
 
 The partition ports use the prefixes ``lk_`` (lookup in), ``rs_`` (results
@@ -170,7 +170,9 @@ credit from each of them. A partition returns a credit on ``up_credit`` when
 an entry leaves its queue. The round trip is one cycle of wire out, one
 cycle through the queue and one cycle of wire back, about four cycles
 (est.). Eight credits, the smallest accepted depth, therefore cover one
-update a cycle, and 16 leave room for bank waits. No ready signal crosses
+update a cycle, and the 24 that we build leave room for bank waits. The
+first synthesis counted about 10,400 partition cells at a depth of 16,
+against the 19,000 planned, so the depth went to the end of its range. No ready signal crosses
 the L combinationally.
 
 Partition update path
@@ -356,12 +358,12 @@ asynchronous flops, stay off the chains and are bypassed by ``test_mode``.
 The kit's scan flop has only an inverted output, so the scan data inverts
 at every flop.
 
-- Each partition has four ``core_clk`` chains of about 680 flops (est., from
-  about 2,700 flops a partition).
+- Each partition has four ``core_clk`` chains of about 750 flops (est., from
+  about 3,000 flops a partition).
 - The top builds 16 ``core_clk`` chains. Top chains 2n and 2n+1 each start
   with a hub segment and then run through partition n, chain 2n through its
   chains 0 and 1 and chain 2n+1 through its chains 2 and 3. Each top chain
-  holds about 1,750 flops (est.).
+  holds about 1,900 flops (est.).
 - The ``apb_clk`` flops of the hub form chain 16 (about 150 flops, est.).
 - A lockup latch sits at every link where a chain enters or leaves a
   partition, because the partition tree and the hub's branch differ in
