@@ -222,11 +222,11 @@ of the runs below has been made, and none of the fixes is applied yet.
        late over the range. ``pred_*`` must arrive by 650 ps and fail above
        about 485 ps of latency (1.05 x 550 + 110 + 30 = 718 ps).
      - high
-     - Open. Clock the registers that drive ``pred_*`` and ``retire_ready``
-       from a tap near the ``core_clk`` pin (about 100 ps) and budget the
-       300 to 450 ps of skew into edge 6 and into the full flag in front of
-       ``retire_ready``. Edge 6 then has about 800 ps for the final select
-       and region expansion.
+     - No change. The top's port budgets count from the mean clock arrival
+       at the port registers (the SDC references each port delay to that
+       arrival once the tree is built), so the insertion delay is not
+       charged to these paths. Only the skew of a port register against
+       that mean is, and sign-off bounds it to 30 ps.
      - top timing at SS after routing, output paths of ``pred_*`` and
        ``retire_ready``
      - not run
