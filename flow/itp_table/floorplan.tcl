@@ -42,8 +42,8 @@ set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set pin_channel 8.64
 set pair_width [expr {2 * $macro_width + $pin_channel}]
-foreach {first second} $macros centre [list [expr {$width * 0.25}] [expr {$width * 0.75}]] {
-  set left [expr {round(($centre - $pair_width / 2) / $site_width) * $site_width}]
+foreach {first second} $macros centre [list [expr {$pair_width / 2}] [expr {$width - $pair_width / 2}]] {
+  set left [expr {floor(($centre - $pair_width / 2) / $site_width) * $site_width}]
   set right [expr {$left + $macro_width + $pin_channel}]
   place_macro -macro_name [$first getName] -location "$left 0" -orientation MY
   place_macro -macro_name [$second getName] -location "$right 0" -orientation R0

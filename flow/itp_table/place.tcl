@@ -4,6 +4,9 @@ source $env(FLOW_DIR)/common/timing.tcl
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) -skip_io
+source $env(FLOW_DIR)/common/port_registers.tcl
+place_port_registers 2.0
+detailed_placement
 
 # REPAIR
 # scan_en and the synchronous reset reach every flop. A fanout limit for the

@@ -66,19 +66,16 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Joins scan_in, the flops and scan_out. The scan output port is taken off
+# Joins a start net, the flops and a scan output port. The port is taken off
 # whatever the netlist tied it to, and a tie cell left without loads goes.
-proc scan_connect {in_port out_port order} {
+proc scan_connect_net {net out_port order} {
   set block [ord::get_db_block]
-  set in_term [$block findBTerm $in_port]
   set out_term [$block findBTerm $out_port]
-  if {$in_term eq "NULL" || $out_term eq "NULL"} { error "scan stitch: no port $in_port or $out_port" }
-
-  set net [$in_term getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $in_port]
-    $in_term connect $net
-  }
+  if {$out_term eq "NULL"} { error "scan stitch: no port $out_port" }
+  set first_net [$net getName]
+  # A net named after the scan output port keeps only the part up to the
+  # first flop, so it takes another name to leave the port's name free.
+  if {$first_net eq $out_port} { $net rename "${out_port}_segment" }
   foreach inst $order {
     odb::dbITerm_connect [$inst findITerm SI] $net
     set net [output_net $inst QN]
@@ -100,5 +97,17 @@ proc scan_connect {in_port out_port order} {
     }
   }
   $out_term connect $net
-  puts "scan stitch: $in_port to $out_port through [llength $order] flops"
+  puts "scan stitch: $first_net to $out_port through [llength $order] flops"
+}
+
+proc scan_connect {in_port out_port order} {
+  set block [ord::get_db_block]
+  set in_term [$block findBTerm $in_port]
+  if {$in_term eq "NULL"} { error "scan stitch: no port $in_port" }
+  set net [$in_term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $in_port]
+    $in_term connect $net
+  }
+  scan_connect_net $net $out_port $order
 }
