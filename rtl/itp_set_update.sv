@@ -57,18 +57,27 @@ module itp_set_update (
   assign victim_way = !empty[0] & (empty[1] | useful[0]);
 
   // NEW SET
+  // Each way is written at a constant index. A part-select at a computed offset becomes a negative
+  // shift in the netlist that mutation testing simulates, and that simulator drops writes to way 1.
+  logic [1:0][31:0] new_way;
+
   always_comb begin
-    new_word = set_word;
-    if (|match) begin
-      new_word[32 * hit_way +: 32] = trained;
-    end
-    else if (allocate && victim_found) begin
-      new_word[32 * victim_way +: 32] = {tag, 2'd0, 1'b0, region, offset};
-    end
-    else if (allocate) begin
-      new_word[20] = 1'b0;
-      new_word[52] = 1'b0;
+    for (int w = 0; w < 2; w++) begin
+      new_way[w] = way[w];
+      if (|match) begin
+        if (hit_way == 1'(w))
+          new_way[w] = trained;
+      end
+      else if (allocate && victim_found) begin
+        if (victim_way == 1'(w))
+          new_way[w] = {tag, 2'd0, 1'b0, region, offset};
+      end
+      else if (allocate) begin
+        new_way[w][20] = 1'b0;
+      end
     end
   end
+
+  assign new_word = new_way;
 
 endmodule
