@@ -1,4 +1,5 @@
 // Short top-level smoke test of the hub: registers, training to a prediction, latency, rate and resets.
+`timescale 1ns/1ps
 
 module nikau_itp_smoke_tb;
 
