@@ -82,11 +82,36 @@ set placed [llength $order]
 set all_ports [llength [concat [all_inputs] [all_outputs]]]
 if {$placed != $all_ports} { error "floorplan: pin order holds $placed of $all_ports ports" }
 
+# Pins keep 0.1 um clear of the M5 strap pairs of the power grid (0.3 to
+# 0.612 um in every 5.4 um), whose vias to the top rail also land on M3.
+# A pin over a strap is a short that routing cannot mend.
 set margin 2.0
-set step [expr {($width - 2 * $margin) / ($placed - 1)}]
+set strap_start 0.3
+set strap_end 0.612
+set strap_pitch 5.4
+set strap_clearance 0.1
+set free {}
+for {set left 0.0} {$left < $width} {set left [expr {$left + $strap_pitch}]} {
+  set low [expr {max($margin, $left + $strap_end + $strap_clearance)}]
+  set high [expr {min($width - $margin, $left + $strap_pitch + $strap_start - $strap_clearance)}]
+  if {$high > $low} { lappend free [list $low $high] }
+}
+set free_length 0.0
+foreach interval $free { set free_length [expr {$free_length + [lindex $interval 1] - [lindex $interval 0]}] }
+set step [expr {$free_length / ($placed - 1)}]
+
+proc pin_position {distance} {
+  foreach interval $::free {
+    lassign $interval low high
+    if {$distance <= $high - $low} { return [expr {$low + $distance}] }
+    set distance [expr {$distance - ($high - $low)}]
+  }
+  return [lindex $::free end 1]
+}
+
 set index 0
 foreach name $order {
-  set x [expr {$margin + $index * $step}]
+  set x [pin_position [expr {$index * $step}]]
   if {$index % 2 == 0} {
     set layer M3
     set x [expr {0.009 + round(($x - 0.009) / 0.036) * 0.036}]

@@ -2,6 +2,11 @@ source $env(FLOW_DIR)/common/libraries.tcl
 read_db $env(RESULTS)/3_scan.odb
 source $env(FLOW_DIR)/common/timing.tcl
 source $env(FLOW_DIR)/scan/stitch.tcl
+source $env(FLOW_DIR)/common/port_rows.tcl
+
+# PORT REGISTERS
+# Twelve rows hold the 1,200 or so port cells at about three quarters full.
+place_port_registers_in_rows {core_clk scan_en} 12 0.4
 
 # FIRST GLOBAL PLACEMENT
 global_placement -density $env(PLACE_DENSITY) -skip_io

@@ -3,10 +3,11 @@ read_db $env(RESULTS)/4_global_place.odb
 source $env(FLOW_DIR)/common/timing.tcl
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) -skip_io
-source $env(FLOW_DIR)/common/port_registers.tcl
-place_port_registers 2.0
-detailed_placement
+# The pins are placed, so -skip_io is left out: it would turn off the timing
+# and routability aims. The port registers stay where gplace put them.
+global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY)
+source $env(FLOW_DIR)/common/port_rows.tcl
+release_port_registers
 
 # REPAIR
 # scan_en and the synchronous reset reach every flop. A fanout limit for the
