@@ -6,8 +6,8 @@
     "rtl/itp_sram.sv",
     "rtl/itp_fold.sv",
     "rtl/itp_set_update.sv",
-    "rtl/itp_bank.sv",
     "rtl/itp_update_queue.sv",
+    "rtl/itp_bank.sv",
     "rtl/itp_table.sv",
     "rtl/itp_pc_hash.sv",
     "rtl/itp_fetch_capture.sv",

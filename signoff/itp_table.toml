@@ -42,6 +42,6 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"

@@ -42,7 +42,7 @@ lib = { slow = "build/itp_table/views/itp_table_SS.lib", typical = "build/itp_ta
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the hub's flops join the partition chains after global placement; the RTL ties scan_out[16] low"
 
