@@ -28,23 +28,24 @@ itp_table_ENV = $(COMMON_ENV) DESIGN=itp_table RESULTS=$(abspath $(BUILD)/itp_ta
   ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SCAN_CHAINS=4 PLACE_DENSITY=$(itp_table_DENSITY)
 itp_table_DENSITY ?= 0.57
 
-# The top reads the partition as a black box, with the slow view of the placed
-# partition once that exists.
+# The top reads the partition as a black box, with the slow view and the
+# abstract of the placed partition.
 PARTITION_VIEWS = $(BUILD)/itp_table/views
-nikau_itp_BOX_LIBS = $(wildcard $(PARTITION_VIEWS)/itp_table_SS.lib)
-nikau_itp_BOX_LEFS = $(wildcard $(PARTITION_VIEWS)/itp_table.lef)
+nikau_itp_BOX_LIBS = $(PARTITION_VIEWS)/itp_table_SS.lib
+nikau_itp_BOX_LEFS = $(PARTITION_VIEWS)/itp_table.lef
 nikau_itp_ENV = $(COMMON_ENV) DESIGN=nikau_itp RESULTS=$(abspath $(BUILD)/nikau_itp) \
   REPORTS=$(abspath $(BUILD)/nikau_itp/reports) SDC_FILE=$(abspath $(nikau_itp_SDC)) \
   RTL_LIST=$(abspath $(nikau_itp_RTL)) MACROS= BLACK_BOXES=itp_table \
   BOX_LIBS="$(abspath $(nikau_itp_BOX_LIBS))" BOX_LEFS="$(abspath $(nikau_itp_BOX_LEFS))" \
-  ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN_CHAINS=17
+  ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN_CHAINS=17 PLACE_DENSITY=$(nikau_itp_DENSITY)
+nikau_itp_DENSITY ?= 0.6
 BOX_FILES_nikau_itp = $(nikau_itp_BOX_LIBS) $(nikau_itp_BOX_LEFS)
 
 # STAGES
 # A stage runs again when the content of its inputs changes: its stamp file
 # holds their hash and is rewritten only on a change.
 define synth_rule
-$(BUILD)/$(1)/stamps/synth.hash: FORCE $(TECH_FILES)
+$(BUILD)/$(1)/stamps/synth.hash: FORCE $(TECH_FILES) $$(BOX_FILES_$(1))
 	@mkdir -p $(BUILD)/$(1)/stamps $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	@$(STAMP) $$@ tools/synth.tcl $(TECH_FILES) $($(1)_SDC) $$(BOX_FILES_$(1)) -f $($(1)_RTL) -s '$$(SYNTH_CMD)' -s '$$($(1)_ENV)'
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.hash
@@ -75,11 +76,18 @@ $(eval $(call stage_rule,itp_table,scan,$(BUILD)/itp_table/2_pdn.odb,$(BUILD)/it
 $(eval $(call stage_rule,itp_table,gplace,$(BUILD)/itp_table/3_scan.odb,$(BUILD)/itp_table/4_global_place.odb))
 $(eval $(call stage_rule,itp_table,place,$(BUILD)/itp_table/4_global_place.odb,$(BUILD)/itp_table/5_place.odb))
 $(eval $(call stage_rule,itp_table,groute,$(BUILD)/itp_table/5_place.odb,$(BUILD)/itp_table/6_global_route.odb))
+$(eval $(call stage_rule,nikau_itp,floorplan,$(BUILD)/nikau_itp/synth.v,$(BUILD)/nikau_itp/1_floorplan.odb))
+$(eval $(call stage_rule,nikau_itp,pdn,$(BUILD)/nikau_itp/1_floorplan.odb,$(BUILD)/nikau_itp/2_pdn.odb))
+$(eval $(call stage_rule,nikau_itp,scan,$(BUILD)/nikau_itp/2_pdn.odb,$(BUILD)/nikau_itp/3_scan.odb))
+$(eval $(call stage_rule,nikau_itp,gplace,$(BUILD)/nikau_itp/3_scan.odb,$(BUILD)/nikau_itp/4_global_place.odb))
+$(eval $(call stage_rule,nikau_itp,place,$(BUILD)/nikau_itp/4_global_place.odb,$(BUILD)/nikau_itp/5_place.odb))
+$(eval $(call stage_rule,nikau_itp,groute,$(BUILD)/nikau_itp/5_place.odb,$(BUILD)/nikau_itp/6_global_route.odb))
 
 # PARTITION VIEWS
 $(BUILD)/itp_table/stamps/views.hash: FORCE $(BUILD)/itp_table/5_place.odb
 	@$(STAMP) $@ flow/itp_table/views.tcl flow/common/libraries.tcl flow/common/timing.tcl $(BUILD)/itp_table/5_place.odb \
 	  $(itp_table_SDC) -s '$(PNR_CMD)' -s '$(itp_table_ENV)'
+$(PARTITION_VIEWS)/itp_table_SS.lib: $(PARTITION_VIEWS)/itp_table.lef
 $(PARTITION_VIEWS)/itp_table.lef: $(BUILD)/itp_table/stamps/views.hash
 	for corner in SS TT FF; do \
 	  env $(itp_table_ENV) CORNER=$$corner $(PNR_CMD) flow/itp_table/views.tcl > $(BUILD)/itp_table/logs/views_$$corner.log 2>&1 || \
@@ -89,19 +97,25 @@ $(PARTITION_VIEWS)/itp_table.lef: $(BUILD)/itp_table/stamps/views.hash
 .PHONY: views-itp_table
 views-itp_table: $(PARTITION_VIEWS)/itp_table.lef
 
-# PICTURES
-# $(1) level, $(2) DEF, $(3) picture, $(4) resolution in um a pixel, $(5) 1 for the congestion map
+# PICTURES AND OVERFLOW
+# $(1) level, $(2) resolution of the layout picture in um a pixel
 define picture_rule
-$(3): $(2)
-	env $$($(1)_ENV) PICTURE_DEF=$(abspath $(2)) PICTURE_PNG=$(abspath $(3)) PICTURE_RESOLUTION=$(4) \
-	  PICTURE_CONGESTION=$(5) $$(PICTURE_CMD) flow/picture.tcl > $(BUILD)/$(1)/logs/$(notdir $(3)).log 2>&1 || \
-	  (tail -20 $(BUILD)/$(1)/logs/$(notdir $(3)).log; exit 1)
+$(BUILD)/$(1)/reports/place.png: $(BUILD)/$(1)/5_place.odb
+	env $$($(1)_ENV) PICTURE_DEF=$(abspath $(BUILD)/$(1)/5_place.def) PICTURE_PNG=$(abspath $$@) PICTURE_RESOLUTION=$(2) \
+	  $$(PICTURE_CMD) flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1)
+$(BUILD)/$(1)/reports/groute_overflow.txt: $(BUILD)/$(1)/6_global_route.odb
+	$(PYTHON) flow/overflow.py $(BUILD)/$(1)/reports/groute_congestion.rpt $(BUILD)/$(1)/reports/groute_regions.txt > $$@
+	cat $$@
+$(BUILD)/$(1)/reports/groute_congestion.png: $(BUILD)/$(1)/6_global_route.odb
+	$(PYTHON) flow/congestion_map.py $(BUILD)/$(1)/reports/groute_congestion.rpt $(BUILD)/$(1)/reports/groute_regions.txt \
+	  $(BUILD)/$(1)/6_global_route.def $$@ 4
+.PHONY: picture-$(1) overflow-$(1)
+picture-$(1): $(BUILD)/$(1)/reports/place.png $(BUILD)/$(1)/reports/groute_congestion.png
+overflow-$(1): $(BUILD)/$(1)/reports/groute_overflow.txt
 endef
 
-$(eval $(call picture_rule,itp_table,$(BUILD)/itp_table/5_place.def,$(BUILD)/itp_table/reports/place.png,0.1,))
-$(eval $(call picture_rule,itp_table,$(BUILD)/itp_table/5_place.def,$(BUILD)/itp_table/reports/place_congestion.png,0.1,1))
-.PHONY: picture-itp_table
-picture-itp_table: $(BUILD)/itp_table/reports/place.png $(BUILD)/itp_table/reports/place_congestion.png
+$(eval $(call picture_rule,itp_table,0.1))
+$(eval $(call picture_rule,nikau_itp,0.25))
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to its constraints, macros and

@@ -1,0 +1,154 @@
+source $env(FLOW_DIR)/common/libraries.tcl
+
+# DESIGN
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lef $env(BOX_LEFS) { read_lef $lef }
+read_verilog $env(RESULTS)/synth.v
+link_design $env(DESIGN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.270
+proc snap {value step} { return [expr {round($value / $step) * $step}] }
+
+# SIZES
+# All eight partitions share one abstract. Facing pairs keep a 10.8 um
+# channel, backs meet with a 2.16 um gap, and a 21.6 um strip between the
+# columns takes the south pins and carries their nets up to the hub, so that
+# none of them has to climb over a partition on M7.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { set partition [$inst getMaster] }
+}
+set partition_width [expr {[$partition getWidth] / double($dbu)}]
+set partition_height [expr {[$partition getHeight] / double($dbu)}]
+set edge 2.16
+set channel 10.8
+set back 2.16
+set strip 21.6
+set band 40.5
+
+# The notch is an exact quarter, so the east column (three partitions and the
+# band) is half the die's height, and the hub takes what the west column has
+# left beside its five partitions.
+set west_x $edge
+set east_x [snap [expr {$edge + $partition_width + $strip}] $site_width]
+set width [snap [expr {$east_x + $partition_width + $edge}] $site_width]
+set half [snap [expr {$edge + 3 * $partition_height + $channel + $back + $band}] [expr {2 * $row_height}]]
+set height [expr {2 * $half}]
+set hub [expr {$height - 2 * $edge - 5 * $partition_height - 2 * $channel - $back}]
+set notch_x [expr {$east_x - $strip / 2}]
+puts "floorplan: die $width x $height um, notch above $half um east of $notch_x um, hub $partition_width x [format %.2f $hub] um"
+
+# The rows stop two rows short of the notch, whose edge rail the grid
+# can't reach.
+set core_half [expr {$half - 2 * $row_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area "0 0 $width 0 $width $half $notch_x $half $notch_x $height 0 $height" \
+  -core_area "0 0 $width 0 $width $core_half $notch_x $core_half $notch_x $height 0 $height"
+source $platform_dir/openRoad/make_tracks.tcl
+source $env(FLOW_DIR)/common/timing.tcl
+
+# PARTITIONS
+# West column from the south: T0, T1, hub, T5, T6, T7. East column: T2, T3,
+# T4, band. R0 puts the pins on the north edge and MX on the south edge, so
+# T0/T1, T2/T3 and T6/T7 face across their channels, T5 faces the hub and T4
+# the band.
+set y0 $edge
+set y1 [expr {$y0 + $partition_height + $channel}]
+set y5 [expr {$y1 + $partition_height + $hub}]
+set y6 [expr {$y5 + $partition_height + $back}]
+set y7 [expr {$y6 + $partition_height + $channel}]
+set y3 $y1
+set y4 [expr {$y3 + $partition_height + $back}]
+set slots [list \
+  u_table0 $west_x $y0 R0  u_table1 $west_x $y1 MX \
+  u_table2 $east_x $y0 R0  u_table3 $east_x $y3 MX  u_table4 $east_x $y4 R0 \
+  u_table5 $west_x $y5 MX  u_table6 $west_x $y6 R0  u_table7 $west_x $y7 MX]
+foreach {name x y orientation} $slots {
+  place_macro -macro_name $name -location "[snap $x $site_width] [snap $y $row_height]" -orientation $orientation
+  [$block findInst $name] setPlacementStatus FIRM
+}
+set hub_box [list $west_x [expr {$y1 + $partition_height}] [expr {$west_x + $partition_width}] $y5]
+set band_box [list $east_x [expr {$y4 + $partition_height}] [expr {$east_x + $partition_width}] $half]
+puts "floorplan: hub [join $hub_box { }], band [join $band_box { }]"
+
+# Channels, gaps and the strip take only buffers, so that the top's logic
+# sits in the hub and the band.
+set partition_top [expr {$partition_width + $west_x}]
+foreach region [list \
+  [list 0 0 $width $y0] \
+  [list 0 [expr {$y0 + $partition_height}] $width $y1] \
+  [list $notch_x [expr {$y4 - $back}] $width $y4] \
+  [list 0 [expr {$y6 - $back}] $notch_x $y6] \
+  [list 0 [expr {$y6 + $partition_height}] $notch_x $y7] \
+  [list 0 [expr {$y7 + $partition_height}] $notch_x $height] \
+  [list $partition_top 0 $east_x [lindex $hub_box 1]] \
+  [list $partition_top $y5 $notch_x $height] \
+  [list 0 0 $edge $height] \
+  [list [expr {$east_x + $partition_width}] 0 $width $half]] {
+  create_blockage -region $region -soft
+}
+
+# PINS
+# Fetch and prediction pins lie on the hub's west edge, on M4 and M6.
+# Retire, APB, resets, clocks and test pins lie on the south edge around the
+# strip between the columns, on M5 and M7.
+set buses [dict create]
+foreach port [concat [all_inputs] [all_outputs]] {
+  set port_name [get_full_name $port]
+  regexp {^([^\[]+)(\[([0-9]+)\])?$} $port_name -> base - bit
+  dict lappend buses $base [list [expr {$bit eq "" ? 0 : $bit}] $port_name]
+}
+proc bus_bits {pattern} {
+  set bits {}
+  foreach base [lsort [dict keys $::buses $pattern]] {
+    foreach pair [lsort -integer -index 0 [dict get $::buses $base]] { lappend bits [lindex $pair 1] }
+  }
+  return $bits
+}
+set west_pins [concat [bus_bits pred_*] [bus_bits fetch_*]]
+set south_pins {}
+foreach pattern {retire_* apb_* core_clk apb_clk core_rst_n apb_rst_n test_mode scan_*} {
+  foreach name [bus_bits $pattern] {
+    if {$name ni $south_pins} { lappend south_pins $name }
+  }
+}
+set placed [expr {[llength $west_pins] + [llength $south_pins]}]
+set all_ports [llength [concat [all_inputs] [all_outputs]]]
+if {$placed != $all_ports} { error "floorplan: pin plan holds $placed of $all_ports ports" }
+
+set low [expr {[lindex $hub_box 1] + 1.0}]
+set step [expr {([lindex $hub_box 3] - 1.0 - $low) / ([llength $west_pins] - 1)}]
+set index 0
+foreach name $west_pins {
+  set y [expr {$low + $index * $step}]
+  if {$index % 2 == 0} {
+    place_pin -pin_name $name -layer M4 -location "0 [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]" -pin_size {0.216 0.024} -force_to_die_boundary -placed_status
+  } else {
+    place_pin -pin_name $name -layer M6 -location "0 [expr {0.016 + round(($y - 0.016) / 0.064) * 0.064}]" -pin_size {0.216 0.032} -force_to_die_boundary -placed_status
+  }
+  incr index
+}
+
+set centre [expr {$west_x + $partition_width + $strip / 2}]
+set step [expr {($strip - 1.0) / ([llength $south_pins] - 1)}]
+set low [expr {$centre - $step * ([llength $south_pins] - 1) / 2}]
+set index 0
+foreach name $south_pins {
+  set x [expr {$low + $index * $step}]
+  if {$index % 2 == 0} {
+    place_pin -pin_name $name -layer M5 -location "[expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}] 0" -pin_size {0.024 0.216} -force_to_die_boundary -placed_status
+  } else {
+    place_pin -pin_name $name -layer M7 -location "[expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}] 0" -pin_size {0.032 0.216} -force_to_die_boundary -placed_status
+  }
+  incr index
+}
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+report_design_area
+write_db $env(RESULTS)/1_floorplan.odb
