@@ -1,0 +1,23 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+itp_table-place-1,itp_table,place,34.4,0.0,-6.9,,,3419,first RTL; placement density 0.62
+itp_table-place-1,itp_table,global_route,-103.5,-10515.2,-6.8,6647,,3419,trial global route; 17.4% of the die over 100%
+itp_table-place-2,itp_table,place,45.9,0.0,-10.2,,,3429,placement density 0.57
+itp_table-place-2,itp_table,global_route,-32.8,-231.5,-10.0,6064,,3429,trial global route; 15.6% of the die over 100%
+nikau_itp-place-1,nikau_itp,place,-540.6,-69274.2,-6.0,,,54617,first L floorplan; hub density 0.6
+nikau_itp-place-1,nikau_itp,global_route,-764.2,-182082.9,-6.0,71448,,54617,trial global route; 16.9% of the die over 100%
+itp_table-place-3,itp_table,place,77.1,0.0,-10.0,,,3873,RTL with 18-bit PC terms and 24-entry queue; core 189 x 35.64 um; macro pairs at quarter points; port registers at their pins
+itp_table-place-3,itp_table,global_route,-409.1,-114169.6,-9.9,48557,,3873,trial global route; 57.3% of the die over 100%; tightest 320%
+itp_table-place-4,itp_table,place,47.6,0.0,-10.3,,,3873,macro pairs flush with the west and east core edges
+itp_table-place-4,itp_table,global_route,-426.6,-158473.0,-10.2,33478,,3873,trial global route; 65.7% of the die over 100%; tightest 163%
+nikau_itp-place-2,nikau_itp,place,-37.7,-37.7,-7.0,,,60562,partition 189 x 35.64 um; port registers at their pins; 10.8 um strip; south pins 0.192 um apart
+nikau_itp-place-2,nikau_itp,global_route,-234.0,-795.3,-7.1,20590,,60562,trial global route; 7.2% of the die over 100%
+nikau_itp-place-3,nikau_itp,place,-23.8,-34.7,-7.2,,,61030,21.6 um strip with every south pin inside it
+nikau_itp-place-3,nikau_itp,global_route,-517.0,-18839.0,-7.1,46304,,61030,trial global route; 7.5% of the die over 100%
+nikau_itp-place-4,nikau_itp,place,-57.9,-108.8,-7.0,,,,10.8 um strip with south pins 0.096 um apart
+nikau_itp-place-4,nikau_itp,global_route,-140.3,-1119.3,-7.0,45423,,,trial global route; 10.2% of the die over 100%
+itp_table-place-5,itp_table,place,38.9,0.0,-10.3,,,3881,RTL 66c2d04; repair barred from the kit's xp and x1p cells as synthesis is
+itp_table-place-5,itp_table,global_route,-10.4,-10.4,-10.2,541,,3881,trial global route; 1.4% of the die over 100%; tightest 112%
+nikau_itp-place-6,nikau_itp,place,-139.5,-817.3,-7.0,,,61369,partition of itp_table-place-5; repair barred from xp and x1p cells; 10.8 um strip
+nikau_itp-place-6,nikau_itp,global_route,-363.4,-11493.7,-7.1,65709,,61369,trial global route; 10.2% of the die over 100%
+nikau_itp-place-7,nikau_itp,place,39.9,0.0,-7.0,,,61034,21.6 um strip holding every south pin; 58680 instances of which 33499 repair buffers
+nikau_itp-place-7,nikau_itp,global_route,-104.5,-1038.5,-7.0,13928,,61034,trial global route; 3.5% of the die over 100%; tightest 139%
