@@ -25,58 +25,65 @@ Runs that decided something
   dont-use list. The kit's list of synthesis now holds in layout too.
 * Run 7 widened the strip to 21.6 um and put every south pin inside it, so
   that no south net has to climb over a partition.
+* Run 8 let repair_design space repeaters up to 250 um apart
+  (``-max_wire_length 250``) in place of its default, so that the broadcast
+  wires get fewer and stronger repeaters, which timing repair then trims.
 
-=========================  =========  =========  =========
-figure                     run 2      run 6      run 7
-=========================  =========  =========  =========
-placed WNS (ps)            -37.7      -139.5     +39.9
-placed TNS (ps)            -37.7      -817.3     0
-trial route WNS (ps)       -234.0     -363.4     -104.5
-trial route TNS (ps)       -795       -11,494    -1,039
-route overflow (tracks)    20,590     65,709     13,928
-die over 100%              7.2%       10.2%      3.5%
-=========================  =========  =========  =========
+=========================  =========  =========  =========  =========
+figure                     run 2      run 6      run 7      run 8
+=========================  =========  =========  =========  =========
+placed WNS (ps)            -37.7      -139.5     +39.9      +5.8
+placed TNS (ps)            -37.7      -817.3     0          0
+trial route WNS (ps)       -234.0     -363.4     -104.5     -26.9
+trial route TNS (ps)       -795       -11,494    -1,039     -66
+route overflow (tracks)    20,590     65,709     13,928     9,721
+die over 100%              7.2%       10.2%      3.5%       3.8%
+repair buffers             n/a        n/a        33,499     28,839
+=========================  =========  =========  =========  =========
 
 Run 2 and run 6 differ in the partition RTL and views as well as in the
 dont-use list, so the two are not a clean comparison.
 
-Overflow by region in run 7 (tracks over capacity, summed over gcells, from
-the router's congestion report)::
+Overflow by region in run 8 (tracks over capacity, summed over the gcells
+that the router's congestion report lists)::
 
    region                overflow  gcells
-   column_west                204     130
-   column_west_north          392     241
-   column_east               6632    2075
-   channel_t0_t1                7       4
-   channel_t2_t3             4804    1425
+   column_west                139      86
+   column_west_north          343     181
+   column_east               5711    1585
+   channel_t0_t1                6       3
+   channel_t2_t3             3798    1049
    channel_t6_t7                0       0
-   hub                       3686    2204
-   band                       199      85
-   strip                       86      34
-   elsewhere                 2729    1129
-   total                    18739    7327
+   hub                       1056     750
+   band                       754     468
+   strip                      104      42
+   elsewhere                 1614    1052
+   total                    13525    5216
 
 Worst paths
 -----------
 
-At placement the worst path is the test_mode pin to ``retire_ready``
-(+39.9 ps), timed from apb_clk into a core_clk output. After the trial route
-the worst are:
+In run 8 the worst path at placement is the test_mode pin to
+``retire_ready`` (+5.8 ps), timed from apb_clk into a core_clk output through
+the reset bypass, which the constraints may want to bound instead. After the
+trial route the worst are all edge 6, provider select and region expansion
+in ``u_select``:
 
-* ``u_dispatch.credit[22]`` to ``u_retire_queue.head_upper[31]``, -104 ps:
-  the credit check of all eight partitions gates the retire queue's pop in
-  the same cycle, inside the hub.
-* ``u_fetch_capture.lookup_hist[245]`` to the ``lk_hist`` pins of T2 and T3,
-  -82 ps: edge 2, the far arm of the L, as the plan foresaw.
-* ``u_select.hit[12]`` to ``u_select.pred_target1[*]``, -47 ps: edge 6,
-  provider select and region expansion.
+* ``u_select.hit[4]`` to ``u_select.pred_target0[25]``, -26.9 ps.
+* ``u_select.region[53]`` to ``u_select.pred_target1[23]``, -11.0 ps.
+
+In run 7, before the repeater change, the route also showed
+``u_dispatch.credit[22]`` to ``u_retire_queue.head_upper[31]`` at -104 ps
+(the credit check of all eight partitions gating the retire queue's pop in
+the same cycle) and ``u_fetch_capture.lookup_hist[245]`` to the ``lk_hist``
+pins of T2 and T3 at -82 ps (edge 2, the far arm of the L).
 
 Open points
 -----------
 
-* Repair adds 33,499 buffers to 17,630 synthesized cells, almost all on the
-  broadcast wires across the L. The top's cells (51,000 without taps) exceed
-  the sign-off ceiling of 36,000.
+* Repair adds 28,839 buffers to 17,630 synthesized cells, almost all on the
+  broadcast wires across the L. The top's 46,570 cells (without taps and
+  partitions) exceed the sign-off ceiling of 36,000.
 * Overflow concentrates in the east column and the T2/T3 channel, where the
   broadcast turns down from the band.
 * The congestion map is drawn from the router's report; openroad's own
