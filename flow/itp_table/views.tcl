@@ -1,10 +1,13 @@
-# Views of the placed partition for the top, one corner a session: with
+# Views of the routed partition for the top, one corner a session: with
 # several corners loaded, every view would get the slow clock-to-output.
+# The SDC is read without its driving cells, which the model would add to
+# every arc.
 set env(SDC_NO_DRIVERS) 1
 source $env(FLOW_DIR)/common/libraries.tcl
-read_db $env(RESULTS)/5_place.odb
+read_db $env(RESULTS)/final.odb
+set ::clock_tree_built 1
 source $env(FLOW_DIR)/common/timing.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 file mkdir $env(RESULTS)/views
 write_timing_model -library_name itp_table_$corner -cell_name itp_table $env(RESULTS)/views/itp_table_$corner.lib

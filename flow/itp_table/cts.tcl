@@ -1,0 +1,89 @@
+source $env(FLOW_DIR)/itp_table/session.tcl
+read_db $env(RESULTS)/5_place.odb
+source $env(FLOW_DIR)/common/timing.tcl
+
+# PORT BUFFERS
+# Sign-off wants a buffer at every input that switches, unless the input
+# meets only its own register. lk_valid and up_op also feed the input clock gates'
+# enables, so each such input gets a buffer next to its pin.
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getName] in {core_clk scan_en}} continue
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isSequential]} { set logic 1 }
+  }
+  if {!$logic} continue
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {[$box yMin] / 1000.0 - 1.0}]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+  # Repair would otherwise hang logic on the port net again.
+  set_dont_touch [get_nets [$net getName]]
+  puts "cts: buffer at input [$term getName]"
+}
+detailed_placement
+
+# CLOCK WIRES
+# Clock nets route on M4 to M6, so their estimate takes M5 in place of the
+# platform's figure, which is about three times the resistance.
+set_wire_rc -clock -layer M5
+
+# TREE
+# The slew aim is the sign-off limit at the typical corner, met here at the
+# slow one. The skew bound keeps the builder from spending skew on paths,
+# because port registers must stay within 30 ps of the mean arrival.
+# The input clock gates take their enables straight from lk_valid and up_op.
+# A gate at the root is clocked about 95 ps ahead of the registers, which
+# left those enables 55 ps short, so the gates are copied down to the leaves.
+source $env(TOOLS_DIR)/clock_tree.tcl
+build_clock_tree $env(CLOCK_SLEW) $env(CLOCK_SKEW)
+
+# PORT BUDGETS BEHIND THE TREE
+# The SDC counts port delays from the registers' mean clock arrival once the
+# tree exists, so it is read again.
+set ::clock_tree_built 1
+read_sdc $env(SDC_FILE)
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS
+# The builder gives each macro a leaf buffer of its own at the level of the
+# register leaves. A macro on an earlier branch of its own would cost hold
+# cells on every macro input, so the stage fails if one arrives more than
+# the skew bound off the registers' mean.
+proc rise_arrival {pin corner} {
+  with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} { error "cts: no arrival at $pin" }
+  return [expr {($early + $late) / 2}]
+}
+foreach corner {SS FF} {
+  set mean [mean_clock_arrival core_clk $corner]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == clk"] {
+    set offset [expr {[rise_arrival [get_full_name $pin] $corner] - $mean}]
+    puts [format "cts: %s %s arrives %+.1f ps from the registers' mean of %.1f ps" $corner [get_full_name $pin] $offset $mean]
+    if {abs($offset) > $env(CLOCK_SKEW)} { error "cts: macro clock off the register tree" }
+  }
+}
+
+# REPAIR AT BOTH CORNERS
+# The macros need 50 ps of hold at every corner, which the fast-corner repair
+# alone would not see.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+repair_hold $env(HOLD_MARGIN) $env(PORT_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+source $env(FLOW_DIR)/common/reports.tcl
+flow_reports cts
+foreach corner {SS FF} {
+  report_clock_skew -corner $corner > $env(REPORTS)/cts_skew_$corner.txt
+  report_clock_latency -corner $corner > $env(REPORTS)/cts_latency_$corner.txt
+}
+write_db $env(RESULTS)/7_cts.odb
