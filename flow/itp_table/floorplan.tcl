@@ -82,12 +82,12 @@ set placed [llength $order]
 set all_ports [llength [concat [all_inputs] [all_outputs]]]
 if {$placed != $all_ports} { error "floorplan: pin order holds $placed of $all_ports ports" }
 
-# Pins keep 0.1 um clear of the M5 strap pairs of the power grid (0.3 to
-# 0.612 um in every 5.4 um), whose vias to the top rail also land on M3.
+# Pins keep 0.1 um clear of the M5 strap pairs of the power grid (0.24 to
+# 0.552 um in every 5.4 um), whose vias to the top rail also land on M3.
 # A pin over a strap is a short that routing cannot mend.
 set margin 2.0
-set strap_start 0.3
-set strap_end 0.612
+set strap_start 0.24
+set strap_end 0.552
 set strap_pitch 5.4
 set strap_clearance 0.1
 set free {}
