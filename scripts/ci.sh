@@ -30,8 +30,8 @@ make_variable() {
   make -s --no-print-directory --eval 'show-variable-%: ; @echo $($*)' "show-variable-$1" THREADS="$THREADS"
 }
 
-# BENCH
-run_step bench signoff run signoff/nikau_itp.toml -j "$THREADS" --only lock,design,bench
+# BENCH AND MUTANTS
+run_step bench signoff run signoff/nikau_itp.toml -j "$THREADS" --only lock,design,bench,mutants
 
 # PARTITION TO GLOBAL PLACEMENT
 # ci-flow ends with the equivalence job, which writes its verdict only when the proof holds.
