@@ -78,6 +78,15 @@ def main():
     if result.returncode != 0:
         sys.exit(f"eqcheck: the reference failed with exit {result.returncode}")
 
+    # An x in the reference (a read past the end of a 24-entry queue, say) lets
+    # any value pass only under dont_care, as gatesyn ref asks for these kinds.
+    findings = (inputs / "findings.txt").read_text().splitlines()
+    x_kinds = ("x", "undriven", "full_case", "parallel_case")
+    x_findings = [line for line in findings if line.split(" ", 1)[0] in x_kinds]
+    golden_x = "dont_care" if x_findings else "free"
+    for line in x_findings:
+        print(f"eqcheck: reference finding '{line}', so golden_x is dont_care")
+
     # CANDIDATE
     without_ports(arguments.netlist, arguments.remove_port, inputs / "net.v")
     shutil.copytree(os.path.realpath(arguments.stages), inputs / "stages")
@@ -93,7 +102,7 @@ def main():
         f"verilog_design2_top: '{arguments.design}'",
         f"liberty_files: [{', '.join(repr(lib) for lib in libs)}]",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: [{clocks}]",
         f"constants: {{{constants}}}",
