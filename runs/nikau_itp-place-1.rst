@@ -28,49 +28,53 @@ Runs that decided something
 * Run 8 let repair_design space repeaters up to 250 um apart
   (``-max_wire_length 250``) in place of its default, so that the broadcast
   wires get fewer and stronger repeaters, which timing repair then trims.
+  Run 9 took that to 500 um, which we keep.
 
-=========================  =========  =========  =========  =========
-figure                     run 2      run 6      run 7      run 8
-=========================  =========  =========  =========  =========
-placed WNS (ps)            -37.7      -139.5     +39.9      +5.8
-placed TNS (ps)            -37.7      -817.3     0          0
-trial route WNS (ps)       -234.0     -363.4     -104.5     -26.9
-trial route TNS (ps)       -795       -11,494    -1,039     -66
-route overflow (tracks)    20,590     65,709     13,928     9,721
-die over 100%              7.2%       10.2%      3.5%       3.8%
-repair buffers             n/a        n/a        33,499     28,839
-=========================  =========  =========  =========  =========
+=========================  =======  =======  =======  =======  =======
+figure                     run 2    run 6    run 7    run 8    run 9
+=========================  =======  =======  =======  =======  =======
+placed WNS (ps)            -37.7    -139.5   +39.9    +5.8     +26.3
+placed TNS (ps)            -37.7    -817.3   0        0        0
+trial route WNS (ps)       -234.0   -363.4   -104.5   -26.9    -25.2
+trial route TNS (ps)       -795     -11,494  -1,039   -66      -37
+route overflow (tracks)    20,590   65,709   13,928   9,721    7,476
+die over 100%              7.2%     10.2%    3.5%     3.8%     3.8%
+repair buffers             n/a      n/a      33,499   28,839   28,551
+=========================  =======  =======  =======  =======  =======
 
 Run 2 and run 6 differ in the partition RTL and views as well as in the
 dont-use list, so the two are not a clean comparison.
 
-Overflow by region in run 8 (tracks over capacity, summed over the gcells
+Overflow by region in run 9 (tracks over capacity, summed over the gcells
 that the router's congestion report lists)::
 
    region                overflow  gcells
-   column_west                139      86
-   column_west_north          343     181
-   column_east               5711    1585
-   channel_t0_t1                6       3
-   channel_t2_t3             3798    1049
+   column_west                  0       0
+   column_west_north          282     242
+   column_east               5279    1739
+   channel_t0_t1                0       0
+   channel_t2_t3             3843    1158
    channel_t6_t7                0       0
-   hub                       1056     750
-   band                       754     468
-   strip                      104      42
-   elsewhere                 1614    1052
-   total                    13525    5216
+   hub                        211     178
+   band                       712     480
+   strip                       98      36
+   elsewhere                  894     623
+   total                    11319    4456
 
 Worst paths
 -----------
 
-In run 8 the worst path at placement is the test_mode pin to
-``retire_ready`` (+5.8 ps), timed from apb_clk into a core_clk output through
-the reset bypass, which the constraints may want to bound instead. After the
-trial route the worst are all edge 6, provider select and region expansion
-in ``u_select``:
+In run 9 the worst paths at placement are scan_en to the partition pins of
+T4 (+26.3 ps) and the test_mode pin to ``retire_ready`` (+30.5 ps), timed
+from apb_clk into a core_clk output through the reset bypass, which the
+constraints may want to bound instead. After the trial route the worst are
+all edge 6, region expansion in ``u_select``:
 
-* ``u_select.hit[4]`` to ``u_select.pred_target0[25]``, -26.9 ps.
-* ``u_select.region[53]`` to ``u_select.pred_target1[23]``, -11.0 ps.
+* ``u_select.region[24]`` to ``u_select.pred_target0[41]``, -25.2 ps: the
+  region index selects one of the 32 region entries (NOR2, AND2, AO332, OR3,
+  INV, OA332, AND4, AND5, AND4, OAI22, ten logic stages and eight repeaters)
+  in the same cycle as the provider select.
+* ``u_select.region[54]`` to ``u_select.pred_target1[44]``, -4.0 ps.
 
 In run 7, before the repeater change, the route also showed
 ``u_dispatch.credit[22]`` to ``u_retire_queue.head_upper[31]`` at -104 ps
@@ -81,9 +85,10 @@ pins of T2 and T3 at -82 ps (edge 2, the far arm of the L).
 Open points
 -----------
 
-* Repair adds 28,839 buffers to 17,630 synthesized cells, almost all on the
-  broadcast wires across the L. The top's 46,570 cells (without taps and
-  partitions) exceed the sign-off ceiling of 36,000.
+* Repair adds 28,551 buffers to 17,630 synthesized cells (it buffers 13,013
+  nets for slew, capacitance and length before timing repair removes 15,073
+  again). The top's 46,314 cells (without taps and partitions) exceed the
+  sign-off ceiling of 36,000.
 * Overflow concentrates in the east column and the T2/T3 channel, where the
   broadcast turns down from the band.
 * The congestion map is drawn from the router's report; openroad's own

@@ -23,3 +23,5 @@ nikau_itp-place-7,nikau_itp,place,39.9,0.0,-7.0,,,61034,21.6 um strip holding ev
 nikau_itp-place-7,nikau_itp,global_route,-104.5,-1038.5,-7.0,13928,,61034,trial global route; 3.5% of the die over 100%; tightest 139%
 nikau_itp-place-8,nikau_itp,place,5.8,0.0,-7.0,,,61141,repair_design -max_wire_length 250; 54034 instances of which 28839 repair buffers
 nikau_itp-place-8,nikau_itp,global_route,-26.9,-65.6,-7.0,9721,,61141,trial global route; 3.8% of the die over 100%; tightest 139%
+nikau_itp-place-9,nikau_itp,place,26.3,0.0,-7.0,,,61060,repair_design -max_wire_length 500; 53778 instances of which 28551 repair buffers
+nikau_itp-place-9,nikau_itp,global_route,-25.2,-37.4,-7.1,7476,,61060,trial global route; 3.8% of the die over 100%; tightest 133%

@@ -13,7 +13,7 @@ detailed_placement
 # repair step alone builds their buffer trees, and the SDC stays untouched.
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
-repair_design -max_wire_length 250
+repair_design -max_wire_length 500
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
