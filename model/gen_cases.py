@@ -669,37 +669,154 @@ def conflict(case):
         case.lookup_record(2, partner, pc, history, 0, 0)
     case.cmd(CMD_LOOKUP, first, len(case.lookups) - first)
 
-    # forced update with both lookups in the starved bank
-    for table in (2, 5, 7):
-        _, pc, history, _ = jumps[table]
-        length = case.model.hist_len[table]
-        index, tag, _ = fold(history, pc, length)
-        _, partner = find_partner(case, table, pc, history)
+    # forced update with both lookups in the starved bank, in every bank of every table
+    for table in range(TABLES):
+        for bank in range(4):
+            forced_update(case, table, bank)
+    case.check_block([(pc, history) for _, pc, history, _ in jumps], variants=1)
+
+
+def forced_update(case, table, bank):
+    """Lookups hold one bank while an update to another row of it waits for a forced access."""
+    length = case.model.hist_len[table]
+    first = len(case.retires)
+    case.groups(1)
+    history = case.model.retired_history
+    pc, partner = None, None
+    while pc is None or partner is None:
+        candidate = case.random_pc()
+        index, _, _ = fold(history, candidate, length)
+        if bank_of(index) != bank:
+            continue
+        if pc is None:
+            pc, pc_index = candidate, index
+        elif index != pc_index:
+            partner = candidate
+    while True:
+        starved = case.random_pc()
+        other, _, _ = fold(history, starved, length)
+        if bank_of(other) == bank and other != pc_index:
+            break
+    case.jump(starved, case.target(), meta=meta_for(None, (1 << table) - 1), mispredict=1, taken=0)
+    loop_first, loop_count = case.loop_records([(3, pc, partner, history, 0, 0)],
+                                               mode=MODE_EXACT_OR_ALT, forced=((table, bank),))
+    case.cmd(CMD_BG_LOOKUP, BG_LOOP, loop_first, loop_count)
+    case.play_retires(first, blocking=False)
+    case.cmd(CMD_QUIET, 100, 0)
+    case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+    case.cmd(CMD_EXPECT_ALT, 1)
+    case.settle(40)
+    case.check_block([(starved, history)], variants=0, pairs=False)
+
+
+def bank_pcs(case, table, bank, history, count, used):
+    """Block PCs whose indices in table fall in bank, each at a row not used before."""
+    length = case.model.hist_len[table]
+    pcs = []
+    while len(pcs) < count:
+        pc = case.random_pc()
+        index, _, _ = fold(history, pc, length)
+        if bank_of(index) == bank and (table, index) not in used:
+            used.add((table, index))
+            pcs.append(pc)
+    return pcs
+
+
+def check_pairs(case, entries):
+    """Looks up two trained jumps a cycle, one on each port, and each alone on port 1."""
+    first = len(case.lookups)
+    for number in range(0, len(entries) - 1, 2):
+        (pc0, history0), (pc1, history1) = entries[number], entries[number + 1]
+        case.lookup_record(3, pc0, pc1, history0, 0, 0)
+        if history1 != history0:
+            case.lookup_record(2, 0, pc1, history1, 0, 0)
+    for pc, history in entries[1::3]:
+        shifted = (history >> 4) | (case.rng.getrandbits(4) << 508)
+        case.lookup_record(2, 0, pc, shifted, 1, history & 0xF)
+    case.cmd(CMD_LOOKUP, first, len(case.lookups) - first)
+
+
+def allocate_bursts(case, per_bank, uppers, used):
+    """Allocates per_bank jumps into each bank of each table, one bank after another."""
+    entries = []
+    history = case.model.retired_history
+    for table in range(TABLES):
+        meta = meta_for(None, (1 << table) - 1)
+        for bank in range(4):
+            for pc in bank_pcs(case, table, bank, history, per_bank, used):
+                case.jump(pc, case.target(case.rng.choice(uppers)), meta=meta, mispredict=1, taken=0)
+                entries.append((table, pc, history))
+    return entries
+
+
+RUN_LENGTH = 12
+
+
+def tables(case):
+    case.start()
+    rng = case.rng
+    uppers = [case.new_upper() for _ in range(6)]
+    case.regions = uppers
+
+    for lengths in ([512] * TABLES, [8] + [rng.randrange(20, 512) for _ in range(TABLES - 1)]):
+        case.set_lengths(lengths)
+        case.apb_read(ADDR_STATUS)
+        used = set()
+
+        # one entry per path history in every table, so that each history bit reaches the folds
         first = len(case.retires)
-        case.groups(1)
-        update_history = case.model.retired_history
-        while True:
-            starved = case.random_pc()
-            other, other_tag, _ = fold(update_history, starved, length)
-            if bank_of(other) == bank_of(index) and other != index:
-                break
-        meta = meta_for(table - 1) if table else meta_for(None)
-        case.jump(starved, case.target(), meta=meta, mispredict=1, taken=0)
+        spread = []
+        for number in range(8 * TABLES):
+            table = number % TABLES
+            history = case.model.retired_history
+            pc = bank_pcs(case, table, number // TABLES % 4, history, 1, used)[0]
+            case.jump(pc, case.target(rng.choice(uppers)), meta=meta_for(None, (1 << table) - 1),
+                      mispredict=1, taken=rng.choice([1, 3]))
+            spread.append((pc, history))
         case.play_retires(first)
         case.settle()
-        loop_first, loop_count = case.loop_records([(3, pc, partner, history, 0, 0)],
-                                                   mode=MODE_EXACT_OR_ALT,
-                                                   forced=((table, bank_of(index)),))
-        case.cmd(CMD_BG_LOOKUP, BG_LOOP, loop_first, loop_count)
-        case.cmd(CMD_QUIET, 20, 0)
+        check_pairs(case, spread)
+
+        # bursts into one bank at a time, which fill each table's update queue
         first = len(case.retires)
-        case.jump(starved, case.target(), meta=meta_for(table), mispredict=0, taken=0)
+        case.groups(3)
+        entries = allocate_bursts(case, 16, uppers, used)
         case.play_retires(first)
-        case.cmd(CMD_QUIET, 200, 0)
+        case.settle()
+        check_pairs(case, [(pc, history) for _, pc, history in entries])
+
+        # provider updates of every entry, banks and tables interleaved, under random lookups
+        first = len(case.retires)
+        order = list(entries)
+        rng.shuffle(order)
+        for table, pc, history in order:
+            guess = case.prediction(pc, history)
+            target = guess.target if rng.random() < 0.75 else case.target(rng.choice(uppers))
+            case.jump(pc, target, meta=meta_for(table), mispredict=0, taken=0)
+        case.cmd(CMD_BG_LOOKUP, BG_RANDOM)
+        case.play_retires(first)
         case.cmd(CMD_BG_LOOKUP, BG_IDLE)
-        case.cmd(CMD_EXPECT_ALT, 1)
         case.settle()
-        case.check_block([(pc, history), (starved, update_history)], variants=1)
+        check_pairs(case, [(pc, history) for _, pc, history in order])
+
+    # With no lookups each bank reads and writes back two rows in four cycles, so four banks
+    # together take one allocation a cycle, and retire_ready never drops for long. Runs of
+    # arrivals in one bank deepen the queue while the other banks drain theirs.
+    for table in range(TABLES):
+        first = len(case.retires)
+        history = case.model.retired_history
+        pcs = [bank_pcs(case, table, bank, history, 24, used) for bank in range(4)]
+        turn = []
+        for number in range(96):
+            bank = (number // RUN_LENGTH) % 4
+            pc = pcs[bank].pop()
+            case.jump(pc, case.target(rng.choice(uppers)), meta=meta_for(None, (1 << table) - 1),
+                      mispredict=1, taken=0)
+            turn.append((pc, history))
+        case.cmd(CMD_RATE, 16, 900, 0, 8)
+        case.play_retires(first)
+        case.settle(40)
+        check_pairs(case, turn[::3])
 
 
 def program_lengths(case, rng):
@@ -976,6 +1093,13 @@ def apb(case):
         case.apb_read(ADDR_HIST_LEN + 4 * table)
         case.apb_write(ADDR_HIST_LEN + 4 * table, 0)
         case.apb_read(ADDR_HIST_LEN + 4 * table)
+
+    # a CTRL write leaves every length as it was
+    for value in (0x1FF, 0x200):
+        for table in range(TABLES):
+            case.apb_write(ADDR_HIST_LEN + 4 * table, value)
+        case.apb_write(ADDR_CTRL, 0x3)
+        case.read_lengths()
     case.set_lengths(list(RESET_LENGTHS))
     case.apb_read(ADDR_STATUS)
 
@@ -1028,6 +1152,7 @@ RUNS = {
     "apb_reset": apb_reset,
     "both_reset": both_reset,
     "apb": apb,
+    "tables": tables,
 }
 
 
