@@ -52,6 +52,13 @@ $(BUILD)/itp_table/reports/final.png: $(BUILD)/itp_table/final.odb
 	  PICTURE_RESOLUTION=0.1 $(PICTURE_CMD) flow/picture.tcl > $(BUILD)/itp_table/logs/final_picture.log 2>&1 || \
 	  (tail -20 $(BUILD)/itp_table/logs/final_picture.log; exit 1)
 
+# The small picture that the run records and the README show is committed.
+.PHONY: layout-picture-itp_table
+layout-picture-itp_table: $(BUILD)/itp_table/final.odb
+	env $(itp_table_ENV) PICTURE_DEF=$(abspath $(BUILD)/itp_table/final.def) PICTURE_PNG=$(CURDIR)/runs/itp_table-layout.png \
+	  PICTURE_RESOLUTION=0.3 $(PICTURE_CMD) flow/picture.tcl > $(BUILD)/itp_table/logs/layout_picture.log 2>&1 || \
+	  (tail -20 $(BUILD)/itp_table/logs/layout_picture.log; exit 1)
+
 # WHOLE PARTITION AND ITS SIGN-OFF
 .PHONY: backend-itp_table signoff-itp_table
 backend-itp_table: $(BUILD)/itp_table/final.gds $(PARTITION_VIEWS)/itp_table.lef $(BUILD)/itp_table/reports/final.png
