@@ -25,3 +25,9 @@ nikau_itp-place-8,nikau_itp,place,5.8,0.0,-7.0,,,61141,repair_design -max_wire_l
 nikau_itp-place-8,nikau_itp,global_route,-26.9,-65.6,-7.0,9721,,61141,trial global route; 3.8% of the die over 100%; tightest 139%
 nikau_itp-place-9,nikau_itp,place,26.3,0.0,-7.0,,,61060,repair_design -max_wire_length 500; 53778 instances of which 28551 repair buffers
 nikau_itp-place-9,nikau_itp,global_route,-25.2,-37.4,-7.1,7476,,61060,trial global route; 3.8% of the die over 100%; tightest 133%
+itp_table-route-1,itp_table,place,38.9,0.0,-10.3,,,3881,port registers seated in the pin rows before placement; density 0.62
+itp_table-route-1,itp_table,global_route,3.3,0.0,-10.2,683,,3881,trial global route; 1.7% of the die over 100%
+itp_table-route-1,itp_table,cts,1.4,0.0,6.0,,,4064,input clock gates copied down the tree; 1315 hold cells
+itp_table-route-1,itp_table,global_route,-9.2,-196.1,4.1,886,,4090,global route after repair; all edges keep free tracks
+itp_table-route-1,itp_table,route,22.0,0.0,-7.3,,0,4090,filled and extracted by the flow
+itp_table-signoff-1,itp_table,signoff,3.9,0.0,5.4,,0,4090,whole sign-off; setup at SS and hold at FF; 15918 placed cells
