@@ -31,4 +31,4 @@ itp_table-route-1,itp_table,cts,1.4,0.0,6.0,,,4064,input clock gates copied down
 itp_table-route-1,itp_table,global_route,-9.2,-196.1,4.1,886,,4090,global route after repair; all edges keep free tracks
 itp_table-route-1,itp_table,route,22.0,0.0,-7.3,,0,4090,filled and extracted by the flow
 itp_table-signoff-1,itp_table,signoff,3.9,0.0,5.4,,0,4090,whole sign-off; setup at SS and hold at FF; 15918 placed cells
-itp_table-place-6,itp_table,global_route,3.3,0.0,-10.2,683,,3881,trial route of the itp_table-place-5 placement again after the pin clearance of the M5 straps moved (c2c04d7); 1.7% of the die over 100%
+itp_table-place-6,itp_table,global_route,3.3,0.0,-10.2,683,,3881,the itp_table-place-5 placement routed again by a later make of the shared flow; 1.7% of the die over 100%
