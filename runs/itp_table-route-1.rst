@@ -103,8 +103,12 @@ utilization              58%        60%        61%        61%
   then 886 after the incremental route, on edges that all keep free
   tracks. The detailed route converged to 0 violations.
 - The routed repair on extracted wires ended at setup +3.1 ps and hold
-  +9.9 ps by its own extraction. The flow's full extraction in the finish
-  stage reads hold 7.3 ps worse than sign-off does, which gives +5.4 ps.
+  +9.9 ps by its own extraction. The finish stage reads a worst hold of
+  -7.3 ps right after its own extraction, where sign-off reads +5.4 ps. A
+  fresh session that reads the SPEF written by that same stage gives
+  +4.4 ps, so the gap lies in the finish session's timing, not in the
+  wires. Read that way, the routed partition has setup +6.6 ps and hold
+  +14.2 ps at SS, and setup +98.7 ps and hold +4.4 ps at FF.
 - Tree at SS: 74 buffers, latency 183 to 195 ps, skew 11.6 ps, largest
   slew at a register 60.2 ps.
 
