@@ -818,6 +818,27 @@ def tables(case):
         case.settle(40)
         check_pairs(case, turn[::3])
 
+    # Lookups hold two banks of a table while its queue fills from all four, and their end frees
+    # both at once, so the heads of several banks compete for each departure.
+    for table in range(TABLES):
+        for held in ((0, 1), (2, 3), (0, 2), (1, 3)):
+            first = len(case.retires)
+            history = case.model.retired_history
+            probes = [bank_pcs(case, table, bank, history, 1, set())[0] for bank in held]
+            crowd = []
+            for number in range(24):
+                bank = held[number % 2] if number % 4 < 3 else rng.randrange(4)
+                pc = bank_pcs(case, table, bank, history, 1, used)[0]
+                case.jump(pc, case.target(rng.choice(uppers)), meta=meta_for(None, (1 << table) - 1),
+                          mispredict=1, taken=0)
+                crowd.append((pc, history))
+            loop_first, loop_count = case.loop_records([(3, probes[0], probes[1], history, 0, 0)])
+            case.cmd(CMD_BG_LOOKUP, BG_LOOP, loop_first, loop_count)
+            case.play_retires(first, blocking=False)
+            case.cmd(CMD_DELAY, 45)
+            case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+            case.settle(40)
+            check_pairs(case, crowd)
 
 def program_lengths(case, rng):
     lengths = list(RESET_LENGTHS)
