@@ -46,6 +46,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the hub's flops join the partition chains after global placement; the RTL ties scan_out[16] low"
 
+# UNREAD INPUTS
+# APB ignores apb_pprot and the byte offset, and no register is wider than
+# ten bits, so the upper write bytes and their strobes are never read.
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pstrb[2]", "apb_pstrb[3]",
+  "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+  "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+  "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+  "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"
+]
+reason = "the APB registers read apb_paddr[11:2], apb_pstrb[1:0] and apb_pwdata[9:0] alone, and apb_pprot is ignored"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
