@@ -126,9 +126,17 @@ module itp_bank (
   end
 
   // CHECKS
+  // The checks arm at the first edge in reset, because a random start state need not be reachable.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // A bank due for a read can be held off two cycles by each lower bank due for one.
-  assert property (@(posedge clk) rst_n !== 1'b1 || blocked_q <= 6'(STARVE_CYCLES + 6));
-  assert property (@(posedge clk) rst_n !== 1'b1 || !(&valid_q) || row_q[0] != row_q[1]);
-  assert property (@(posedge clk) rst_n !== 1'b1 || !fill || (!dirty && !write_back));
+  assert property (@(posedge clk) !checks_armed || rst_n !== 1'b1 || blocked_q <= 6'(STARVE_CYCLES + 6));
+  assert property (@(posedge clk) !checks_armed || rst_n !== 1'b1 || !(&valid_q) || row_q[0] != row_q[1]);
+  assert property (@(posedge clk) !checks_armed || rst_n !== 1'b1 || !fill || (!dirty && !write_back));
 
 endmodule

@@ -99,9 +99,17 @@ module itp_dispatch #(
   end
 
   // CHECKS
+  // The checks arm at the first edge in reset, because a random start state need not be reachable.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
   for (genvar t = 0; t < 8; t++) begin : g_credit_check
-    credit_within_depth: assert property (@(posedge clk) disable iff (!reset_n) credit[t] <= CREDIT_BITS'(UPDQ_DEPTH));
-    credit_never_negative: assert property (@(posedge clk) disable iff (!reset_n) !(send && addressed[t]) || credit[t] != '0);
+    credit_within_depth: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) credit[t] <= CREDIT_BITS'(UPDQ_DEPTH));
+    credit_never_negative: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) !(send && addressed[t]) || credit[t] != '0);
   end
 
 endmodule

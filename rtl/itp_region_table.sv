@@ -100,6 +100,14 @@ module itp_region_table (
   end
 
   // CHECKS
-  single_match: assert property (@(posedge clk) disable iff (!reset_n) (match & (match - 32'd1)) == 32'd0);
+  // The checks arm at the first edge in reset, because a random start state need not be reachable.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
+  single_match: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) (match & (match - 32'd1)) == 32'd0);
 
 endmodule

@@ -93,7 +93,15 @@ module itp_retire_queue (
   assign head_offset = entry_target[read_pointer][14:0];
 
   // CHECKS
-  queue_never_overflows: assert property (@(posedge clk) disable iff (!reset_n) count_next <= 3'd4);
-  dequeue_only_when_valid: assert property (@(posedge clk) disable iff (!reset_n) !dequeue || head_valid);
+  // The checks arm at the first edge in reset, because a random start state need not be reachable.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
+  queue_never_overflows: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) count_next <= 3'd4);
+  dequeue_only_when_valid: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) !dequeue || head_valid);
 
 endmodule

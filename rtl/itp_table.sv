@@ -503,13 +503,21 @@ module itp_table #(
   end
 
   // CHECKS
-  assert property (@(posedge core_clk) rst_n_q !== 1'b1 || !update_valid || !queue_full);
-  assert property (@(posedge core_clk) rst_n_q !== 1'b1 || (grant & (grant - 4'd1)) == 4'd0);
-  assert property (@(posedge core_clk) rst_n_q !== 1'b1 || !apply_valid_q || apply_word[31:23] != apply_word[63:55] || apply_word[31:23] == 9'd0);
+  // The checks arm at the first edge in reset, because a random start state need not be reachable.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_q)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge core_clk) !checks_armed || rst_n_q !== 1'b1 || !update_valid || !queue_full);
+  assert property (@(posedge core_clk) !checks_armed || rst_n_q !== 1'b1 || (grant & (grant - 4'd1)) == 4'd0);
+  assert property (@(posedge core_clk) !checks_armed || rst_n_q !== 1'b1 || !apply_valid_q || apply_word[31:23] != apply_word[63:55] || apply_word[31:23] == 9'd0);
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    assert property (@(posedge core_clk) rst_n_q !== 1'b1 || !sram_write[b] || write_data[b][31:23] != write_data[b][63:55] || write_data[b][31:23] == 9'd0);
-    assert property (@(posedge core_clk) rst_n_q !== 1'b1 || !force_q[b] || write_back[b] || fill[b]);
+    assert property (@(posedge core_clk) !checks_armed || rst_n_q !== 1'b1 || !sram_write[b] || write_data[b][31:23] != write_data[b][63:55] || write_data[b][31:23] == 9'd0);
+    assert property (@(posedge core_clk) !checks_armed || rst_n_q !== 1'b1 || !force_q[b] || write_back[b] || fill[b]);
   end
 
 endmodule

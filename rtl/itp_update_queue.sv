@@ -45,6 +45,7 @@ module itp_update_queue #(
   logic [SLOT_BITS-1:0]              link_slot;
   logic [DEPTH-1:0][DEPTH-1:0]       older;
   logic [3:0][DEPTH-1:0]             head_hot;
+  logic [3:0][SLOT_BITS-1:0]         head_next;
   logic [3:0][DEPTH-1:0]             after_head;
 
   // FREE SLOT
@@ -135,7 +136,7 @@ module itp_update_queue #(
         if (enqueue && enqueue_bank == 2'(b) && emptied[b])
           head_q[b] <= free_slot;
         else if (grant[b])
-          head_q[b] <= next_q[head_q[b]];
+          head_q[b] <= head_next[b];
       end
     end
   end
@@ -209,14 +210,27 @@ module itp_update_queue #(
   end
 
   // HEAD ENTRIES
+  // Slots are read through one-hot selects, because a depth that is not a power of two leaves
+  // slot numbers with no entry, and an indexed read of those would be undefined.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      head_row[b] = row_q[head_q[b]];
+      head_row[b] = '0;
+      head_next[b] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head_row[b] = head_row[b] | (row_q[i] & {7{head_hot[b][i]}});
+        head_next[b] = head_next[b] | (next_q[i] & {SLOT_BITS{head_hot[b][i]}});
+      end
+    end
+  end
+
+  always_comb begin
+    payload = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      payload = payload | (payload_q[i] & {30{payload_slot == SLOT_BITS'(i)}});
     end
   end
 
   assign head_valid = filled_q;
   assign head_slot = head_q;
-  assign payload = payload_q[payload_slot];
 
 endmodule
