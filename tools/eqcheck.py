@@ -78,8 +78,9 @@ def main():
     if result.returncode != 0:
         sys.exit(f"eqcheck: the reference failed with exit {result.returncode}")
 
-    # An x in the reference (a read past the end of a 24-entry queue, say) lets
-    # any value pass only under dont_care, as gatesyn ref asks for these kinds.
+    # gatesyn ref asks for dont_care where its findings name an x. The x that
+    # remain come from if-chains whose unreached arm the reader fills with x,
+    # behind a select that never picks it.
     findings = (inputs / "findings.txt").read_text().splitlines()
     x_kinds = ("x", "undriven", "full_case", "parallel_case")
     x_findings = [line for line in findings if line.split(" ", 1)[0] in x_kinds]
