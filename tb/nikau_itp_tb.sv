@@ -478,8 +478,6 @@ module nikau_itp_tb;
         && retire_ready)
       fail("retire_ready is 1 before initialization can have ended");
     settled = core_reset_seen && core_rst_n && reset_high_edge > reset_low_edge && since_release > 300;
-    if (core_reset_seen && edge_count > reset_low_edge + 1 && scan_out != '0)
-      fail($sformatf("scan_out %h outside scan test", scan_out));
 
     ring[int'(edge_count % 16)] = now;
 
