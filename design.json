@@ -68,6 +68,7 @@
       "+test=hotset",
       "+test=loop2",
       "+test=loop4",
+      "+test=queue",
       "+test=tables",
       "+test=workload"
     ]

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import itertools
 import os
 import random
 import sys
@@ -840,6 +841,47 @@ def tables(case):
             case.settle(40)
             check_pairs(case, crowd)
 
+def queue(case):
+    case.start()
+    rng = case.rng
+    uppers = [case.new_upper() for _ in range(4)]
+    case.regions = uppers
+    used = set()
+
+    # Two banks of a table each hold a row in a set register. Lookups then keep both banks
+    # busy while each gets a read to a new row followed by updates that merge into the held
+    # row, so when the lookups stop, the heads of both banks can go in most cycles.
+    for table, merges in itertools.product(range(TABLES), (12, 20)):
+        meta = meta_for(None, (1 << table) - 1)
+        for held in ((0, 1), (2, 3), (0, 2), (1, 3), (0, 3), (1, 2)):
+            held = rng.sample(held, 2)
+            history = case.model.retired_history
+            rows = [bank_pcs(case, table, bank, history, 2, used) for bank in held]
+            first = len(case.retires)
+            for bank in range(2):
+                case.jump(rows[bank][0], case.target(rng.choice(uppers)), meta=meta, mispredict=1, taken=0)
+            case.play_retires(first)
+            case.settle(30)
+            probes = [bank_pcs(case, table, bank, history, 1, set())[0] for bank in held]
+            loop_first, loop_count = case.loop_records([(3, probes[0], probes[1], history, 0, 0)])
+            case.cmd(CMD_BG_LOOKUP, BG_LOOP, loop_first, loop_count)
+            first = len(case.retires)
+            entries = []
+            for bank in range(2):
+                case.jump(rows[bank][1], case.target(rng.choice(uppers)), meta=meta, mispredict=1, taken=0)
+                entries.append((rows[bank][1], history))
+            for number in range(merges):
+                pc = rows[rng.getrandbits(1)][0]
+                guess = case.prediction(pc, history)
+                target = guess.target if rng.random() < 0.5 else case.target(rng.choice(uppers))
+                case.jump(pc, target, meta=meta_for(table), mispredict=0, taken=0)
+            case.play_retires(first, blocking=False)
+            case.cmd(CMD_DELAY, merges + 8)
+            case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+            case.settle(40)
+            check_pairs(case, entries + [(rows[0][0], history), (rows[1][0], history)])
+
+
 def program_lengths(case, rng):
     lengths = list(RESET_LENGTHS)
     for table in range(1, TABLES):
@@ -1174,6 +1216,7 @@ RUNS = {
     "both_reset": both_reset,
     "apb": apb,
     "tables": tables,
+    "queue": queue,
 }
 
 

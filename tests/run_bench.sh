@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload hotset loop2 loop4 directed conflict core_reset apb_reset both_reset apb tables)
+  runs=(workload hotset loop2 loop4 directed conflict core_reset apb_reset both_reset apb tables queue)
 fi
 
 out=build/bench
