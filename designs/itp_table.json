@@ -48,6 +48,10 @@
     "seconds": 40,
     "instance": "dut.u_table0",
     "plusargs": [
+      "+test=conflict",
+      "+test=directed",
+      "+test=queue",
+      "+test=tables",
       "+test=workload"
     ]
   },
