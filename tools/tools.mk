@@ -10,4 +10,6 @@ PNR_CMD = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit
 EQCHECK_CMD = $(EQCHECK) --config
 REF_CMD = $(GATESYN) ref --threads $(THREADS)
+SIM_CMD = $(CURDIR)/tools/simulate.sh
+GATE_SIM_CMD = $(CURDIR)/tools/simulate.sh --gates
 EQCHECK_JOB = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) $(CURDIR)/tools/eqcheck.py
