@@ -134,3 +134,4 @@ $(BUILD)/itp_table/eqcheck/result.txt: $(BUILD)/itp_table/4_global_place.odb
 	  > $(BUILD)/itp_table/logs/eqcheck.log 2>&1 || (tail -20 $(BUILD)/itp_table/logs/eqcheck.log; exit 1)
 	grep -h "Verdict" $(BUILD)/itp_table/logs/eqcheck.log | tee $@
 include flow/backend.mk
+include flow/signoff.mk

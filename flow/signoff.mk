@@ -1,0 +1,76 @@
+# WHOLE SIGN-OFF
+# Every level is built to GDS, judged by the sign-off command, partition
+# first, and then held to the project's own checks. Each step runs even when
+# an earlier one failed, so that one run lists every miss, and the target
+# fails at the end if any step failed. A level passes only on SIGNOFF PASS:
+# OPEN, which leaves pending rows, is a miss here.
+
+CHECKS = $(BUILD)/checks
+SIGNOFF_LEVELS = itp_table nikau_itp
+SIGNOFF_BUILDS = backend-itp_table backend-nikau_itp
+OWN_CHECKS = scan-itp_table scan-nikau_itp unknowns flat-timing ir-split floorplan-itp_table floorplan-nikau_itp \
+  withdrawn slvt
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_BUILDS) $(addprefix verdict-,$(SIGNOFF_LEVELS)) $(addprefix check-,$(OWN_CHECKS)); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"
+
+# SIGN-OFF OF EACH LEVEL
+define verdict_rule
+.PHONY: verdict-$(1)
+verdict-$(1):
+	@mkdir -p $(BUILD)/logs
+	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) > $(BUILD)/logs/signoff_$(1).log 2>&1; \
+	  tail -n 1 $(BUILD)/logs/signoff_$(1).log; \
+	  tail -n 1 $(BUILD)/logs/signoff_$(1).log | grep -qx 'SIGNOFF PASS'
+endef
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call verdict_rule,$(level))))
+
+# SCAN SHIFT
+.PHONY: check-scan-itp_table check-scan-nikau_itp
+check-scan-itp_table:
+	THREADS=$(THREADS) $(PYTHON) scripts/scan_shift.py itp_table $(BUILD)/itp_table/final.v \
+	  --models tb/models/fakeram7_128x64.sv --work $(CHECKS)/scan_itp_table --simulator "$(GATE_SIM_CMD)"
+
+check-scan-nikau_itp:
+	THREADS=$(THREADS) $(PYTHON) scripts/scan_shift.py nikau_itp $(BUILD)/nikau_itp/final.v $(BUILD)/itp_table/final.v \
+	  --models tb/models/fakeram7_128x64.sv --work $(CHECKS)/scan_nikau_itp --simulator "$(GATE_SIM_CMD)"
+
+# UNKNOWN CONTROL OUTPUTS
+.PHONY: check-unknowns
+check-unknowns:
+	THREADS=$(THREADS) $(PYTHON) scripts/check_unknowns.py --simulator "$(SIM_CMD)" --log $(CHECKS)/unknowns/simulation.log
+
+# FLAT TIMING
+.PHONY: check-flat-timing
+check-flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(BUILD)/nikau_itp/final.v $(BUILD)/itp_table/final.v \
+	  --top-spef $(BUILD)/nikau_itp/final.spef --partition-spef $(BUILD)/itp_table/final.spef --sdc $(nikau_itp_SDC) \
+	  --tech-tcl $(TECH)/tech.tcl --pnr "$(PNR_CMD)" --threads $(THREADS) --work $(CHECKS)/flat_timing
+
+# STATIC DROP SHARES
+.PHONY: check-ir-split
+check-ir-split:
+	$(PYTHON) scripts/check_ir_split.py --partition $(BUILD)/signoff/itp_table/report.json \
+	  --top $(BUILD)/signoff/nikau_itp/report.json
+
+# FLOORPLAN, WITHDRAWN MACRO AND SLVT
+.PHONY: check-floorplan-itp_table check-floorplan-nikau_itp check-withdrawn check-slvt
+check-floorplan-itp_table:
+	$(PYTHON) scripts/check_floorplan.py itp_table $(BUILD)/itp_table/final.def --synth $(BUILD)/itp_table/synth.v --legal
+
+check-floorplan-nikau_itp:
+	$(PYTHON) scripts/check_floorplan.py nikau_itp $(BUILD)/nikau_itp/final.def --synth $(BUILD)/nikau_itp/synth.v \
+	  --lef $(PARTITION_VIEWS)/itp_table.lef --legal
+
+check-withdrawn:
+	$(PYTHON) scripts/check_withdrawn.py --reader "$(PNR_CMD)" $(BUILD)/itp_table $(BUILD)/nikau_itp
+
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py $(BUILD)/itp_table/final.v $(BUILD)/nikau_itp/final.v
