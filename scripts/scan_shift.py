@@ -163,9 +163,10 @@ def cell_models(folder, paths):
         with open(path) as handle:
             text += handle.read() + "\n"
 
-    # The models have no delay, so a flop behind a deeper branch of the tree
-    # would take its neighbour's new value at the same edge. Every register
-    # output of the copy gets 10 ps to keep shift order.
+    # The models have no delay, so whether a flop behind a deeper branch of
+    # the tree takes its neighbour's old or new value would rest on the
+    # simulator's event order. Every register output of the copy gets 10 ps,
+    # which keeps shift order either way; hold is left to timing.
     def delayed(match):
         body = match.group(0)
         if match.group(1).startswith("ICG"):
