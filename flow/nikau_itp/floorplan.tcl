@@ -15,9 +15,10 @@ proc snap {value step} { return [expr {round($value / $step) * $step}] }
 
 # SIZES
 # All eight partitions share one abstract. Facing pairs keep a 10.8 um
-# channel, backs meet with a 2.16 um gap, and a 21.6 um strip between the
+# channel, backs meet with a 2.16 um gap, and a 12 um strip between the
 # columns takes the south pins and carries their nets up to the hub, so that
-# none of them has to climb over a partition on M7.
+# none of them has to climb over a partition on M7. The strip is a channel
+# between partitions, so the specification's 12 um bounds it.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { set partition [$inst getMaster] }
 }
@@ -26,8 +27,8 @@ set partition_height [expr {[$partition getHeight] / double($dbu)}]
 set edge 2.16
 set channel 10.8
 set back 2.16
-set strip 21.6
-set band 40.5
+set strip 12.0
+set band 46.98
 
 # The notch is an exact quarter, so the east column (three partitions and the
 # band) is half the die's height, and the hub takes what the west column has
