@@ -23,7 +23,9 @@ module itp_sync #(
     end
 
     // In scan test the pin drives the reset directly, so the chain flops stay controllable.
-    assign q = test_mode ? clear_n : stage[STAGES-1];
+    // The pin clears the stages too, so an OR gives the bypass with no path from the pin
+    // that test_mode at 0 leaves open, where a mux could be built with a consensus term.
+    assign q = stage[STAGES-1] | (test_mode & clear_n);
   end else begin : g_data
     // DATA SYNCHRONIZER
     always_ff @(posedge clk) begin
