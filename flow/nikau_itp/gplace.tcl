@@ -4,7 +4,12 @@ source $env(FLOW_DIR)/common/timing.tcl
 source $env(FLOW_DIR)/scan/stitch.tcl
 
 # FIRST GLOBAL PLACEMENT
+# The port registers go to their pins before the chains are stitched, so
+# that the chains run along the pin edges and stay short when placement puts
+# the registers there again.
 global_placement -density $env(PLACE_DENSITY) -skip_io
+source $env(FLOW_DIR)/common/port_registers.tcl
+place_port_registers 2.0
 
 # SCAN CHAINS
 # The RTL joins each partition's four chains in pairs onto scan_in and

@@ -1,12 +1,128 @@
 source $env(FLOW_DIR)/common/libraries.tcl
 read_db $env(RESULTS)/4_global_place.odb
 source $env(FLOW_DIR)/common/timing.tcl
+source $env(FLOW_DIR)/common/port_registers.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PORT REGISTERS HELD AT THEIR PINS
+# The registers that place_port_registers puts 2 um inside the west and
+# south edges stay there through timing-driven placement, so that the placer
+# times the select and capture logic against them where they will be.
+place_port_registers 2.0
+set inward [expr {round(2.0 * $dbu)}]
+set pinned {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  if {$x == $inward || $y == $inward} { lappend pinned $inst }
+}
+foreach inst $pinned { $inst setPlacementStatus FIRM }
+puts "place: [llength $pinned] port cells held at their pins"
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) -skip_io
-source $env(FLOW_DIR)/common/port_registers.tcl
+foreach inst $pinned { $inst setPlacementStatus PLACED }
 place_port_registers 2.0
+
+# The inverter behind an input register's inverted output joins it.
+set joined 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} continue
+  set output [$inst findITerm QN]
+  set data [$inst findITerm D]
+  if {$output eq "NULL" || $data eq "NULL" || [$output getNet] eq "NULL" || [$data getNet] eq "NULL"} continue
+  if {![llength [[$data getNet] getBTerms]]} continue
+  foreach iterm [[$output getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst || ![$iterm isInputSignal] || ![string match INV* [[$load getMaster] getName]]} continue
+    $load setLocation {*}[$inst getLocation]
+    incr joined
+  }
+}
+puts "place: $joined inverters moved to their input registers"
 detailed_placement
+
+# BROADCAST REPEATERS
+# Every net into two or more partitions gets a planned tree. A head repeater
+# in the hub, in the column of the partitions' pin and the row of its
+# source, drives three legs: one in the T0/T1 channel for both pins there,
+# one at the hub's north edge for T5 to T7, and one at the band's south edge
+# for T2 to T4, fed through a middle repeater half way across. Every leg
+# runs straight north or south on M7 over the partitions, so the channels
+# carry no horizontal wiring. The planned cells and their nets are kept from
+# repair, which else buffers these nets in strings of small cells.
+proc box_um {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
+set hub_low [expr {[lindex [box_um u_table1] 3] + 1.5}]
+set hub_high [expr {[lindex [box_um u_table5] 1] - 1.5}]
+set band_low [expr {[lindex [box_um u_table4] 3] + 1.5}]
+set south_channel [expr {([lindex [box_um u_table0] 3] + [lindex [box_um u_table1] 1]) / 2}]
+set east_shift [expr {[lindex [box_um u_table2] 0] - [lindex [box_um u_table0] 0]}]
+set legs [list south {u_table0 u_table1} $south_channel BUFx4f_ASAP7_75t_R \
+  north {u_table5 u_table6 u_table7} $hub_high BUFx6f_ASAP7_75t_R \
+  east {u_table2 u_table3 u_table4} $band_low BUFx6f_ASAP7_75t_R]
+
+set broadcast_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set partition_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { incr partition_loads }
+  }
+  if {$partition_loads >= 2} { lappend broadcast_nets $net }
+}
+set planned {}
+foreach net $broadcast_nets {
+  set heads {}
+  set column ""
+  foreach {leg members level cell} $legs {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] getName] ni $members} continue
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set box [$iterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+    if {![llength $loads]} continue
+    set repeater [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $pin_x $level] \
+      -buffer_name broadcast_$leg -net_name broadcast_$leg]
+    lappend planned $repeater
+    if {$leg eq "east"} {
+      set column [expr {$pin_x - $east_shift}]
+      set middle [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins [get_full_name $repeater]/A] \
+        -location [list [expr {$column + $east_shift / 2}] [expr {$band_low + 1.0}]] \
+        -buffer_name broadcast_middle -net_name broadcast_middle]
+      lappend planned $middle
+      lappend heads [get_full_name $middle]/A
+    } else {
+      if {$column eq ""} { set column $pin_x }
+      lappend heads [get_full_name $repeater]/A
+    }
+  }
+  set row [expr {$band_low + 1.0}]
+  set driver [net_driver $net]
+  if {$driver ne ""} { set row [expr {[lindex [[$driver getInst] getLocation] 1] / double($dbu)}] }
+  set row [expr {min(max($row, $hub_low + 12), $hub_high - 12)}]
+  lappend planned [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins $heads] -location [list $column $row] \
+    -buffer_name broadcast_head -net_name broadcast_head]
+}
+foreach inst $planned {
+  set_dont_touch $inst
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+}
+puts "place: [llength $broadcast_nets] broadcast nets, [llength $planned] planned repeaters"
+detailed_placement
+# Later steps would move the legalized repeaters off their columns.
+foreach inst $planned { [$block findInst [get_full_name $inst]] setPlacementStatus FIRM }
 
 # REPAIR
 # scan_en and the synchronous reset reach every flop. A fanout limit for the
