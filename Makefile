@@ -120,7 +120,10 @@ $(eval $(call picture_rule,nikau_itp,0.25))
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to its constraints, macros and
 # supplies, then the stitched netlist proved against the RTL.
-.PHONY: ci-flow ci-eqcheck
+.PHONY: ci ci-flow ci-eqcheck
+ci:
+	bash scripts/ci.sh
+
 ci-flow: $(BUILD)/itp_table/4_global_place.odb
 	$(PYTHON) flow/ci_checks.py $(BUILD)/itp_table floorplan pdn scan gplace
 	$(MAKE) ci-eqcheck
