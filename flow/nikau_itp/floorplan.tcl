@@ -34,7 +34,8 @@ set band 46.98
 # band) is half the die's height, and the hub takes what the west column has
 # left beside its five partitions.
 set west_x $edge
-set east_x [snap [expr {$edge + $partition_width + $strip}] $site_width]
+# The east column's edge is rounded down to a site, so the strip never exceeds 12 um.
+set east_x [expr {floor(($edge + $partition_width + $strip) / $site_width + 1e-6) * $site_width}]
 set width [snap [expr {$east_x + $partition_width + $edge}] $site_width]
 set half [snap [expr {$edge + 3 * $partition_height + $channel + $back + $band}] [expr {2 * $row_height}]]
 set height [expr {2 * $half}]
