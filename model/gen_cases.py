@@ -677,6 +677,11 @@ def conflict(case):
     case.check_block([(pc, history) for _, pc, history, _ in jumps], variants=1)
 
 
+# One starved update takes its bank twice, for the read and for the write-back, and lookups
+# find the bank again in between.
+FORCED_MOST = 2
+
+
 def forced_update(case, table, bank):
     """Lookups hold one bank while an update to another row of it waits for a forced access."""
     length = case.model.hist_len[table]
@@ -705,7 +710,7 @@ def forced_update(case, table, bank):
     case.play_retires(first, blocking=False)
     case.cmd(CMD_QUIET, 100, 0)
     case.cmd(CMD_BG_LOOKUP, BG_IDLE)
-    case.cmd(CMD_EXPECT_ALT, 1)
+    case.cmd(CMD_EXPECT_ALT, 1, FORCED_MOST)
     case.settle(40)
     case.check_block([(starved, history)], variants=0, pairs=False)
 
@@ -880,6 +885,46 @@ def queue(case):
             case.cmd(CMD_BG_LOOKUP, BG_IDLE)
             case.settle(40)
             check_pairs(case, entries + [(rows[0][0], history), (rows[1][0], history)])
+
+    # a full queue in every table, from a read and merges in one held bank
+    for table in range(TABLES):
+        meta = meta_for(None, (1 << table) - 1)
+        history = case.model.retired_history
+        bank = rng.randrange(4)
+        rows = bank_pcs(case, table, bank, history, 2, used)
+        first = len(case.retires)
+        case.jump(rows[0], case.target(rng.choice(uppers)), meta=meta, mispredict=1, taken=0)
+        case.play_retires(first)
+        case.settle(30)
+        probes = bank_pcs(case, table, bank, history, 2, set())
+        loop_first, loop_count = case.loop_records([(3, probes[0], probes[1], history, 0, 0)])
+        case.cmd(CMD_BG_LOOKUP, BG_LOOP, loop_first, loop_count)
+        first = len(case.retires)
+        case.jump(rows[1], case.target(rng.choice(uppers)), meta=meta, mispredict=1, taken=0)
+        for number in range(27):
+            guess = case.prediction(rows[0], history)
+            target = guess.target if rng.random() < 0.5 else case.target(rng.choice(uppers))
+            case.jump(rows[0], target, meta=meta_for(table), mispredict=0, taken=0)
+        case.play_retires(first)
+        case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+        case.settle(40)
+        check_pairs(case, [(rows[0], history), (rows[1], history)])
+
+    # table 0 at lengths that end inside a chunk
+    for _ in range(6):
+        lengths = case.model.lengths()
+        lengths[0] = rng.randrange(1, 512)
+        case.set_lengths(lengths)
+        first = len(case.retires)
+        spread = []
+        for number in range(12):
+            history = case.model.retired_history
+            pc = bank_pcs(case, 0, number % 4, history, 1, used)[0]
+            case.jump(pc, case.target(rng.choice(uppers)), meta=meta_for(None), mispredict=1, taken=3)
+            spread.append((pc, history))
+        case.play_retires(first)
+        case.settle()
+        check_pairs(case, spread)
 
 
 def program_lengths(case, rng):

@@ -776,6 +776,8 @@ module nikau_itp_tb;
       CMD_EXPECT_ALT: begin
         if (alt_matches < int'(a))
           fail($sformatf("forced update seen in %0d lookups, expected at least %0d", alt_matches, a));
+        if (b != 0 && alt_matches > int'(b))
+          fail($sformatf("forced update seen in %0d lookups, expected at most %0d", alt_matches, b));
         alt_matches = 0;
       end
       CMD_WAIT_READY: begin
