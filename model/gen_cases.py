@@ -910,22 +910,24 @@ def queue(case):
         case.settle(40)
         check_pairs(case, [(rows[0], history), (rows[1], history)])
 
-    # table 0 at lengths that end inside a chunk
-    for _ in range(6):
+    # Table 0 trains at a length that ends inside a chunk and is then looked up at 512 with the
+    # history cut to that length, which finds the same set only if the training mask was right.
+    for offset in range(1, 18, 2):
         lengths = case.model.lengths()
-        lengths[0] = rng.randrange(1, 512)
+        lengths[0] = 64 * rng.randrange(0, 8) + offset
         case.set_lengths(lengths)
         first = len(case.retires)
-        spread = []
-        for number in range(12):
+        cut = []
+        for number in range(4):
             history = case.model.retired_history
-            pc = bank_pcs(case, 0, number % 4, history, 1, used)[0]
+            pc = bank_pcs(case, 0, number, history, 1, used)[0]
             case.jump(pc, case.target(rng.choice(uppers)), meta=meta_for(None), mispredict=1, taken=3)
-            spread.append((pc, history))
+            cut.append((pc, history & ((1 << lengths[0]) - 1)))
         case.play_retires(first)
         case.settle()
-        check_pairs(case, spread)
-
+        lengths[0] = 512
+        case.set_lengths(lengths)
+        check_pairs(case, cut)
 
 def program_lengths(case, rng):
     lengths = list(RESET_LENGTHS)
