@@ -29,10 +29,15 @@ itp_table_ENV = $(COMMON_ENV) DESIGN=itp_table RESULTS=$(abspath $(BUILD)/itp_ta
 itp_table_DENSITY ?= 0.57
 
 # The top reads the partition as a black box, with the slow view and the
-# abstract of the placed partition.
+# abstract of the routed partition. The abstract's obstructions cover its
+# pins, which the router counts as shorts at every pin, so the top reads a
+# copy that is open from each pin to the block's edge.
 PARTITION_VIEWS = $(BUILD)/itp_table/views
 nikau_itp_BOX_LIBS = $(PARTITION_VIEWS)/itp_table_SS.lib
-nikau_itp_BOX_LEFS = $(PARTITION_VIEWS)/itp_table.lef
+nikau_itp_BOX_LEFS = $(BUILD)/nikau_itp/itp_table_access.lef
+$(BUILD)/nikau_itp/itp_table_access.lef: $(PARTITION_VIEWS)/itp_table.lef flow/nikau_itp/pin_access.py $(TECH_FILES)
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/nikau_itp/pin_access.py $< $$(sed -n 's/^TECH_LEF = //p' $(TECH)/tech.mk) $@
 nikau_itp_ENV = $(COMMON_ENV) DESIGN=nikau_itp RESULTS=$(abspath $(BUILD)/nikau_itp) \
   REPORTS=$(abspath $(BUILD)/nikau_itp/reports) SDC_FILE=$(abspath $(nikau_itp_SDC)) \
   RTL_LIST=$(abspath $(nikau_itp_RTL)) MACROS= BLACK_BOXES=itp_table \
@@ -138,3 +143,4 @@ $(BUILD)/itp_table/eqcheck/result.txt: $(BUILD)/itp_table/4_global_place.odb
 	grep -h "Verdict" $(BUILD)/itp_table/logs/eqcheck.log | tee $@
 include flow/backend.mk
 include flow/signoff.mk
+include flow/top_backend.mk

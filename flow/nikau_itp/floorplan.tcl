@@ -34,8 +34,11 @@ set band 46.98
 # band) is half the die's height, and the hub takes what the west column has
 # left beside its five partitions.
 set west_x $edge
-# The east column's edge is rounded down to a site, so the strip never exceeds 12 um.
-set east_x [expr {floor(($edge + $partition_width + $strip) / $site_width + 1e-6) * $site_width}]
+# The east column's edge is rounded down to 0.432 um, so the strip never
+# exceeds 12 um. The sites (0.054), M3 (0.036) and M5 (0.048) all divide that
+# step, so the east partitions' pins lie on the top's tracks as the west
+# ones at 2.16 um do. Off the M5 grid the router can't reach them.
+set east_x [expr {floor(($edge + $partition_width + $strip) / 0.432 + 1e-6) * 0.432}]
 set width [snap [expr {$east_x + $partition_width + $edge}] $site_width]
 set half [snap [expr {$edge + 3 * $partition_height + $channel + $back + $band}] [expr {2 * $row_height}]]
 set height [expr {2 * $half}]
@@ -121,15 +124,43 @@ set placed [expr {[llength $west_pins] + [llength $south_pins]}]
 set all_ports [llength [concat [all_inputs] [all_outputs]]]
 if {$placed != $all_ports} { error "floorplan: pin plan holds $placed of $all_ports ports" }
 
+# Each pin takes the free track nearest its even share of the edge. Tracks
+# under the power grid's straps are not free: the M5, M6 and M7 straps, which
+# repeat every 10.8 um, reach the die's edge and would short the pins there.
+# The bands are the strap pairs of the grid stage, whose offsets are strap
+# centres, widened by the wide-metal spacing of 0.072 um and half a pin.
+set strap_bands {M5 {5.556 6.036} M6 {0.28 1.13} M7 {0.84 2.30}}
+set track_grid {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
+set used_tracks {}
+proc free_track {layer want} {
+  global strap_bands track_grid used_tracks
+  lassign [dict get $track_grid $layer] offset pitch
+  set first [expr {round(($want - $offset) / $pitch)}]
+  for {set step 0} {$step < 1000} {incr step} {
+    foreach index [list [expr {$first + $step}] [expr {$first - $step}]] {
+      set position [expr {$offset + $index * $pitch}]
+      if {[dict exists $used_tracks "$layer $index"]} continue
+      if {[dict exists $strap_bands $layer]} {
+        lassign [dict get $strap_bands $layer] low high
+        set phase [expr {fmod($position, 10.8)}]
+        if {$phase >= $low && $phase <= $high} continue
+      }
+      dict set used_tracks "$layer $index" 1
+      return $position
+    }
+  }
+  error "floorplan: no free $layer track near $want"
+}
+
 set low [expr {[lindex $hub_box 1] + 1.0}]
 set step [expr {([lindex $hub_box 3] - 1.0 - $low) / ([llength $west_pins] - 1)}]
 set index 0
 foreach name $west_pins {
   set y [expr {$low + $index * $step}]
   if {$index % 2 == 0} {
-    place_pin -pin_name $name -layer M4 -location "0 [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]" -pin_size {0.216 0.024} -force_to_die_boundary -placed_status
+    place_pin -pin_name $name -layer M4 -location "0 [free_track M4 $y]" -pin_size {0.216 0.024} -force_to_die_boundary -placed_status
   } else {
-    place_pin -pin_name $name -layer M6 -location "0 [expr {0.016 + round(($y - 0.016) / 0.064) * 0.064}]" -pin_size {0.216 0.032} -force_to_die_boundary -placed_status
+    place_pin -pin_name $name -layer M6 -location "0 [free_track M6 $y]" -pin_size {0.216 0.032} -force_to_die_boundary -placed_status
   }
   incr index
 }
@@ -141,9 +172,9 @@ set index 0
 foreach name $south_pins {
   set x [expr {$low + $index * $step}]
   if {$index % 2 == 0} {
-    place_pin -pin_name $name -layer M5 -location "[expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}] 0" -pin_size {0.024 0.216} -force_to_die_boundary -placed_status
+    place_pin -pin_name $name -layer M5 -location "[free_track M5 $x] 0" -pin_size {0.024 0.216} -force_to_die_boundary -placed_status
   } else {
-    place_pin -pin_name $name -layer M7 -location "[expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}] 0" -pin_size {0.032 0.216} -force_to_die_boundary -placed_status
+    place_pin -pin_name $name -layer M7 -location "[free_track M7 $x] 0" -pin_size {0.032 0.216} -force_to_die_boundary -placed_status
   }
   incr index
 }

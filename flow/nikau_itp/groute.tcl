@@ -2,6 +2,13 @@ source $env(FLOW_DIR)/common/libraries.tcl
 read_db $env(RESULTS)/5_place.odb
 source $env(FLOW_DIR)/common/timing.tcl
 
+# STATIC TEST PINS
+# Both sign-off modes hold scan_en and test_mode by case analysis, so their
+# transitions are never timed there. The flow leaves them free for hold
+# repair of the shift paths, and takes them out of setup, where their
+# fan-out trees would draw every repair.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
 # TRIAL GLOBAL ROUTE
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -congestion_report_file $env(REPORTS)/groute_congestion.rpt -verbose

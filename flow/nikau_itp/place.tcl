@@ -1,6 +1,13 @@
 source $env(FLOW_DIR)/common/libraries.tcl
 read_db $env(RESULTS)/4_global_place.odb
 source $env(FLOW_DIR)/common/timing.tcl
+
+# STATIC TEST PINS
+# Both sign-off modes hold scan_en and test_mode by case analysis, so their
+# transitions are never timed there. The flow leaves them free for hold
+# repair of the shift paths, and takes them out of setup, where their
+# fan-out trees would draw every repair.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 source $env(FLOW_DIR)/common/port_registers.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -75,13 +82,22 @@ set broadcast_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set partition_loads 0
+  set clock 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { incr partition_loads }
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+    incr partition_loads
+    if {[get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] is_clock]} { set clock 1 }
   }
-  if {$partition_loads >= 2} { lappend broadcast_nets $net }
+  # The clock tree drives the partitions' clock pins.
+  if {$partition_loads >= 2 && !$clock} { lappend broadcast_nets $net }
 }
+# The inverter behind a source register drives the way to the head through
+# repeaters of its own. Left to repair, that wire got a string of small
+# buffers, so the inverter is sized up and kept where its net is short.
+set strong_inverter [[ord::get_db] findMaster INVx6_ASAP7_75t_R]
 set planned {}
 foreach net $broadcast_nets {
+  set driver [net_driver $net]
   set heads {}
   set column ""
   foreach {leg members level cell} $legs {
@@ -109,11 +125,46 @@ foreach net $broadcast_nets {
     }
   }
   set row [expr {$band_low + 1.0}]
-  set driver [net_driver $net]
   if {$driver ne ""} { set row [expr {[lindex [[$driver getInst] getLocation] 1] / double($dbu)}] }
   set row [expr {min(max($row, $hub_low + 12), $hub_high - 12)}]
-  lappend planned [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins $heads] -location [list $column $row] \
+  set head [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins $heads] -location [list $column $row] \
     -buffer_name broadcast_head -net_name broadcast_head]
+  lappend planned $head
+  if {$driver eq ""} continue
+
+  # Root repeaters every 120 um of the way from the source, first along its
+  # row and then along the head's column.
+  lassign [[$driver getInst] getLocation] source_x source_y
+  set source_x [expr {$source_x / double($dbu)}]
+  set source_y [expr {$source_y / double($dbu)}]
+  set across [expr {abs($column - $source_x)}]
+  set way [expr {$across + abs($row - $source_y)}]
+  set next [get_full_name $head]/A
+  for {set step [expr {int(ceil($way / 120.0)) - 1}]} {$step > 0} {incr step -1} {
+    set reach [expr {$way * $step / ceil($way / 120.0)}]
+    if {$reach <= $across} {
+      set point [list [expr {$source_x + ($column > $source_x ? $reach : -$reach)}] $source_y]
+    } else {
+      set point [list $column [expr {$source_y + ($row > $source_y ? 1 : -1) * ($reach - $across)}]]
+    }
+    set root [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins $next] -location $point \
+      -buffer_name broadcast_root -net_name broadcast_root]
+    lappend planned $root
+    set next [get_full_name $root]/A
+  }
+
+  # A source whose other loads lie close by keeps its net and size.
+  set near 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] eq $next} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x / double($dbu) - $source_x) + abs($y / double($dbu) - $source_y) > 30} { set near 0 }
+  }
+  if {$near && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+    [$driver getInst] swapMaster $strong_inverter
+    set_dont_touch [get_cells [[$driver getInst] getName]]
+    set_dont_touch [get_nets [$net getName]]
+  }
 }
 foreach inst $planned {
   set_dont_touch $inst

@@ -1,0 +1,61 @@
+# TOP BACK END
+# Clock tree, routing, fill, GDS and sign-off of nikau_itp, from its placed
+# database on. Each stage keeps the stamp scheme of the Makefile.
+
+# The tree meets the clock slew limit of 60 ps at the slow corner and keeps
+# the hub's port registers within 30 ps of their mean arrival. A partition's
+# registers, at its pin arrival plus the insertion delay of its view, must
+# lie within 30 ps of the hub's mean too.
+nikau_itp_BACKEND_ENV = $(nikau_itp_ENV) TOOLS_DIR=$(CURDIR)/tools CLOCK_SLEW=60 CLOCK_SKEW=30 PARTITION_SKEW=30 \
+  HOLD_MARGIN=10
+nikau_itp_VIEWS = $(PARTITION_VIEWS)/itp_table_SS.lib $(PARTITION_VIEWS)/itp_table_FF.lib $(PARTITION_VIEWS)/itp_table.lef
+
+# $(1) stage, $(2) the previous stage's database, $(3) this stage's database
+define top_backend_rule
+$(BUILD)/nikau_itp/stamps/$(1).hash: FORCE $(2)
+	@$(STAMP) $$@ flow/nikau_itp/$(1).tcl flow/nikau_itp/session.tcl tools/clock_tree.tcl tools/routed_repair.tcl \
+	  $$(wildcard flow/common/*.tcl) $(2) $(nikau_itp_VIEWS) $(nikau_itp_SDC) -s '$$(PNR_CMD)' -s '$$(nikau_itp_BACKEND_ENV)'
+$(3): $(BUILD)/nikau_itp/stamps/$(1).hash
+	env $$(nikau_itp_BACKEND_ENV) $$(PNR_CMD) flow/nikau_itp/$(1).tcl > $(BUILD)/nikau_itp/logs/$(1).log 2>&1 || \
+	  (tail -40 $(BUILD)/nikau_itp/logs/$(1).log; exit 1)
+	$(PYTHON) flow/check_log.py $(BUILD)/nikau_itp/logs/$(1).log
+.PHONY: $(1)-nikau_itp
+$(1)-nikau_itp: $(3)
+endef
+
+$(eval $(call top_backend_rule,cts,$(BUILD)/nikau_itp/5_place.odb,$(BUILD)/nikau_itp/7_cts.odb))
+$(eval $(call top_backend_rule,route,$(BUILD)/nikau_itp/7_cts.odb,$(BUILD)/nikau_itp/8_route.odb))
+$(eval $(call top_backend_rule,finish,$(BUILD)/nikau_itp/8_route.odb,$(BUILD)/nikau_itp/final.odb))
+$(BUILD)/nikau_itp/final.def $(BUILD)/nikau_itp/final.v $(BUILD)/nikau_itp/final.spef: $(BUILD)/nikau_itp/final.odb
+
+# GDS
+# The top is streamed with an empty partition cell, and the partition's own
+# GDS is merged into it.
+PYTHON_EXE ?= python3
+$(BUILD)/nikau_itp/stamps/gds.hash: FORCE $(BUILD)/nikau_itp/final.odb $(BUILD)/itp_table/final.gds
+	@$(STAMP) $@ tools/gds_top.tcl flow/nikau_itp/merge_gds.py $(BUILD)/nikau_itp/final.odb $(BUILD)/itp_table/final.gds \
+	  -s '$(PNR_CMD)' -s '$(nikau_itp_ENV)'
+$(BUILD)/nikau_itp/final.gds: $(BUILD)/nikau_itp/stamps/gds.hash
+	env $(nikau_itp_ENV) $(PNR_CMD) tools/gds_top.tcl > $(BUILD)/nikau_itp/logs/gds.log 2>&1 || \
+	  (tail -20 $(BUILD)/nikau_itp/logs/gds.log; exit 1)
+	$(PYTHON) flow/check_log.py $(BUILD)/nikau_itp/logs/gds.log
+	$(PYTHON_EXE) flow/nikau_itp/merge_gds.py $(BUILD)/nikau_itp/top_only.gds $(BUILD)/itp_table/final.gds itp_table $@ \
+	  > $(BUILD)/nikau_itp/logs/merge_gds.log 2>&1 || (cat $(BUILD)/nikau_itp/logs/merge_gds.log; exit 1)
+	cat $(BUILD)/nikau_itp/logs/merge_gds.log
+.PHONY: gds-nikau_itp
+gds-nikau_itp: $(BUILD)/nikau_itp/final.gds
+
+# PICTURE
+# The small picture that the run records show is committed.
+.PHONY: layout-picture-nikau_itp
+layout-picture-nikau_itp: $(BUILD)/nikau_itp/final.odb
+	env $(nikau_itp_ENV) PICTURE_DEF=$(abspath $(BUILD)/nikau_itp/final.def) PICTURE_PNG=$(CURDIR)/runs/nikau_itp-layout.png \
+	  PICTURE_RESOLUTION=0.6 $(PICTURE_CMD) flow/picture.tcl > $(BUILD)/nikau_itp/logs/layout_picture.log 2>&1 || \
+	  (tail -20 $(BUILD)/nikau_itp/logs/layout_picture.log; exit 1)
+
+# WHOLE TOP AND ITS SIGN-OFF
+.PHONY: backend-nikau_itp signoff-nikau_itp
+backend-nikau_itp: $(BUILD)/nikau_itp/final.gds
+
+signoff-nikau_itp: backend-nikau_itp backend-itp_table
+	signoff run signoff/nikau_itp.toml -j $(THREADS) --out $(BUILD)/signoff/nikau_itp
