@@ -465,20 +465,25 @@ fills the outline::
     h = (A_cells + 4 x 361.15 um2) / (0.52 x 189.0 um),
         rounded up to an even number of 0.27 um rows
 
-- A_cells is the standard-cell area of the first synthesis, entered here
-  from that run (not yet measured).
+- A_cells is the standard-cell area of the first synthesis at a queue
+  depth of 24, 2,010 um2 (12,427 cells), so the core's cell and macro area
+  is 3,454.7 um2 (run itp_table-route-1).
 - 361.15 um2 is one macro (16.72 by 21.6 um).
 - The tap cells come later and add about 50 um2 (est.).
 
-The architecture plan's own figures (145 by 55 um at 52%) imply about
-2,700 um2 of cells. With that figure h is 42.12 um (est.). An
-even row count keeps the same rail at both edges, so the MX copies match
-the R0 copies at their boundaries.
+This gives 35.15 um, rounded up to 132 rows, so h = 35.64 um. The
+architecture plan's own figures (145 by 55 um at 52%) had implied about
+2,700 um2 of cells. The partition is smaller than planned because its queue
+holds folded entries, as the architecture plan foresaw, and no logic was
+added to reach a size. An even row count keeps the same rail at both edges,
+so the MX copies match the R0 copies at their boundaries.
 
 Channels
 ~~~~~~~~
 
-Every channel is 12 um wide, the specification's maximum.
+No channel is wider than the specification's 12 um. Facing partitions
+keep 10.8 um, backs meet with a 2.16 um gap, and the strip between the
+columns is 11.99 um (its east edge is rounded down to a site).
 
 - A horizontal channel holds two 2 um halos and about 30 rows for the
   repeaters of the column's nets and the hold cells of the scan links. One
@@ -495,8 +500,10 @@ on M2, M4 and M6::
 
     b = 1,320 / (0.65 x (18.1 + 15.6 + 10.1) tracks/um) = 46.4 um
 
-We take b = 46.44 um (86 double rows). At the architecture plan's 40 um the
-band would run at 75% of the router's capacity (57% before the derate).
+Each pair of straps blocks a few tracks more than the pitch alone because of
+the wide-wire spacing in the technology LEF, so we take b = 46.98 um (87
+double rows). At the architecture plan's 40 um the band would run at 75% of
+the router's capacity (57% before the derate).
 
 Hub and outline
 ~~~~~~~~~~~~~~~
@@ -505,9 +512,13 @@ The notch is an exact quarter, so the east column below it is half the
 outline's height. That fixes the hub, which takes whatever the west column
 has left::
 
-    W    = 2w + c                 = 390.0 um
-    H    = 6h + 4c + 2b           = 394 um (est.)
-    hub  = w by (h + 2b - c)      = 189.0 by 123 um (est.)
+    W    = 2e + 2w + s             = 394.2 um
+    H    = 2 (e + 3h + c + g + b)  = 338.04 um
+    hub  = H - 2e - 5h - 2c - g    = 189.0 by 131.76 um
+
+with the edge margin e = 2.16 um, the channel between facing partitions
+c = 10.8 um, the gap between backs g = 2.16 um and the strip s = 11.99 um.
+The notch lies above 169.02 um and east of 197.04 um.
 
 The hub's height is counted between the channels that separate it from T1
 and T5. Every micrometre added to the band adds two to the west column, and
@@ -533,23 +544,23 @@ measured h.
      - derate and straps counted, PC terms sent
    * - partition height
      - 55 um
-     - 42 um (est.)
+     - 35.64 um
      - 52% at the new width
    * - channels
      - at most 12 um
-     - 12 um
+     - 10.8 um facing, 11.99 um strip
      -
    * - band
      - 40 um
-     - 46.4 um
+     - 46.98 um
      - derate counted
    * - hub
      - 145 by 120 um
-     - 189.0 by 123 um (est.)
+     - 189.0 by 131.76 um
      - follows w, h and b
    * - outline
      - 300 by 450 um
-     - 390.0 by 394 um (est.)
+     - 394.2 by 338.04 um
      - follows w, h and b
 
 Partition placement and pin edges
