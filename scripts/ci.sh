@@ -31,7 +31,7 @@ make_variable() {
 }
 
 # BENCH AND MUTANTS
-run_step bench signoff run signoff/nikau_itp.toml -j "$THREADS" --only lock,design,bench,mutants
+run_step bench signoff run signoff/nikau_itp.toml -j "$THREADS" --only lock,design,bench,coverage,mutants
 
 # PARTITION TO GLOBAL PLACEMENT
 # ci-flow ends with the equivalence job, which writes its verdict only when the proof holds.
