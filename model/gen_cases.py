@@ -626,6 +626,20 @@ def directed(case):
     case.settle()
     case.check_block(late_pcs + region_pcs[:40:3] + idle_pcs[6:], variants=0, pairs=False)
 
+    # fall-through pair: blocks at VA 0x1000 and 0x1020 fold one history, and the
+    # rotated PC term must put them in different banks of every table
+    first = len(case.retires)
+    history = case.model.retired_history
+    block0 = 0x1000 >> 1
+    block1 = 0x1020 >> 1
+    case.jump(block1, case.target(case.new_upper()), meta=meta_for(None), mispredict=1, taken=0)
+    case.play_retires(first)
+    case.settle()
+    first = len(case.lookups)
+    for _ in range(3):
+        case.lookup_record(3, block0, block1, history)
+    case.cmd(CMD_LOOKUP, first, len(case.lookups) - first)
+
 
 def find_partner(case, table, pc, history):
     """A block PC in the same bank of table as pc (random pc when None)."""
