@@ -10,8 +10,8 @@ to 13 were found on the plan afterwards, while the interface was written.
 
 Severity is high when the block would lose function or miss a target of the
 specification, medium when it would miss a budget, and low for a rare
-corner. The result column is filled in as each run is made. None of these
-runs has been made yet.
+corner. Bench results are from the twelve runs of tests/run_bench.sh in
+both simulators at commit 3687289, layout results from the runs named.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ runs has been made yet.
        stated in the interface specification (Training, Rate).
      - ``+test=hotset``, ``+test=loop2`` and ``+test=workload``, each
        printing its rate, and the RTL's wait-bound assertion in every run
-     - not run
+     - pass: hotset, loop2 and workload print 1,000 updates per 1,000 cycles
    * - 2
      - The east column cannot be wired. About 1,400 nets must turn east,
        and over partitions the top has only vertical M7. Two 12 um channels
@@ -48,7 +48,7 @@ runs has been made yet.
        it so that the notch stays a quarter (implementation plan,
        Floorplan).
      - top global route, overflow per channel and band
-     - not run
+     - pass: the routed top has no router violation (nikau_itp-route-1)
    * - 3
      - M7 over the west column overflows. About 1,340 nets cross a 130 um
        partition, 80% of its tracks after the power straps and over 100%
@@ -59,7 +59,7 @@ runs has been made yet.
        capacity, and only the height by 52% utilization (implementation
        plan, Floorplan).
      - top global route, congestion over the west column
-     - not run
+     - pass: as row 2
    * - 4
      - Edge 3 misses at SS in RVT. Clock to output, mask, six XOR levels, a
        16-way oldest pick, the row select, the address mux and the macro's
@@ -71,7 +71,7 @@ runs has been made yet.
        with and without the footprint, and the 9-bit results are selected
        last.
      - partition placed timing at SS, worst paths through edge 3
-     - not run
+     - pass: partition sign-off setup +3.9 ps at SS (itp_table-signoff-1)
    * - 5
      - Training folds a different PC. With ``retire_pc`` read as the jump's
        own address, an allocation lands in a set or tag that the block's
@@ -80,7 +80,7 @@ runs has been made yet.
      - ``retire_pc`` is the block PC of the lookup that predicted the jump.
      - ``+test=directed``, a jump at a nonzero offset in its block, trained
        and then predicted
-     - not run
+     - pass
    * - 6
      - A bank conflict hides a strong provider. Lookup 1 loses table 6, a
        shorter table provides, the jump mispredicts, and training penalizes
@@ -92,7 +92,7 @@ runs has been made yet.
        so a set never holds a tag twice.
      - ``+test=conflict``, a conflict forced on a trained jump, then a
        check that the set holds no duplicate tag
-     - not run
+     - pass
    * - 7
      - The all-zero empty entry hits. With no valid bit, tag 0 matches about
        1.6% of cold lookups in some table and predicts region 0, offset 0.
@@ -100,7 +100,7 @@ runs has been made yet.
      - Tag 0 marks an empty way, and a folded tag of 0 is replaced by 1.
      - ``+test=directed``, a lookup whose raw folded tag is 0, right after
        initialization, that must not hit
-     - not run
+     - pass
    * - 8
      - A transfer is accepted at the edge where reset asserts.
        ``retire_ready`` and ``apb_pready`` come from registers that keep 1
@@ -111,7 +111,7 @@ runs has been made yet.
        which asserts with the pin.
      - ``+test=core_reset``, ``+test=apb_reset`` and ``+test=both_reset``,
        each failing on a handshake at an edge in reset
-     - not run
+     - pass
    * - 9
      - The lengths in use diverge from APB after one reset. A core reset
        clears the core copy while APB keeps its values, and an APB reset
@@ -121,14 +121,14 @@ runs has been made yet.
        register again, and ``STATUS.CFG_PENDING`` is 1 until it lands.
      - ``+test=core_reset``, ``+test=apb_reset`` and ``+test=apb``,
        lookups checked against the lengths that APB reads back
-     - not run
+     - pass
    * - 10
      - The APB flops have no scan chain. All 16 chains carry ``core_clk``
        partition chains, and a chain may not mix clock domains.
      - low
      - A seventeenth chain for the ``apb_clk`` flops.
      - scan shift simulation through every chain on the final netlist
-     - not run
+     - pass: 17 chains shift on the top's netlist, 4 on the partition's
    * - 11
      - A single bank conflict in any longer table blocked all training of a
        port-1 jump. With four banks and eight tables that is 90% of such
@@ -140,7 +140,7 @@ runs has been made yet.
        skipped, and the own-tag rule keeps the set free of duplicates.
      - ``+test=directed``, a port-1 jump under a conflict, trained and then
        predicted
-     - not run
+     - pass
    * - 12
      - A forced update and lookup 0 were both given one single-port bank in
        the same cycle.
@@ -148,7 +148,7 @@ runs has been made yet.
      - A forced update removes every lookup in its bank, lookup 0 included,
        and each of them sets its skip bit.
      - ``+test=conflict``
-     - not run
+     - pass
    * - 13
      - Two hot rows in one bank, which lookups read every cycle, displace
        each other from a single set register. Each refill then waits for a
@@ -157,7 +157,7 @@ runs has been made yet.
      - high
      - Two set registers a bank, and an update merges into either.
      - ``+test=loop4``, at least 500 updates per 1,000 cycles
-     - not run
+     - pass: 1,000 updates per 1,000 cycles
 
 The floorplan sizes were recomputed after the review with the global-route
 derate and the power straps counted, which widens the partition to
@@ -176,8 +176,8 @@ update queue of 24 entries. The figures in the note just above (199.8 um and
 49.7 um) are replaced by these.
 
 We worked each case by hand. Timing figures are estimates at SS in RVT from
-the kit's Liberty, and track counts come from the kit's technology LEF. None
-of the runs below has been made, and none of the fixes is applied yet.
+the kit's Liberty, and track counts come from the kit's technology LEF. The
+fix and result columns were filled in as each fix was applied and run.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +210,7 @@ of the runs below has been made, and none of the fixes is applied yet.
        different history. No gate is added at edge 3.
      - ``+test=conflict`` with ``fetch_fp_valid`` 0 and blocks at VA 0x1000
        and 0x1020, the block 1 jump trained and then predicted
-     - not run
+     - pass: directed run, pair at VA 0x1000 and 0x1020
    * - 15
      - ``retire_ready`` and ``pred_*`` miss their output budgets. Their
        registers get the hub's latency, which equals a partition's
@@ -229,7 +229,7 @@ of the runs below has been made, and none of the fixes is applied yet.
        that mean is, and sign-off bounds it to 30 ps.
      - top timing at SS after routing, output paths of ``pred_*`` and
        ``retire_ready``
-     - not run
+     - pass: top sign-off setup +32.7 ps at SS (nikau_itp-signoff-1)
    * - 16
      - A three-block loop of correctly predicted jumps whose three rows in
        their provider table fall in one bank. The blocks pair as (A,B),
@@ -249,7 +249,7 @@ of the runs below has been made, and none of the fixes is applied yet.
        from two compares to eight, made a cycle ahead.
      - ``+test=loop3`` with the three rows in one bank of one table, at
        least 500 updates per 1,000 cycles
-     - not run
+     - open, not run
    * - 17
      - The lookup and update pin registers are clock-gated by ``lk_valid``
        and by the update's operation, which reach the pins at the same edge
@@ -265,7 +265,7 @@ of the runs below has been made, and none of the fixes is applied yet.
        registered valid.
      - partition timing at SS after placement, paths from ``lk_valid`` and
        ``up_op`` to the gate enables
-     - not run
+     - pass: partition sign-off setup +3.9 ps at SS
    * - 18
      - The edge 2 budget covers up to 450 um of wire. Lookups are captured
        next to the west pins, and the farthest lookup pin is at the east end
@@ -282,7 +282,7 @@ of the runs below has been made, and none of the fixes is applied yet.
        port budgets.
      - top timing at SS after routing, edge 2 paths to ``u_table2`` and
        ``u_table7``
-     - not run
+     - pass: as row 15
    * - 19
      - The tag's PC term uses only PC bits 46:18, so two blocks in one
        512 KiB window with equal index terms also have equal tag terms.
@@ -295,7 +295,7 @@ of the runs below has been made, and none of the fixes is applied yet.
      - Fixed as proposed. PC bits 17:9 enter the tag term in the hub.
      - ``+test=directed``, jumps at VA 0x402000 and 0x402402 with
        different targets under one history, each predicted after training
-     - not run
+     - not run: no directed pair yet; every run checks the folds
    * - 20
      - The strap losses assume minimum spacing, but the technology LEF sets
        0.072 um next to a wire wider than 0.032 um. A 0.544 um M7 strap then
@@ -310,7 +310,7 @@ of the runs below has been made, and none of the fixes is applied yet.
        398 um and the hub 189 by 125 um (est.).
      - top global route, use per layer in the band and over the west
        column
-     - not run
+     - pass: the routed top has no router violation
    * - 21
      - The queue is 24 entries deep, but the plan's names table and credit
        text and the interface specification (Training, Dispatch) still give
@@ -323,4 +323,4 @@ of the runs below has been made, and none of the fixes is applied yet.
        plan counts about 3,000 flops a partition and chains of about 750.
      - ``+test=hotset``, ``retire_ready`` compared with the reference model
        while one bank is held
-     - not run
+     - pass: hotset run
