@@ -28,22 +28,39 @@ $(eval $(call top_backend_rule,route,$(BUILD)/nikau_itp/7_cts.odb,$(BUILD)/nikau
 $(eval $(call top_backend_rule,finish,$(BUILD)/nikau_itp/8_route.odb,$(BUILD)/nikau_itp/final.odb))
 $(BUILD)/nikau_itp/final.def $(BUILD)/nikau_itp/final.v $(BUILD)/nikau_itp/final.spef: $(BUILD)/nikau_itp/final.odb
 
+# ECO ON THE ROUTED TOP
+# Port buffers and repeaters on the nets that the routed top leaves over a
+# limit, placed and routed on the finished database. Its outputs in eco/ are
+# the top's hand-off.
+$(BUILD)/nikau_itp/stamps/eco.hash: FORCE $(BUILD)/nikau_itp/final.odb
+	@$(STAMP) $@ flow/nikau_itp/eco.tcl flow/nikau_itp/session.tcl $(wildcard flow/common/*.tcl) $(BUILD)/nikau_itp/final.odb \
+	  $(nikau_itp_VIEWS) $(nikau_itp_SDC) -s '$(PNR_CMD)' -s '$(nikau_itp_BACKEND_ENV)'
+$(BUILD)/nikau_itp/eco/final.odb: $(BUILD)/nikau_itp/stamps/eco.hash
+	env $(nikau_itp_BACKEND_ENV) $(PNR_CMD) flow/nikau_itp/eco.tcl > $(BUILD)/nikau_itp/logs/eco.log 2>&1 || \
+	  (tail -40 $(BUILD)/nikau_itp/logs/eco.log; exit 1)
+	$(PYTHON) flow/check_log.py $(BUILD)/nikau_itp/logs/eco.log
+.PHONY: eco-nikau_itp
+eco-nikau_itp: $(BUILD)/nikau_itp/eco/final.odb
+
 # GDS
 # The top is streamed with an empty partition cell, and the partition's own
-# GDS is merged into it.
+# GDS is merged into it. $(1) is the folder of the database.
 PYTHON_EXE ?= python3
-$(BUILD)/nikau_itp/stamps/gds.hash: FORCE $(BUILD)/nikau_itp/final.odb $(BUILD)/itp_table/final.gds
-	@$(STAMP) $@ tools/gds_top.tcl flow/nikau_itp/merge_gds.py $(BUILD)/nikau_itp/final.odb $(BUILD)/itp_table/final.gds \
-	  -s '$(PNR_CMD)' -s '$(nikau_itp_ENV)'
-$(BUILD)/nikau_itp/final.gds: $(BUILD)/nikau_itp/stamps/gds.hash
-	env $(nikau_itp_ENV) $(PNR_CMD) tools/gds_top.tcl > $(BUILD)/nikau_itp/logs/gds.log 2>&1 || \
-	  (tail -20 $(BUILD)/nikau_itp/logs/gds.log; exit 1)
-	$(PYTHON) flow/check_log.py $(BUILD)/nikau_itp/logs/gds.log
-	$(PYTHON_EXE) flow/nikau_itp/merge_gds.py $(BUILD)/nikau_itp/top_only.gds $(BUILD)/itp_table/final.gds itp_table $@ \
-	  > $(BUILD)/nikau_itp/logs/merge_gds.log 2>&1 || (cat $(BUILD)/nikau_itp/logs/merge_gds.log; exit 1)
-	cat $(BUILD)/nikau_itp/logs/merge_gds.log
+define top_gds_rule
+$(1)/stamps_gds.hash: FORCE $(1)/final.odb $(BUILD)/itp_table/final.gds
+	@$(STAMP) $$@ tools/gds_top.tcl flow/nikau_itp/merge_gds.py $(1)/final.odb $(BUILD)/itp_table/final.gds \
+	  -s '$$(PNR_CMD)' -s '$$(nikau_itp_ENV)'
+$(1)/final.gds: $(1)/stamps_gds.hash
+	env $$(nikau_itp_ENV) RESULTS=$(abspath $(1)) $$(PNR_CMD) tools/gds_top.tcl > $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; exit 1)
+	$(PYTHON) flow/check_log.py $(1)/gds.log
+	$(PYTHON_EXE) flow/nikau_itp/merge_gds.py $(1)/top_only.gds $(BUILD)/itp_table/final.gds itp_table $$@ \
+	  > $(1)/merge_gds.log 2>&1 || (cat $(1)/merge_gds.log; exit 1)
+	cat $(1)/merge_gds.log
+endef
+$(eval $(call top_gds_rule,$(BUILD)/nikau_itp))
+$(eval $(call top_gds_rule,$(BUILD)/nikau_itp/eco))
 .PHONY: gds-nikau_itp
-gds-nikau_itp: $(BUILD)/nikau_itp/final.gds
+gds-nikau_itp: $(BUILD)/nikau_itp/eco/final.gds
 
 # PICTURE
 # The small picture that the run records show is committed.
@@ -55,7 +72,7 @@ layout-picture-nikau_itp: $(BUILD)/nikau_itp/final.odb
 
 # WHOLE TOP AND ITS SIGN-OFF
 .PHONY: backend-nikau_itp signoff-nikau_itp
-backend-nikau_itp: $(BUILD)/nikau_itp/final.gds
+backend-nikau_itp: $(BUILD)/nikau_itp/eco/final.gds
 
 signoff-nikau_itp: backend-nikau_itp backend-itp_table
 	signoff run signoff/nikau_itp.toml -j $(THREADS) --out $(BUILD)/signoff/nikau_itp

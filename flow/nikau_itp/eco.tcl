@@ -1,0 +1,126 @@
+source $env(FLOW_DIR)/nikau_itp/session.tcl
+read_db $env(RESULTS)/final.odb
+set ::clock_tree_built 1
+source $env(FLOW_DIR)/common/timing.tcl
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+read_spef $env(RESULTS)/final.spef
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+remove_fillers
+global_route -start_incremental
+set changed {}
+set new_cells {}
+
+# PORT BUFFERS
+# Sign-off wants a buffer at every input that meets logic. Each such input
+# gets one a micrometre inside its pin, and repair keeps off its port net.
+set die [$block getDieArea]
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} continue
+  if {[$term getName] in {core_clk apb_clk scan_en}} continue
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    if {![[[$iterm getInst] getMaster] isSequential]} { set logic 1 }
+  }
+  if {!$logic} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$x < 1.0} { set x 1.0 }
+  if {$y < 1.0} { set y 1.0 }
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_R -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net]
+  lappend changed [$net getName] [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+  lappend new_cells [get_full_name $buffer]
+  puts "eco: buffer at input [$term getName]"
+}
+
+# SLEW
+# A load of a planned net within 10% of the library's slew limit of 320 ps,
+# or any load over a limit, gets a repeater half way along the way from its
+# driver. The margin keeps the repeaters' own wires from tipping others over.
+with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
+set loads [lmap {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] { set pin }]
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] > 288} { lappend loads [get_full_name $pin] }
+  }
+}
+set repeaters 0
+foreach pin [lsort -unique $loads] {
+  set load [get_pins -quiet $pin]
+  if {![llength $load] || [get_property $load direction] ne "input"} continue
+  set net [get_nets -of_objects $load]
+  set db_net [$block findNet [get_full_name $net]]
+  set driver ""
+  foreach iterm [$db_net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+  if {$driver eq ""} continue
+  lassign [[$driver getInst] getLocation] x0 y0
+  lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] x1 y1
+  set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  # The loads are the planned repeaters, kept from repair, so their mark is
+  # lifted for the insertion alone.
+  set load_cell [get_cells -of_objects $load]
+  $db_net setDoNotTouch 0
+  unset_dont_touch $load_cell
+  set repeater [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $load -location $location \
+    -buffer_name slew_repeater -net_name slew_net]
+  set_dont_touch $load_cell
+  lappend changed [$db_net getName] [get_full_name [get_nets -of_objects [get_pins [get_full_name $repeater]/Y]]]
+  lappend new_cells [get_full_name $repeater]
+  incr repeaters
+}
+puts "eco: $repeaters repeaters on nets over a limit"
+
+# PLACE AND ROUTE THE CHANGE
+# Only the new cells move. Every net whose pins changed loses its wire and
+# is routed again.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+foreach name [lsort -unique $changed] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+lassign [split $env(ROUTING_LAYERS) -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $env(REPORTS)/eco_drc.rpt -verbose 1
+
+# FILL AND OUTPUTS
+set fillers {}
+foreach flavour $env(VT_FLAVOURS) {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+file mkdir $env(RESULTS)/eco
+write_db $env(RESULTS)/eco/final.odb
+write_def $env(RESULTS)/eco/final.def
+write_verilog $env(RESULTS)/eco/final.v
+write_sdc $env(RESULTS)/eco/final.sdc
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $env(RESULTS)/eco/final.spef
+read_spef $env(RESULTS)/eco/final.spef
+source $env(FLOW_DIR)/common/reports.tcl
+flow_reports eco
+report_check_types -max_slew -max_capacitance -violators > $env(REPORTS)/eco_limits.txt
