@@ -32,3 +32,10 @@ itp_table-route-1,itp_table,global_route,-9.2,-196.1,4.1,886,,4090,global route 
 itp_table-route-1,itp_table,route,22.0,0.0,-7.3,,0,4090,filled and extracted by the flow
 itp_table-signoff-1,itp_table,signoff,3.9,0.0,5.4,,0,4090,whole sign-off; setup at SS and hold at FF; 15918 placed cells
 itp_table-place-6,itp_table,global_route,3.3,0.0,-10.2,683,,3881,the itp_table-place-5 placement routed again by a later make of the shared flow; 1.7% of the die over 100%
+nikau_itp-route-1,nikau_itp,global_route,-129.5,-683.9,-7.1,8905,,60926,trial global route with the rebuilt partition views before the broadcast plan; 28162 repair buffers
+nikau_itp-route-1,nikau_itp,global_route,-19.1,-33.3,-6.5,172,,59317,trial global route with planned broadcast repeaters and port registers held at their pins; 12177 repair buffers
+nikau_itp-route-1,nikau_itp,place,105.6,0.0,-6.9,,,59365,floorplan with the east column on the 0.432 um grid and pins off the straps; scan_en and test_mode out of setup
+nikau_itp-route-1,nikau_itp,cts,67.4,0.0,4.4,,,59710,partitions 11 to 20 ps after the hub at SS with their view insertion delay
+nikau_itp-route-1,nikau_itp,global_route,36.8,0.0,10.6,,,60207,global route after repair
+nikau_itp-route-1,nikau_itp,route,8.9,0.0,12.8,,0,60440,filled and extracted by the flow; 50 pins over the slew limit
+nikau_itp-signoff-1,nikau_itp,signoff,32.7,0.0,12.3,,0,60440,whole sign-off; setup at SS and hold at FF; 44782 placed cells; electrical open
