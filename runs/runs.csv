@@ -39,3 +39,4 @@ nikau_itp-route-1,nikau_itp,cts,67.4,0.0,4.4,,,59710,partitions 11 to 20 ps afte
 nikau_itp-route-1,nikau_itp,global_route,36.8,0.0,10.6,,,60207,global route after repair
 nikau_itp-route-1,nikau_itp,route,8.9,0.0,12.8,,0,60440,filled and extracted by the flow; 50 pins over the slew limit
 nikau_itp-signoff-1,nikau_itp,signoff,32.7,0.0,12.3,,0,60440,whole sign-off; setup at SS and hold at FF; 44782 placed cells; electrical open
+itp_table-signoff-2,itp_table,signoff,-0.9,-1.4,5.8,,0,2643,whole sign-off after the RTL fixes; 25 checks pass; slack and one port buffer fail
