@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/nikau_itp/synth.v"
-def = "build/nikau_itp/final.def"
-gds = "build/nikau_itp/final.gds"
+def = "build/nikau_itp/eco/final.def"
+gds = "build/nikau_itp/eco/final.gds"
 
 # PORT BUDGETS
 # The specification's budgets stand in the limits. Test pins get a fifth of
@@ -33,9 +33,11 @@ vars = { SDC_MODE = "shift" }
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# The top is built with a copy of the partition's abstract whose
+# obstructions are open from each pin to the block's edge.
 [[macro]]
 name = "itp_table"
-lef = "build/itp_table/views/itp_table.lef"
+lef = "build/nikau_itp/itp_table_access.lef"
 gds = "build/itp_table/final.gds"
 lib = { slow = "build/itp_table/views/itp_table_SS.lib", typical = "build/itp_table/views/itp_table_TT.lib", fast = "build/itp_table/views/itp_table_FF.lib" }
 
@@ -94,4 +96,31 @@ modes = ["shift"]
 reason = "test_mode drives every reset straight from its pin during scan"
 
 [power]
-macro_mw.fakeram7_128x64 = 1.5
+# The SRAMs sit inside the partitions, whose power comes from their own run.
+# Until the chip's bump map exists, each rail is fed at points on its M9
+# straps (VDD every 21.6 um from 4.6 um, VSS from 2.0 um), the strap nearest
+# each node of a 50 um grid, outside the notch.
+sources.VDD = [
+  ["M9", 26.2, 25.0], ["M9", 69.4, 25.0], ["M9", 134.2, 25.0], ["M9", 177.4, 25.0],
+  ["M9", 220.6, 25.0], ["M9", 285.4, 25.0], ["M9", 328.6, 25.0], ["M9", 371.8, 25.0],
+  ["M9", 26.2, 75.0], ["M9", 69.4, 75.0], ["M9", 134.2, 75.0], ["M9", 177.4, 75.0],
+  ["M9", 220.6, 75.0], ["M9", 285.4, 75.0], ["M9", 328.6, 75.0], ["M9", 371.8, 75.0],
+  ["M9", 26.2, 125.0], ["M9", 69.4, 125.0], ["M9", 134.2, 125.0], ["M9", 177.4, 125.0],
+  ["M9", 220.6, 125.0], ["M9", 285.4, 125.0], ["M9", 328.6, 125.0], ["M9", 371.8, 125.0],
+  ["M9", 26.2, 175.0], ["M9", 69.4, 175.0], ["M9", 134.2, 175.0], ["M9", 177.4, 175.0],
+  ["M9", 26.2, 225.0], ["M9", 69.4, 225.0], ["M9", 134.2, 225.0], ["M9", 177.4, 225.0],
+  ["M9", 26.2, 275.0], ["M9", 69.4, 275.0], ["M9", 134.2, 275.0], ["M9", 177.4, 275.0],
+  ["M9", 26.2, 325.0], ["M9", 69.4, 325.0], ["M9", 134.2, 325.0], ["M9", 177.4, 325.0]
+]
+sources.VSS = [
+  ["M9", 23.6, 25.0], ["M9", 66.8, 25.0], ["M9", 131.6, 25.0], ["M9", 174.8, 25.0],
+  ["M9", 218.0, 25.0], ["M9", 282.8, 25.0], ["M9", 326.0, 25.0], ["M9", 369.2, 25.0],
+  ["M9", 23.6, 75.0], ["M9", 66.8, 75.0], ["M9", 131.6, 75.0], ["M9", 174.8, 75.0],
+  ["M9", 218.0, 75.0], ["M9", 282.8, 75.0], ["M9", 326.0, 75.0], ["M9", 369.2, 75.0],
+  ["M9", 23.6, 125.0], ["M9", 66.8, 125.0], ["M9", 131.6, 125.0], ["M9", 174.8, 125.0],
+  ["M9", 218.0, 125.0], ["M9", 282.8, 125.0], ["M9", 326.0, 125.0], ["M9", 369.2, 125.0],
+  ["M9", 23.6, 175.0], ["M9", 66.8, 175.0], ["M9", 131.6, 175.0], ["M9", 174.8, 175.0],
+  ["M9", 23.6, 225.0], ["M9", 66.8, 225.0], ["M9", 131.6, 225.0], ["M9", 174.8, 225.0],
+  ["M9", 23.6, 275.0], ["M9", 66.8, 275.0], ["M9", 131.6, 275.0], ["M9", 174.8, 275.0],
+  ["M9", 23.6, 325.0], ["M9", 66.8, 325.0], ["M9", 131.6, 325.0], ["M9", 174.8, 325.0]
+]
