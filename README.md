@@ -1,0 +1,137 @@
+# Nikau-ITP
+
+Nikau-ITP is the indirect target predictor of a server core's front end. It
+predicts the targets of indirect jumps for two fetch blocks every core cycle
+from eight tagged tables of growing history length, and trains them on
+retired jumps. Each table is a hardened partition, `itp_table`, with four
+`fakeram7_128x64` macros (32 in all). The top, `nikau_itp`, holds the path
+histories, the retire queue, dispatch, the 32-entry region table, the final
+select and the APB4 registers. The block is implemented on ASAP7 at 800 MHz.
+
+![routed nikau_itp top](runs/nikau_itp-layout.png)
+
+The routed top (run nikau_itp-route-1): the west column holds T0, T1, the
+hub and T5 to T7, the east column T2 to T4 under the band, and the M7
+broadcast wiring runs north and south over the partitions. The routed
+partition is in `runs/itp_table-layout.png`.
+
+## Targets and results
+
+Figures come from the runs named in the last column: the partition's
+sign-off itp_table-signoff-2 at commit 2d220e5, the top's sign-off on its
+ECO database (nikau_itp-signoff-1 and its rerun) at commit c777a37, and the
+bench at commit 3687289. Each run's record in `runs/` gives its commands
+and report lines. Figures that rest on the SRAM's typical-only timing view
+carry the 10% derate and are estimates.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV and 40 ps uncertainty | 800 MHz | partition -0.9 ps (3 endpoints), top +19.3 ps; flat -10.1 ps | itp_table-signoff-2, nikau_itp-signoff-1 ECO, `check-flat-timing` |
+| hold at FF (and SS), 8 ps uncertainty | met | partition +5.8 ps, top +12.1 ps, flat +12.8 ps | same |
+| scan shift mode at 100 MHz | met | top setup +244.9 ps, hold +36.3 ps at SS; 17 chains shift on the routed netlist | nikau_itp-signoff-1, `check-scan-nikau_itp` |
+| lookup latency | 6 cycles | 6 in every bench run | bench, 12 runs |
+| training rate with both ports busy | at least 500 updates per 1,000 cycles | 1,000 (workload, hotset, loop2, loop4) | bench |
+| SLVT share | at most 32% of cells | 0% (RVT and LVT only) | `check-slvt` |
+| partition starting utilization | 52% | 51.3%, core 189.0 by 35.64 um | itp_table-route-1 |
+| top channels between partitions | at most 12 um | 10.8 um facing, 11.99 um strip | `check-floorplan-nikau_itp` |
+| routing layers | partition M1-M6, top M1-M7, M8 and M9 power | as specified, router violations 0 at both levels | signoff routing check |
+| static IR drop per rail | 3%, split 1% partition and 2% top | partition 0.43% of VDD; top 9.28% of VDD, 2.99% of VSS (missed) | itp_table-signoff-2, nikau_itp-signoff-1 ECO |
+| withdrawn `fakeram_256x64` | zero instances | 0 in every netlist, DEF and database | `check-withdrawn` |
+| cells | about 170,000 placed, 32 macros | about 172,800 placed (45,459 top and about 15,900 a partition), 32 macros | both sign-off runs |
+| cells per partition | about 19,000 (ceiling 38,000) | 12,228 synthesized | itp_table-signoff-2 |
+| top's own cells | about 18,000 (ceiling 36,000) | 17,670 synthesized | nikau_itp-signoff-1 |
+
+Lookups and training were measured in Verilator and in the simulator by
+`tests/run_bench.sh`. The partition is smaller than planned because its
+update queue holds folded entries; the plan records the measured size and
+the queue depth of 24 that came nearest to it.
+
+## Status
+
+Closed:
+
+- RTL of both levels, the reference model and the self-checking testbench
+  (12 runs), with mutants (top 26 of 30 and 19 of 20 in control logic,
+  partition 26 of 30 and 18 of 20) and coverage (top 100% of lines and
+  branches) passing under the sign-off command.
+- Both levels routed on their designed floorplans, with GDS, the
+  partition's LEF and Liberty views, and whole sign-off runs whose report
+  excerpts are in `runs/`.
+- RTL freeze at commit 821b27a (`rtl/` unchanged since). The outline it
+  fixes is an L of 394.2 by 338.04 um with the northeast quarter notched
+  above 169.02 um and east of 197.04 um, derived in the plan's Floorplan
+  section.
+
+Open (each row stands in `signoff/pending` with its figure):
+
+- Neither level is signed off. The partition's second whole run passed 25
+  checks and missed setup by 0.9 ps on an input clock gate's enable (plan
+  review row 17) and a port buffer on `scan_out[1]`. The top's whole run and
+  its ECO rerun leave static drop (9.28% of VDD against 2%, at repeaters in
+  the edge rows under T0 and at the inside corner of the L) and the levels
+  and record checks, which wait for a passing partition run.
+- Flat timing across the hierarchy misses func SS setup by 10.1 ps on the
+  `retire_pc` inputs, where the PC hash sits ahead of the retire input
+  register. The other three mode and corner pairs pass.
+- `make signoff` exists but has not been run whole from a clean checkout;
+  each of its steps was run on its own.
+- The scan chains have no lockup latch at the partition links, unlike the
+  plan; shift-mode hold passes in sign-off (+36.3 ps at SS).
+- Three hot rows in one bank of a table that lookups use every cycle still
+  limit training to about one update in 64 cycles (plan review, row 16);
+  the specification states the bound.
+
+## Building and testing
+
+Required tools: the sign-off command `signoff` (only its SIGNOFF PASS counts
+as signed off), the synthesis, place-and-route, simulation and equivalence
+tools listed with their versions in [tools/README.rst](tools/README.rst),
+OpenROAD (layout pictures), Verilator, Python 3 and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`.
+
+The test command, which `.ci/run` calls on a clean checkout, is
+
+    make ci
+
+It runs the testbench, coverage and mutants under `signoff run
+signoff/nikau_itp.toml --only lock,design,bench,coverage,mutants`, the partition through global placement
+with its constraint, macro and supply checks, the equivalence of that
+netlist with the RTL, early sign-off of both levels, and the project's
+floorplan, scan, withdrawn-macro and SLVT checks.
+
+Other targets:
+
+| target | what it builds |
+|---|---|
+| `make place-itp_table`, `make place-nikau_itp` | synthesis to detailed placement of one level |
+| `make backend-itp_table`, `make backend-nikau_itp` | clock tree, routing, fill, GDS and views |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, then the project's own checks |
+| `tests/run_bench.sh` | every bench run in Verilator and in the simulator |
+
+`build/` holds every result and is never committed.
+
+## Own checks
+
+The sign-off command does not make these checks, so the project's scripts
+do. Each was seen to fail once on a bad input.
+
+| check | script | target |
+|---|---|---|
+| scan shift through every chain of each level's final netlist | `scripts/scan_shift.py` | `check-scan-itp_table`, `check-scan-nikau_itp` |
+| no control output unknown after reset, four-state RTL run | `scripts/check_unknowns.py` | `check-unknowns` |
+| flat timing across the hierarchy, both modes, SS and FF | `scripts/flat_timing.py` | `check-flat-timing` |
+| static drop split, 1% partition and 2% top | `scripts/check_ir_split.py` | `check-ir-split` |
+| utilization, keep-outs, pin sides, macro orientation, channels, layers, chains | `scripts/check_floorplan.py` | `check-floorplan-itp_table`, `check-floorplan-nikau_itp` |
+| zero instances of the withdrawn `fakeram_256x64` | `scripts/check_withdrawn.py` | `check-withdrawn` |
+| SLVT share at most 32% of cells | `scripts/check_slvt.py` | `check-slvt` |
+
+No SDC limits clock-path slew, so no clock-slew script is needed.
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the implementation plan, with floorplan, clocking and the derivation of sizes
+- [doc/interface.rst](doc/interface.rst): ports, registers and behaviour, fully enough to verify from
+- [doc/memory_plan.rst](doc/memory_plan.rst): the memory plan for the rebank
+- [doc/design_review.rst](doc/design_review.rst): the review table
+- [doc/integration.rst](doc/integration.rst): integration notes and hand-off views
+- [runs/](runs/): the run table `runs/runs.csv` and a record of each run that decided something
