@@ -12,4 +12,5 @@ EQCHECK_CMD = $(EQCHECK) --config
 REF_CMD = $(GATESYN) ref --threads $(THREADS)
 SIM_CMD = $(CURDIR)/tools/simulate.sh
 GATE_SIM_CMD = $(CURDIR)/tools/simulate.sh --gates
-EQCHECK_JOB = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) $(CURDIR)/tools/eqcheck.py
+EQUIVALENCE_JOB = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) $(CURDIR)/tools/eqcheck.py
+EQUIVALENCE_VERDICT = grep -h "Verdict"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tools/poppy_bench.sh RUN ...   (from the project's root)
+# Usage: tools/sim_bench.sh RUN ...   (from the project's root)
 set -u
 
 out=build/bench
