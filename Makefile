@@ -125,22 +125,22 @@ $(eval $(call picture_rule,nikau_itp,0.25))
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to its constraints, macros and
 # supplies, then the stitched netlist proved against the RTL.
-.PHONY: ci ci-flow ci-eqcheck
+.PHONY: ci ci-flow ci-equivalence
 ci:
 	bash scripts/ci.sh
 
 ci-flow: $(BUILD)/itp_table/4_global_place.odb
 	$(PYTHON) flow/ci_checks.py $(BUILD)/itp_table floorplan pdn scan gplace
-	$(MAKE) ci-eqcheck
+	$(MAKE) ci-equivalence
 
-ci-eqcheck: $(BUILD)/itp_table/eqcheck/result.txt
+ci-equivalence: $(BUILD)/itp_table/equivalence/result.txt
 
-$(BUILD)/itp_table/eqcheck/result.txt: $(BUILD)/itp_table/4_global_place.odb
-	$(EQCHECK_JOB) --design itp_table --netlist $(BUILD)/itp_table/4_global_place.v --rtl-list $(itp_table_RTL) \
-	  --stages $(BUILD)/itp_table/synth_stages --tech-tcl $(TECH)/tech.tcl --work $(BUILD)/itp_table/eqcheck \
+$(BUILD)/itp_table/equivalence/result.txt: $(BUILD)/itp_table/4_global_place.odb
+	$(EQUIVALENCE_JOB) --design itp_table --netlist $(BUILD)/itp_table/4_global_place.v --rtl-list $(itp_table_RTL) \
+	  --stages $(BUILD)/itp_table/synth_stages --tech-tcl $(TECH)/tech.tcl --work $(BUILD)/itp_table/equivalence \
 	  --clock core_clk --constant scan_en=0 --remove-port scan_out --threads $(THREADS) --wall 600 \
-	  > $(BUILD)/itp_table/logs/eqcheck.log 2>&1 || (tail -20 $(BUILD)/itp_table/logs/eqcheck.log; exit 1)
-	grep -h "Verdict" $(BUILD)/itp_table/logs/eqcheck.log | tee $@
+	  > $(BUILD)/itp_table/logs/equivalence.log 2>&1 || (tail -20 $(BUILD)/itp_table/logs/equivalence.log; exit 1)
+	$(EQUIVALENCE_VERDICT) $(BUILD)/itp_table/logs/equivalence.log | tee $@
 include flow/backend.mk
 include flow/signoff.mk
 include flow/top_backend.mk

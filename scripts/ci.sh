@@ -36,11 +36,11 @@ run_step bench signoff run signoff/nikau_itp.toml -j "$THREADS" --only lock,desi
 # PARTITION TO GLOBAL PLACEMENT
 # ci-flow ends with the equivalence job, which writes its verdict only when the proof holds.
 proved() {
-  local verdict=build/itp_table/eqcheck/result.txt
+  local verdict=build/itp_table/equivalence/result.txt
   if [ "$verdict" -nt build/itp_table/4_global_place.v ]; then
     cat "$verdict"
   else
-    tail -n 5 build/itp_table/logs/eqcheck.log
+    tail -n 5 build/itp_table/logs/equivalence.log
     return 1
   fi
 }

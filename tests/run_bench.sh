@@ -41,7 +41,7 @@ done
 printf 'verilator total %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
 
 # SIMULATOR RUNS
-if tools/poppy_bench.sh "${runs[@]}"; then
+if tools/sim_bench.sh "${runs[@]}"; then
   passed=$((passed + 1))
 else
   failed=$((failed + 1))
