@@ -35,7 +35,7 @@ module itp_retire (
   logic [3:0]  group_fp1;
   logic        group_ijmp_valid;
   logic        group_ijmp_slot;
-  logic [17:0] group_pc;
+  logic [46:0] group_pc;
   logic [46:0] group_target;
   logic        group_mispredict;
   logic [11:0] group_meta;
@@ -48,20 +48,13 @@ module itp_retire (
     end
   end
 
-  logic [17:0] retire_pc_hash;
-
-  itp_pc_hash u_pc_hash (
-    .pc   (retire_pc),
-    .hash (retire_pc_hash)
-  );
-
   always_ff @(posedge clk) begin
     group_taken <= retire_taken;
     group_fp0 <= retire_fp0;
     group_fp1 <= retire_fp1;
     group_ijmp_valid <= retire_ijmp_valid;
     group_ijmp_slot <= retire_ijmp_slot;
-    group_pc <= retire_pc_hash;
+    group_pc <= retire_pc;
     group_target <= retire_target;
     group_mispredict <= retire_mispredict;
     group_meta <= retire_meta;
@@ -96,7 +89,13 @@ module itp_retire (
   // JUMP PAIRING
   assign enqueue = group_valid & group_ijmp_valid;
   assign enqueue_hist = group_ijmp_slot ? history_after_slot0 : history;
-  assign enqueue_pc = group_pc;
+
+  // The PC is hashed behind the input register, which leaves the port its whole budget.
+  itp_pc_hash u_pc_hash (
+    .pc   (group_pc),
+    .hash (enqueue_pc)
+  );
+
   assign enqueue_target = group_target;
 
   // OPERATION CHOICE
