@@ -89,8 +89,8 @@ $(eval $(call stage_rule,nikau_itp,place,$(BUILD)/nikau_itp/4_global_place.odb,$
 $(eval $(call stage_rule,nikau_itp,groute,$(BUILD)/nikau_itp/5_place.odb,$(BUILD)/nikau_itp/6_global_route.odb))
 
 # PARTITION VIEWS
-$(BUILD)/itp_table/stamps/views.hash: FORCE $(BUILD)/itp_table/5_place.odb
-	@$(STAMP) $@ flow/itp_table/views.tcl flow/common/libraries.tcl flow/common/timing.tcl $(BUILD)/itp_table/5_place.odb \
+$(BUILD)/itp_table/stamps/views.hash: FORCE $(BUILD)/itp_table/eco/final.odb
+	@$(STAMP) $@ flow/itp_table/views.tcl flow/common/libraries.tcl flow/common/timing.tcl $(BUILD)/itp_table/eco/final.odb \
 	  $(itp_table_SDC) -s '$(PNR_CMD)' -s '$(itp_table_ENV)'
 $(PARTITION_VIEWS)/itp_table_SS.lib: $(PARTITION_VIEWS)/itp_table.lef
 $(PARTITION_VIEWS)/itp_table.lef: $(BUILD)/itp_table/stamps/views.hash

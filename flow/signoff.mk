@@ -35,11 +35,11 @@ $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call verdict_rule,$(level))))
 # SCAN SHIFT
 .PHONY: check-scan-itp_table check-scan-nikau_itp
 check-scan-itp_table:
-	THREADS=$(THREADS) $(PYTHON) scripts/scan_shift.py itp_table $(BUILD)/itp_table/final.v \
+	THREADS=$(THREADS) $(PYTHON) scripts/scan_shift.py itp_table $(itp_table_HANDOFF)/final.v \
 	  --models tb/models/fakeram7_128x64.sv --work $(CHECKS)/scan_itp_table --simulator "$(GATE_SIM_CMD)"
 
 check-scan-nikau_itp:
-	THREADS=$(THREADS) $(PYTHON) scripts/scan_shift.py nikau_itp $(BUILD)/nikau_itp/final.v $(BUILD)/itp_table/final.v \
+	THREADS=$(THREADS) $(PYTHON) scripts/scan_shift.py nikau_itp $(nikau_itp_HANDOFF)/final.v $(itp_table_HANDOFF)/final.v \
 	  --models tb/models/fakeram7_128x64.sv --work $(CHECKS)/scan_nikau_itp --simulator "$(GATE_SIM_CMD)"
 
 # UNKNOWN CONTROL OUTPUTS
@@ -50,8 +50,8 @@ check-unknowns:
 # FLAT TIMING
 .PHONY: check-flat-timing
 check-flat-timing:
-	$(PYTHON) scripts/flat_timing.py $(BUILD)/nikau_itp/final.v $(BUILD)/itp_table/final.v \
-	  --top-spef $(BUILD)/nikau_itp/final.spef --partition-spef $(BUILD)/itp_table/final.spef --sdc $(nikau_itp_SDC) \
+	$(PYTHON) scripts/flat_timing.py $(nikau_itp_HANDOFF)/final.v $(itp_table_HANDOFF)/final.v \
+	  --top-spef $(nikau_itp_HANDOFF)/final.spef --partition-spef $(itp_table_HANDOFF)/final.spef --sdc $(nikau_itp_SDC) \
 	  --tech-tcl $(TECH)/tech.tcl --pnr "$(PNR_CMD)" --threads $(THREADS) --work $(CHECKS)/flat_timing
 
 # STATIC DROP SHARES
@@ -63,14 +63,14 @@ check-ir-split:
 # FLOORPLAN, WITHDRAWN MACRO AND SLVT
 .PHONY: check-floorplan-itp_table check-floorplan-nikau_itp check-withdrawn check-slvt
 check-floorplan-itp_table:
-	$(PYTHON) scripts/check_floorplan.py itp_table $(BUILD)/itp_table/final.def --synth $(BUILD)/itp_table/synth.v --legal
+	$(PYTHON) scripts/check_floorplan.py itp_table $(itp_table_HANDOFF)/final.def --synth $(BUILD)/itp_table/synth.v --legal
 
 check-floorplan-nikau_itp:
-	$(PYTHON) scripts/check_floorplan.py nikau_itp $(BUILD)/nikau_itp/final.def --synth $(BUILD)/nikau_itp/synth.v \
+	$(PYTHON) scripts/check_floorplan.py nikau_itp $(nikau_itp_HANDOFF)/final.def --synth $(BUILD)/nikau_itp/synth.v \
 	  --lef $(PARTITION_VIEWS)/itp_table.lef --legal
 
 check-withdrawn:
 	$(PYTHON) scripts/check_withdrawn.py --reader "$(PNR_CMD)" $(BUILD)/itp_table $(BUILD)/nikau_itp
 
 check-slvt:
-	$(PYTHON) scripts/check_slvt.py $(BUILD)/itp_table/final.v $(BUILD)/nikau_itp/final.v
+	$(PYTHON) scripts/check_slvt.py $(itp_table_HANDOFF)/final.v $(nikau_itp_HANDOFF)/final.v

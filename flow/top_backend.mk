@@ -32,6 +32,7 @@ $(BUILD)/nikau_itp/final.def $(BUILD)/nikau_itp/final.v $(BUILD)/nikau_itp/final
 # Port buffers and repeaters on the nets that the routed top leaves over a
 # limit, placed and routed on the finished database. Its outputs in eco/ are
 # the top's hand-off.
+nikau_itp_HANDOFF = $(BUILD)/nikau_itp/eco
 $(BUILD)/nikau_itp/stamps/eco.hash: FORCE $(BUILD)/nikau_itp/final.odb
 	@$(STAMP) $@ flow/nikau_itp/eco.tcl flow/nikau_itp/session.tcl $(wildcard flow/common/*.tcl) $(BUILD)/nikau_itp/final.odb \
 	  $(nikau_itp_VIEWS) $(nikau_itp_SDC) -s '$(PNR_CMD)' -s '$(nikau_itp_BACKEND_ENV)'
@@ -47,13 +48,13 @@ eco-nikau_itp: $(BUILD)/nikau_itp/eco/final.odb
 # GDS is merged into it. $(1) is the folder of the database.
 PYTHON_EXE ?= python3
 define top_gds_rule
-$(1)/stamps_gds.hash: FORCE $(1)/final.odb $(BUILD)/itp_table/final.gds
-	@$(STAMP) $$@ tools/gds_top.tcl flow/nikau_itp/merge_gds.py $(1)/final.odb $(BUILD)/itp_table/final.gds \
+$(1)/stamps_gds.hash: FORCE $(1)/final.odb $(itp_table_HANDOFF)/final.gds
+	@$(STAMP) $$@ tools/gds_top.tcl flow/nikau_itp/merge_gds.py $(1)/final.odb $(itp_table_HANDOFF)/final.gds \
 	  -s '$$(PNR_CMD)' -s '$$(nikau_itp_ENV)'
 $(1)/final.gds: $(1)/stamps_gds.hash
 	env $$(nikau_itp_ENV) RESULTS=$(abspath $(1)) $$(PNR_CMD) tools/gds_top.tcl > $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; exit 1)
 	$(PYTHON) flow/check_log.py $(1)/gds.log
-	$(PYTHON_EXE) flow/nikau_itp/merge_gds.py $(1)/top_only.gds $(BUILD)/itp_table/final.gds itp_table $$@ \
+	$(PYTHON_EXE) flow/nikau_itp/merge_gds.py $(1)/top_only.gds $(itp_table_HANDOFF)/final.gds itp_table $$@ \
 	  > $(1)/merge_gds.log 2>&1 || (cat $(1)/merge_gds.log; exit 1)
 	cat $(1)/merge_gds.log
 endef
@@ -65,8 +66,8 @@ gds-nikau_itp: $(BUILD)/nikau_itp/eco/final.gds
 # PICTURE
 # The small picture that the run records show is committed.
 .PHONY: layout-picture-nikau_itp
-layout-picture-nikau_itp: $(BUILD)/nikau_itp/final.odb
-	env $(nikau_itp_ENV) PICTURE_DEF=$(abspath $(BUILD)/nikau_itp/final.def) PICTURE_PNG=$(CURDIR)/runs/nikau_itp-layout.png \
+layout-picture-nikau_itp: $(nikau_itp_HANDOFF)/final.odb
+	env $(nikau_itp_ENV) PICTURE_DEF=$(abspath $(nikau_itp_HANDOFF)/final.def) PICTURE_PNG=$(CURDIR)/runs/nikau_itp-layout.png \
 	  PICTURE_RESOLUTION=0.6 $(PICTURE_CMD) flow/picture.tcl > $(BUILD)/nikau_itp/logs/layout_picture.log 2>&1 || \
 	  (tail -20 $(BUILD)/nikau_itp/logs/layout_picture.log; exit 1)
 

@@ -3,8 +3,8 @@ design = "designs/itp_table.json"
 
 [files]
 synth = "build/itp_table/synth.v"
-def = "build/itp_table/final.def"
-gds = "build/itp_table/final.gds"
+def = "build/itp_table/eco/final.def"
+gds = "build/itp_table/eco/final.gds"
 
 # PORT BUDGETS
 # The top spends 1000 ps of each boundary cycle on its register and wire, so

@@ -38,7 +38,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "itp_table"
 lef = "build/nikau_itp/itp_table_access.lef"
-gds = "build/itp_table/final.gds"
+gds = "build/itp_table/eco/final.gds"
 lib = { slow = "build/itp_table/views/itp_table_SS.lib", typical = "build/itp_table/views/itp_table_TT.lib", fast = "build/itp_table/views/itp_table_FF.lib" }
 
 # SCAN

@@ -4,7 +4,7 @@
 # every arc.
 set env(SDC_NO_DRIVERS) 1
 source $env(FLOW_DIR)/common/libraries.tcl
-read_db $env(RESULTS)/final.odb
+read_db $env(RESULTS)/eco/final.odb
 set ::clock_tree_built 1
 source $env(FLOW_DIR)/common/timing.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

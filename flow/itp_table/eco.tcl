@@ -1,0 +1,117 @@
+source $env(FLOW_DIR)/itp_table/session.tcl
+read_db $env(RESULTS)/final.odb
+set ::clock_tree_built 1
+source $env(FLOW_DIR)/common/timing.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+remove_fillers
+global_route -start_incremental
+set changed {}
+set new_cells {}
+
+# CLOCK GATE ENABLES
+# The tree builder's copies of the input clock gates sit early on the tree,
+# so an enable that comes from a port has the least time of any path. Where
+# a repair buffer stands between a port's buffer and the gate that makes an
+# enable short of 8 ps, that gate takes the port buffer's output itself.
+read_spef $env(RESULTS)/final.spef
+proc net_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
+proc is_buffer {iterm} { return [string match BUF* [[[$iterm getInst] getMaster] getName]] }
+set bypassed 0
+foreach enable [get_pins -quiet -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"] {
+  if {[get_property $enable slack_max] >= 8} continue
+  set gate [net_driver [[$block findITerm [get_full_name $enable]] getNet]]
+  if {$gate eq ""} continue
+  foreach input [[$gate getInst] getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    set repeater [net_driver [$input getNet]]
+    if {$repeater eq "" || ![is_buffer $repeater]} continue
+    set source_net [[[$repeater getInst] findITerm A] getNet]
+    set port_buffer [net_driver $source_net]
+    if {$port_buffer eq "" || ![is_buffer $port_buffer]} continue
+    if {![llength [[[[$port_buffer getInst] findITerm A] getNet] getBTerms]]} continue
+    lappend changed [[$input getNet] getName] [$source_net getName]
+    $input disconnect
+    $input connect $source_net
+    incr bypassed
+    puts "eco: [[$gate getInst] getName]/[[$input getMTerm] getName] taken from [$source_net getName]"
+  }
+}
+puts "eco: $bypassed enable gate inputs moved ahead of their repeaters"
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every output and logic on its net. A
+# chain's last flop, whose output also feeds the logic, gets one a
+# micrometre inside the pin that drives the port alone.
+set core [$block getCoreArea]
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "OUTPUT" || [$term getSigType] ne "SIGNAL"} continue
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  if {!$loads} continue
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x [expr {min(max($x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 1.0)}]
+  set y [expr {min(max($y, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 1.0)}]
+  set buffer [insert_buffer -load_pins [get_ports [$term getName]] -buffer_cell BUFx4f_ASAP7_75t_R \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+  foreach pin {A Y} { lappend changed [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/$pin]]] }
+  lappend new_cells [get_full_name $buffer]
+  puts "eco: buffer at output [$term getName]"
+}
+
+# PLACE AND ROUTE THE CHANGE
+# Only the new cells move, and only the changed nets are routed again.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+foreach name [lsort -unique $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+lassign [split $env(ROUTING_LAYERS) -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $env(REPORTS)/eco_drc.rpt -verbose 1
+
+# SETUP MARGIN
+# The input clock gates' enables missed sign-off by 0.9 ps after the last
+# routed repair, which stopped at its default target of zero. The round aims
+# for 8 ps, because the flow's slack read 4 ps below sign-off's on that path.
+source $env(TOOLS_DIR)/routed_repair.tcl
+repair_routed $env(HOLD_MARGIN) $env(PORT_HOLD_MARGIN) "-ext_model_file $platform_dir/rcx_patterns.rules" 8
+
+# FILL AND OUTPUTS
+set fillers {}
+foreach flavour $env(VT_FLAVOURS) {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+file mkdir $env(RESULTS)/eco
+write_db $env(RESULTS)/eco/final.odb
+write_def $env(RESULTS)/eco/final.def
+write_verilog $env(RESULTS)/eco/final.v
+write_sdc $env(RESULTS)/eco/final.sdc
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $env(RESULTS)/eco/final.spef
+read_spef $env(RESULTS)/eco/final.spef
+check_antennas -report_file $env(REPORTS)/eco_antennas.txt
+source $env(FLOW_DIR)/common/reports.tcl
+flow_reports eco
