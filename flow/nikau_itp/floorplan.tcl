@@ -75,25 +75,51 @@ foreach {name x y orientation} $slots {
   place_macro -macro_name $name -location "[snap $x $site_width] [snap $y $row_height]" -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM
 }
+proc box_of {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+}
 set hub_box [list $west_x [expr {$y1 + $partition_height}] [expr {$west_x + $partition_width}] $y5]
 set band_box [list $east_x [expr {$y4 + $partition_height}] [expr {$east_x + $partition_width}] $half]
 puts "floorplan: hub [join $hub_box { }], band [join $band_box { }]"
 
-# Channels, gaps and the strip take only buffers, so that the top's logic
-# sits in the hub and the band.
+# Channels and the strip take only buffers, so that the top's logic sits in
+# the hub and the band.
 set partition_top [expr {$partition_width + $west_x}]
 foreach region [list \
-  [list 0 0 $width $y0] \
+  [list $partition_top 0 $east_x $y0] \
   [list 0 [expr {$y0 + $partition_height}] $width $y1] \
-  [list $notch_x [expr {$y4 - $back}] $width $y4] \
-  [list 0 [expr {$y6 - $back}] $notch_x $y6] \
+  [list $notch_x [expr {$y4 - $back}] $east_x $y4] \
+  [list $partition_top [expr {$y6 - $back}] $notch_x $y6] \
   [list 0 [expr {$y6 + $partition_height}] $notch_x $y7] \
-  [list 0 [expr {$y7 + $partition_height}] $notch_x $height] \
+  [list $partition_top [expr {$y7 + $partition_height}] $notch_x $height] \
   [list $partition_top 0 $east_x [lindex $hub_box 1]] \
   [list $partition_top $y5 $notch_x $height] \
   [list 0 0 $edge $height] \
   [list [expr {$east_x + $partition_width}] 0 $width $half]] {
   create_blockage -region $region -soft
+}
+
+# The rows in the 2.16 um gaps between a partition and the die's edge or
+# another partition's back lie inside the partitions' grid halo, so no strap
+# reaches them and their rails are fed from the ends alone. A few buffers
+# there dropped 9% of the supply, so they hold no cells at all.
+foreach region [list \
+  [list 0 0 $partition_top $y0] \
+  [list $east_x 0 $width $y0] \
+  [list $east_x [expr {$y4 - $back}] $width $y4] \
+  [list 0 [expr {$y6 - $back}] $partition_top $y6] \
+  [list 0 [expr {$y7 + $partition_height}] $partition_top $height]] {
+  create_blockage -region $region
+}
+foreach {name x y orientation} $slots {
+  set box [box_of $name]
+  if {$x < $partition_top} {
+    create_blockage -region [list 0 [lindex $box 1] $edge [lindex $box 3]]
+  } else {
+    create_blockage -region [list [lindex $box 2] [lindex $box 1] $width [lindex $box 3]]
+  }
 }
 
 # PINS

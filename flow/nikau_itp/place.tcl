@@ -60,6 +60,12 @@ detailed_placement
 # runs straight north or south on M7 over the partitions, so the channels
 # carry no horizontal wiring. The planned cells and their nets are kept from
 # repair, which else buffers these nets in strings of small cells.
+#
+# With every north leg, east leg and middle repeater in one row, those rows
+# drew ten times the top's mean power density and dropped 3% of the supply.
+# Neighbouring nets' repeaters therefore take successive rows, the legs over
+# 12 rows next to their partitions and the middles over 24 rows above the
+# east legs.
 proc box_um {name} {
   set box [[[ord::get_db_block] findInst $name] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -74,9 +80,10 @@ set hub_high [expr {[lindex [box_um u_table5] 1] - 1.5}]
 set band_low [expr {[lindex [box_um u_table4] 3] + 1.5}]
 set south_channel [expr {([lindex [box_um u_table0] 3] + [lindex [box_um u_table1] 1]) / 2}]
 set east_shift [expr {[lindex [box_um u_table2] 0] - [lindex [box_um u_table0] 0]}]
-set legs [list south {u_table0 u_table1} $south_channel BUFx4f_ASAP7_75t_R \
-  north {u_table5 u_table6 u_table7} $hub_high BUFx6f_ASAP7_75t_R \
-  east {u_table2 u_table3 u_table4} $band_low BUFx6f_ASAP7_75t_R]
+set legs [list south {u_table0 u_table1} $south_channel BUFx4f_ASAP7_75t_R 0 \
+  north {u_table5 u_table6 u_table7} $hub_high BUFx6f_ASAP7_75t_R -0.54 \
+  east {u_table2 u_table3 u_table4} $band_low BUFx6f_ASAP7_75t_R 0.54]
+set middle_low [expr {$band_low + 7.0}]
 
 set broadcast_nets {}
 foreach net [$block getNets] {
@@ -96,11 +103,12 @@ foreach net [$block getNets] {
 # buffers, so the inverter is sized up and kept where its net is short.
 set strong_inverter [[ord::get_db] findMaster INVx6_ASAP7_75t_R]
 set planned {}
+set spread 0
 foreach net $broadcast_nets {
   set driver [net_driver $net]
   set heads {}
   set column ""
-  foreach {leg members level cell} $legs {
+  foreach {leg members level cell row_step} $legs {
     set loads {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getInst] getName] ni $members} continue
@@ -109,13 +117,14 @@ foreach net $broadcast_nets {
       set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     }
     if {![llength $loads]} continue
-    set repeater [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $pin_x $level] \
+    set y [expr {$level + $row_step * ($spread % 12)}]
+    set repeater [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $pin_x $y] \
       -buffer_name broadcast_$leg -net_name broadcast_$leg]
     lappend planned $repeater
     if {$leg eq "east"} {
       set column [expr {$pin_x - $east_shift}]
       set middle [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins [get_full_name $repeater]/A] \
-        -location [list [expr {$column + $east_shift / 2}] [expr {$band_low + 1.0}]] \
+        -location [list [expr {$column + $east_shift / 2}] [expr {$middle_low + 0.54 * ($spread % 24)}]] \
         -buffer_name broadcast_middle -net_name broadcast_middle]
       lappend planned $middle
       lappend heads [get_full_name $middle]/A
@@ -124,6 +133,7 @@ foreach net $broadcast_nets {
       lappend heads [get_full_name $repeater]/A
     }
   }
+  incr spread
   set row [expr {$band_low + 1.0}]
   if {$driver ne ""} { set row [expr {[lindex [[$driver getInst] getLocation] 1] / double($dbu)}] }
   set row [expr {min(max($row, $hub_low + 12), $hub_high - 12)}]
