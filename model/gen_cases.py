@@ -640,6 +640,35 @@ def directed(case):
         case.lookup_record(3, block0, block1, history)
     case.cmd(CMD_LOOKUP, first, len(case.lookups) - first)
 
+    # alias pair: blocks at VA 0x402000 and 0x402420 share the index term 0x008, and their
+    # tags differ only through PC bits 17:9, so under one history they meet in one set of
+    # every table. VA 0x402402 is trained with them, although its rotated index term (0x029)
+    # puts it in another set.
+    first = len(case.retires)
+    alias = [0x402000 >> 1, 0x402420 >> 1, 0x402402 >> 1]
+    case.groups(1)
+
+    # Histories on which the pair's raw tags are 0 and 1 are passed over, because a raw tag of
+    # 0 is stored as 1 and the two would then share a tag.
+    while any(fold(case.model.retired_history, alias[0], length)[1]
+              == fold(case.model.retired_history, alias[1], length)[1]
+              for length in case.model.lengths()):
+        case.groups(1)
+    history = case.model.retired_history
+    for length in case.model.lengths():
+        assert fold(history, alias[0], length)[0] == fold(history, alias[1], length)[0]
+
+    upper = case.new_upper()
+    alias_targets = [(upper << 15) | offset for offset in rng.sample(range(1 << 15), 3)]
+    for _ in range(2):
+        for pc, target in zip(alias, alias_targets):
+            case.jump(pc, target, taken=0)
+    case.play_retires(first)
+    case.settle()
+    for pc, target in zip(alias, alias_targets):
+        assert case.prediction(pc, history).target == target
+    case.check_block([(pc, history) for pc in alias], variants=2)
+
 
 def find_partner(case, table, pc, history):
     """A block PC in the same bank of table as pc (random pc when None)."""
