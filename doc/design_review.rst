@@ -293,9 +293,14 @@ fix and result columns were filled in as each fix was applied and run.
        in-window pairs whose index terms collide.
      - low
      - Fixed as proposed. PC bits 17:9 enter the tag term in the hub.
-     - ``+test=directed``, jumps at VA 0x402000 and 0x402402 with
-       different targets under one history, each predicted after training
-     - not run: no directed pair yet; every run checks the folds
+     - ``+test=directed``, jumps at VA 0x402000, 0x402420 and 0x402402
+       with different targets under one history, each predicted after
+       training. With the rotated index term of row 14, VA 0x402402 gives
+       0x029, so VA 0x402420 (0x008) is the block that meets VA 0x402000
+       in one set.
+     - pass in both simulators at commit 7ae1ee2. A copy of the RTL whose
+       tag term leaves out PC bits 17:9 fails this run, where VA 0x402000
+       predicts the target of VA 0x402420.
    * - 20
      - The strap losses assume minimum spacing, but the technology LEF sets
        0.072 um next to a wire wider than 0.032 um. A 0.544 um M7 strap then
