@@ -30,21 +30,6 @@ module itp_fetch_capture (
     end
   end
 
-  // PC HASH
-  // The PCs are folded before capture, so only 18 bits of each cross to the partitions.
-  logic [17:0] pc0_hash;
-  logic [17:0] pc1_hash;
-
-  itp_pc_hash u_pc0_hash (
-    .pc   (fetch_pc0),
-    .hash (pc0_hash)
-  );
-
-  itp_pc_hash u_pc1_hash (
-    .pc   (fetch_pc1),
-    .hash (pc1_hash)
-  );
-
   // LOOKUP PAYLOAD
   // The partitions read the payload only with a valid bit, so its clock runs only with one.
   logic payload_clk;
@@ -56,12 +41,28 @@ module itp_fetch_capture (
     .gated_clk (payload_clk)
   );
 
+  logic [46:0] captured_pc0;
+  logic [46:0] captured_pc1;
+
   always_ff @(posedge payload_clk) begin
-    lookup_pc0 <= pc0_hash;
-    lookup_pc1 <= pc1_hash;
+    captured_pc0 <= fetch_pc0;
+    captured_pc1 <= fetch_pc1;
     lookup_hist <= fetch_hist;
     lookup_fp_valid <= fetch_fp_valid;
     lookup_fp <= fetch_fp;
   end
+
+  // PC HASH
+  // The PCs are captured whole at the pins and folded behind the registers, because folding ahead of them drew
+  // bits from across the pin field into one capture path. Only 18 bits of each cross to the partitions.
+  itp_pc_hash u_pc0_hash (
+    .pc   (captured_pc0),
+    .hash (lookup_pc0)
+  );
+
+  itp_pc_hash u_pc1_hash (
+    .pc   (captured_pc1),
+    .hash (lookup_pc1)
+  );
 
 endmodule
