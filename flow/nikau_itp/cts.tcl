@@ -22,11 +22,47 @@ set_wire_rc -clock -layer M5
 source $env(TOOLS_DIR)/clock_tree.tcl
 build_clock_tree $env(CLOCK_SLEW) $env(CLOCK_SKEW)
 
+# ONE LEAF A PARTITION
+# The builder drove T0 to T2 and T7 from small leaves over long wires and
+# hung T3 with T4 and T5 with T6 on one leaf. The far pins' slews of 50 to
+# 60 ps put those partitions' registers up to 48 ps behind the hub's. Each
+# partition pin now gets a strong leaf of its own at the pin, a copy of the
+# shared one or the old leaf itself, which cuts the wire in two.
+set strong_leaf [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+foreach index {0 1 2 3 4 5 6 7} {
+  set pin [$block findITerm u_table$index/core_clk]
+  set net [$pin getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$driver eq ""} { error "cts: no leaf drives u_table$index/core_clk" }
+  set leaf [$driver getInst]
+  if {$loads == 1} {
+    $leaf swapMaster $strong_leaf
+  } else {
+    set leaf_input [[$leaf findITerm A] getNet]
+    set leaf [odb::dbInst_create $block $strong_leaf [$leaf getName]_u_table$index]
+    set copy_net [odb::dbNet_create $block [$net getName]_u_table$index]
+    $copy_net setSigType CLOCK
+    [$leaf findITerm A] connect $leaf_input
+    [$leaf findITerm Y] connect $copy_net
+    $pin disconnect
+    $pin connect $copy_net
+  }
+  lassign [$pin getAvgXY] - x y
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
 # PORT BUDGETS BEHIND THE TREE
 set ::clock_tree_built 1
-read_sdc $env(SDC_FILE)
-set_false_path -setup -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+read_constraints
 
 # PARTITIONS AGAINST THE HUB
 # A partition's registers see the arrival at its clock pin plus the
@@ -70,6 +106,7 @@ foreach corner {SS FF} {
 
 # REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
+read_constraints
 repair_design
 repair_timing -setup -repair_tns 100
 repair_hold $env(HOLD_MARGIN)

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source $env(FLOW_DIR)/common/timing.tcl
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 read_spef $env(RESULTS)/final.spef
+read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 remove_fillers
@@ -121,6 +122,7 @@ write_sdc $env(RESULTS)/eco/final.sdc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $env(RESULTS)/eco/final.spef
 read_spef $env(RESULTS)/eco/final.spef
+read_constraints
 source $env(FLOW_DIR)/common/reports.tcl
 flow_reports eco
 report_check_types -max_slew -max_capacitance -violators > $env(REPORTS)/eco_limits.txt

@@ -36,6 +36,7 @@ write_sdc $env(RESULTS)/final.sdc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $env(RESULTS)/final.spef
 read_spef $env(RESULTS)/final.spef
+read_constraints
 check_antennas -report_file $env(REPORTS)/final_antennas.txt
 set check_floorplanning 0
 source $env(FLOW_DIR)/common/checks.tcl

@@ -64,7 +64,7 @@ detailed_placement
 # With every north leg, east leg and middle repeater in one row, those rows
 # drew ten times the top's mean power density and dropped 3% of the supply.
 # Neighbouring nets' repeaters therefore take successive rows, the legs over
-# 12 rows next to their partitions and the middles over 24 rows above the
+# 12 rows next to their partitions and the middles over 48 rows above the
 # east legs.
 proc box_um {name} {
   set box [[[ord::get_db_block] findInst $name] getBBox]
@@ -124,7 +124,7 @@ foreach net $broadcast_nets {
     if {$leg eq "east"} {
       set column [expr {$pin_x - $east_shift}]
       set middle [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins [get_full_name $repeater]/A] \
-        -location [list [expr {$column + $east_shift / 2}] [expr {$middle_low + 0.54 * ($spread % 24)}]] \
+        -location [list [expr {$column + $east_shift / 2}] [expr {$middle_low + 0.54 * ($spread % 48)}]] \
         -buffer_name broadcast_middle -net_name broadcast_middle]
       lappend planned $middle
       lappend heads [get_full_name $middle]/A

@@ -18,6 +18,7 @@ global_route -allow_congestion -congestion_report_file $env(REPORTS)/route_conge
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+read_constraints
 repair_design
 repair_timing -setup -repair_tns 100
 repair_hold $env(HOLD_MARGIN)

@@ -16,6 +16,18 @@ foreach corner {SS FF} {
   }
 }
 
+# CONSTRAINTS WITH WIRES
+# The SDC ties the port budgets to the register nearest the mean clock
+# arrival, and picks that register when it is read. Read before any wire
+# was estimated, it took one 31 ps off the mean at SS and 18 ps at FF, and
+# repair padded input ports for hold by that much. Each stage reads it
+# again once its wires are estimated. The static test pins stay out of
+# setup, as in every stage.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
 # HOLD REPAIR
 # The kit's delay cells, barred from other repairs, serve hold alone.
 proc repair_hold {margin} {
