@@ -104,21 +104,46 @@ foreach region [list \
 # The rows in the 2.16 um gaps between a partition and the die's edge or
 # another partition's back lie inside the partitions' grid halo, so no strap
 # reaches them and their rails are fed from the ends alone. A few buffers
-# there dropped 9% of the supply, so they hold no cells at all.
+# there dropped 9% of the supply, so those rows are cut away.
+proc cut_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set left_sites [expr {max(0, ($x0 - [$box xMin]) / $step)}]
+    set right_x [expr {[$box xMin] + (($x1 - [$box xMin] + $step - 1) / $step) * $step}]
+    set right_sites [expr {max(0, ([$box xMax] - $right_x) / $step)}]
+    set xmin [$box xMin]
+    set ymin [$box yMin]
+    odb::dbRow_destroy $row
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_left $site $xmin $ymin $orientation HORIZONTAL $left_sites $step
+    }
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_right $site $right_x $ymin $orientation HORIZONTAL $right_sites $step
+    }
+  }
+}
 foreach region [list \
   [list 0 0 $partition_top $y0] \
   [list $east_x 0 $width $y0] \
   [list $east_x [expr {$y4 - $back}] $width $y4] \
   [list 0 [expr {$y6 - $back}] $partition_top $y6] \
   [list 0 [expr {$y7 + $partition_height}] $partition_top $height]] {
-  create_blockage -region $region
+  cut_rows {*}$region
 }
 foreach {name x y orientation} $slots {
   set box [box_of $name]
   if {$x < $partition_top} {
-    create_blockage -region [list 0 [lindex $box 1] $edge [lindex $box 3]]
+    cut_rows 0 [lindex $box 1] $edge [lindex $box 3]
   } else {
-    create_blockage -region [list [lindex $box 2] [lindex $box 1] $width [lindex $box 3]]
+    cut_rows [lindex $box 2] [lindex $box 1] $width [lindex $box 3]
   }
 }
 
