@@ -300,10 +300,14 @@ row, its 64-bit word and a dirty bit.
 - Read. Otherwise the update reads its set when the bank has no lookup and
   no other access, a set register is clean, and no read of that bank is in
   flight. The operation is applied when the data returns, and the register
-  becomes dirty.
+  becomes dirty. The read refills an empty register if there is one, else
+  the register whose row was used less recently, where a read or a merge
+  counts as a use.
 - Write-back. A dirty register writes its word when its bank is free.
   After that it stays valid and clean, so later updates to that row still
-  merge.
+  merge. When both registers are dirty, the one that did not write back
+  last goes first, so neither waits behind more than one write-back of the
+  other.
 - One update leaves the queue a cycle. The oldest waiting update of each
   bank is picked a cycle ahead, and the oldest of these that can go is
   granted. Updates of one bank apply in arrival order.
