@@ -719,10 +719,22 @@ def conflict(case):
             forced_update(case, table, bank)
     case.check_block([(pc, history) for _, pc, history, _ in jumps], variants=1)
 
+    # which row a read refills, and which dirty row writes back first, in every bank of every table
+    for table in range(TABLES):
+        set_registers(case, table)
+    case.check_block([(pc, history) for _, pc, history, _ in jumps], variants=1)
+
 
 # One starved update takes its bank twice, for the read and for the write-back, and lookups
 # find the bank again in between.
 FORCED_MOST = 2
+
+# The read's data lands in a set register one cycle after the forced read, the write-back
+# waits from the cycle after that, and it takes the bank once it has waited 32 cycles.
+FORCED_SPACING = 34
+
+# Provider updates of the hot row keep its set register dirty through the whole hold.
+HOT_UPDATES = 130
 
 
 def forced_update(case, table, bank):
@@ -753,9 +765,85 @@ def forced_update(case, table, bank):
     case.play_retires(first, blocking=False)
     case.cmd(CMD_QUIET, 100, 0)
     case.cmd(CMD_BG_LOOKUP, BG_IDLE)
-    case.cmd(CMD_EXPECT_ALT, 1, FORCED_MOST)
+    case.cmd(CMD_EXPECT_ALT, 1, FORCED_MOST, FORCED_SPACING)
     case.settle(40)
     case.check_block([(starved, history)], variants=0, pairs=False)
+
+
+def same_row_pc(case, table, pc, history):
+    """A block PC that folds to the row of pc with another tag."""
+    length = case.model.hist_len[table]
+    index, tag, _ = fold(history, pc, length)
+    while True:
+        other = pc ^ (case.rng.getrandbits(9) << 18)
+        other_index, other_tag, _ = fold(history, other, length)
+        if other_index == index and other_tag != tag:
+            return other
+
+
+def set_registers(case, table):
+    """Fills, merges and write-backs of two held rows, seen through forced accesses and lookups."""
+    rng = case.rng
+    allocate = meta_for(None, (1 << table) - 1)
+    first = len(case.retires)
+    case.groups(1)
+    case.play_retires(first)
+    history = case.model.retired_history
+    upper = case.new_upper()
+    used = set()
+    rows = {}
+    for name in ("D", "A", "B", "C", "probe", "partner"):
+        rows[name] = [bank_pcs(case, table, bank, history, 1, used)[0] for bank in range(4)]
+    targets = {}
+
+    # One row a wave in every bank, quiet in between. D makes sure that both set registers are
+    # in use, A and B are read, A is merged into, and C is read into the register that B left.
+    for wave in ("D", "A", "B", "A", "C"):
+        first = len(case.retires)
+        for bank in range(4):
+            pc = rows[wave][bank]
+            if (wave, bank) in targets:
+                case.jump(pc, targets[(wave, bank)], meta=meta_for(table), mispredict=0, taken=0)
+            else:
+                targets[(wave, bank)] = (upper << 15) | rng.getrandbits(15)
+                case.jump(pc, targets[(wave, bank)], meta=allocate, mispredict=1, taken=0)
+        case.play_retires(first)
+        case.settle(40)
+
+    # A is still held, so its update merges and only its write-back takes the bank.
+    for bank in range(4):
+        first = len(case.retires)
+        case.jump(rows["A"][bank], targets[("A", bank)], meta=meta_for(table), mispredict=0, taken=0)
+        loop_first, loop_count = case.loop_records([(3, rows["probe"][bank], rows["partner"][bank], history, 0, 0)],
+                                                   mode=MODE_EXACT_OR_ALT, forced=((table, bank),))
+        case.cmd(CMD_BG_LOOKUP, BG_LOOP, loop_first, loop_count)
+        case.play_retires(first, blocking=False)
+        case.cmd(CMD_QUIET, 110, 0)
+        case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+        case.cmd(CMD_EXPECT_ALT, 1, 1)
+        case.settle(40)
+
+    # An allocation into one held row, then a stream of provider updates of the other, while
+    # lookups hold the bank. The two dirty registers write back in turn, so the new entry is
+    # in the macro after two forced accesses, although the hot row is dirty again each time.
+    for bank in range(4):
+        for stale, hot in (("A", "C"), ("C", "A")):
+            newcomer = same_row_pc(case, table, rows[stale][bank], history)
+            first = len(case.retires)
+            case.jump(newcomer, (upper << 15) | rng.getrandbits(15), meta=allocate, mispredict=1, taken=0)
+            for _ in range(HOT_UPDATES):
+                case.jump(rows[hot][bank], targets[(hot, bank)], meta=meta_for(table), mispredict=0, taken=0)
+            free_first, free_count = case.loop_records([(3, newcomer, rows["partner"][bank], history, 0, 0)])
+            exact_first, exact_count = case.loop_records([(3, newcomer, rows["partner"][bank], history, 0, 0)],
+                                                         mode=MODE_EXACT_OR_ALT, forced=((table, bank),))
+            case.cmd(CMD_BG_LOOKUP, BG_LOOP, free_first, free_count)
+            case.play_retires(first, blocking=False)
+            case.cmd(CMD_DELAY, 100)
+            case.cmd(CMD_BG_LOOKUP, BG_LOOP, exact_first, exact_count)
+            case.cmd(CMD_DELAY, 12)
+            case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+            case.cmd(CMD_EXPECT_ALT, 0, 0)
+            case.settle(40)
 
 
 def bank_pcs(case, table, bank, history, count, used):
@@ -888,6 +976,7 @@ def tables(case):
             case.cmd(CMD_BG_LOOKUP, BG_IDLE)
             case.settle(40)
             check_pairs(case, crowd)
+
 
 def queue(case):
     case.start()

@@ -7,14 +7,15 @@ module nikau_itp_tb;
   localparam int RT_WIDTH = 120;
   localparam int CMD_WIDTH = 136;
   localparam int LK_DEPTH = 4096;
-  localparam int RT_DEPTH = 4096;
-  localparam int CMD_DEPTH = 2048;
+  localparam int RT_DEPTH = 16384;
+  localparam int CMD_DEPTH = 4096;
   localparam int LATENCY = 6;
   localparam int INIT_CYCLES = 128;
   localparam int ZERO_WINDOW = INIT_CYCLES + LATENCY;
   localparam realtime MIN_RESET_NS = 40.0;
   // The specification does not say how soon pred_* clear after core_rst_n asserts, so a few edges are left unjudged.
   localparam int RESET_SETTLE = 3;
+  localparam int STALL_CYCLES = 2000;
 
   // COMMAND CODES
   localparam int CMD_END = 0;
@@ -164,6 +165,7 @@ module nikau_itp_tb;
   bit verbose = 1'b0;
   int exact_checks = 0;
   int alt_matches = 0;
+  longint alt_edges [0:7];
 
   task automatic fail(input string message);
     errors++;
@@ -333,6 +335,12 @@ module nikau_itp_tb;
     if (rt_from_file && retire_valid && !retire_ready && core_rst_n) begin
       low_stretch++;
       if (low_stretch > low_stretch_max) low_stretch_max = low_stretch;
+      // Updates that wait for each other never take a forced access, so the run ends here.
+      if (low_stretch == STALL_CYCLES) begin
+        fail($sformatf("retire_ready low for %0d cycles with a group offered", STALL_CYCLES));
+        $display("BENCH FAIL %0d errors", errors);
+        $finish;
+      end
     end else begin
       low_stretch = 0;
     end
@@ -436,7 +444,10 @@ module nikau_itp_tb;
                        sample.pc0, sample.pc1, sample.valid));
     end else if (sample.mode == 2'(MODE_EXACT_OR_ALT)) begin
       exact_checks++;
-      if (seen == sample.alt_word && seen != sample.expect_word) alt_matches++;
+      if (seen == sample.alt_word && seen != sample.expect_word) begin
+        if (alt_matches < 8) alt_edges[alt_matches] = edge_count;
+        alt_matches++;
+      end
       else if (seen != sample.expect_word)
         fail($sformatf("prediction %h expected %h or %h", seen, sample.expect_word, sample.alt_word));
     end
@@ -778,6 +789,13 @@ module nikau_itp_tb;
           fail($sformatf("forced update seen in %0d lookups, expected at least %0d", alt_matches, a));
         if (b != 0 && alt_matches > int'(b))
           fail($sformatf("forced update seen in %0d lookups, expected at most %0d", alt_matches, b));
+        // c gives the exact spacing of successive forced accesses in one bank
+        if (c != 0) begin
+          for (int i = 1; i < alt_matches && i < 8; i++) begin
+            if (alt_edges[i] - alt_edges[i - 1] != longint'(c))
+              fail($sformatf("forced accesses %0d cycles apart, expected %0d", alt_edges[i] - alt_edges[i - 1], c));
+          end
+        end
         alt_matches = 0;
       end
       CMD_WAIT_READY: begin
