@@ -978,6 +978,12 @@ def tables(case):
             check_pairs(case, crowd)
 
 
+# The first read must still be waiting when the lookups end, before it has waited 32 cycles
+# for a forced access, with every update of the pair queued behind it.
+ORDER_MERGES = 21
+ORDER_HOLD = 29
+
+
 def queue(case):
     case.start()
     rng = case.rng
@@ -1060,6 +1066,42 @@ def queue(case):
         lengths[0] = 512
         case.set_lengths(lengths)
         check_pairs(case, cut)
+
+    # Two banks of a table each queue a read followed by provider updates of a held row, the
+    # second bank's after the first's, while lookups hold both banks. When the lookups end the
+    # heads of both banks can go in every cycle, and they must leave in arrival order. An order
+    # that lets both heads go loses an update, and one that stops both leaves two updates that
+    # merge waiting for each other, since neither ever takes a forced access.
+    for table in range(TABLES):
+        meta = meta_for(None, (1 << table) - 1)
+        history = case.model.retired_history
+        held_rows = [bank_pcs(case, table, bank, history, 1, used)[0] for bank in range(4)]
+        first = len(case.retires)
+        for bank in range(4):
+            case.jump(held_rows[bank], case.target(rng.choice(uppers)), meta=meta, mispredict=1, taken=0)
+        case.play_retires(first)
+        case.settle(30)
+        fresh = []
+        for older, younger in itertools.permutations(range(4), 2):
+            probes = [bank_pcs(case, table, bank, history, 1, set())[0] for bank in (older, younger)]
+            first = len(case.retires)
+            for bank, merges in ((older, ORDER_MERGES), (younger, 1)):
+                pc = bank_pcs(case, table, bank, history, 1, used)[0]
+                case.jump(pc, case.target(rng.choice(uppers)), meta=meta, mispredict=1, taken=0)
+                fresh.append((pc, history))
+                for _ in range(merges):
+                    guess = case.prediction(held_rows[bank], history)
+                    target = guess.target if rng.random() < 0.5 else case.target(rng.choice(uppers))
+                    case.jump(held_rows[bank], target, meta=meta_for(table), mispredict=0, taken=0)
+            loop_first, loop_count = case.loop_records([(3, probes[0], probes[1], history, 0, 0)])
+            case.cmd(CMD_BG_LOOKUP, BG_LOOP, loop_first, loop_count)
+            case.play_retires(first, blocking=False)
+            case.cmd(CMD_DELAY, ORDER_HOLD)
+            case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+            case.settle(40)
+            check_pairs(case, [(held_rows[older], history), (held_rows[younger], history)])
+        check_pairs(case, fresh + [(pc, history) for pc in held_rows])
+
 
 def program_lengths(case, rng):
     lengths = list(RESET_LENGTHS)
