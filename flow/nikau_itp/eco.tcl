@@ -42,6 +42,106 @@ foreach term [$block getBTerms] {
   puts "eco: buffer at input [$term getName]"
 }
 
+# BUFFERS ON SHORT SETUP PATHS
+# Hold repair at the tree, on global routes and after extraction each
+# padded input paths against its own estimate of the clock, and left up to
+# 110 ps of hold slack at FF on paths that then missed setup at SS. Other
+# input paths kept strings of repeaters from a stage at which their
+# register stood elsewhere, wandering 90 um up the strip and back. On a
+# path under 60 ps of setup slack, single-fanout buffers are taken out one
+# by one from the endpoint back, while the path keeps 5 ps over the hold
+# margin at FF. A repeater goes only where its string starts within 150 um
+# of the endpoint, which one driver covers.
+proc min_delay {cell} {
+  set worst 0
+  foreach edge {rise fall} {
+    set in [get_property [get_pins [get_full_name $cell]/A] arrival_min_$edge]
+    set out [get_property [get_pins [get_full_name $cell]/Y] arrival_min_$edge]
+    set worst [expr {max($worst, $out - $in)}]
+  }
+  return $worst
+}
+proc single_fanout_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {![llength $driver]} { return "" }
+  if {[llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]] != 1} { return "" }
+  return $driver
+}
+proc location {pin} {
+  set box [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+set trimmed {}
+foreach endpoint [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+  if {[get_property $endpoint slack_max] >= 60} continue
+  set chain {}
+  set pin $endpoint
+  while {[set driver [single_fanout_driver $pin]] ne ""} {
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]] && ![string match HB* [get_property $cell ref_name]]} break
+    lappend chain $cell
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  set source [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $source]} {
+    lassign [location $source] x0 y0
+  } else {
+    set box [[[ord::get_db_block] findBTerm [get_full_name [get_ports -of_objects [get_nets -of_objects $pin]]]] getBBox]
+    set x0 [expr {[$box xMin] / 1000.0}]
+    set y0 [expr {[$box yMin] / 1000.0}]
+  }
+  lassign [location $endpoint] x1 y1
+  set near [expr {abs($x1 - $x0) + abs($y1 - $y0) < 150}]
+  set hold [get_property $endpoint slack_min]
+  foreach cell $chain {
+    if {!$near && ![string match hold* [get_full_name $cell]]} break
+    set delay [min_delay $cell]
+    if {$hold - $delay < $env(HOLD_MARGIN) + 5} break
+    set hold [expr {$hold - $delay}]
+    lappend trimmed [get_full_name $cell]
+  }
+}
+set trimmed [lsort -unique $trimmed]
+if {[llength $trimmed]} {
+  foreach name $trimmed {
+    foreach term [[$block findInst $name] getITerms] { if {[$term getNet] ne "NULL"} { lappend changed [[$term getNet] getName] } }
+  }
+  remove_buffers {*}$trimmed
+}
+puts "eco: [llength $trimmed] buffers taken off paths short of setup"
+
+# CLOCK LEAVES
+# Sign-off holds every register's clock pin to 60 ps of slew at the typical
+# corner, which about 80 ps at SS matches. A leaf whose registers see over
+# 65 ps at SS is resized up, a step at a time, until it meets that or runs
+# out of sizes. Its registers arrive earlier too, which keeps the port
+# registers on slow leaves within their skew bound.
+set larger {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_pins [get_pins -of_objects [all_registers] -filter "is_register_clock == true"]
+set resized {}
+for {set round 0} {$round < 3} {incr round} {
+  set leaves {}
+  foreach pin $clock_pins {
+    if {[get_property $pin slew_max_rise] <= 65} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver]} { lappend leaves [get_full_name [get_cells -of_objects $driver]] }
+  }
+  set grown 0
+  foreach name [lsort -unique $leaves] {
+    set inst [$block findInst $name]
+    set step [lsearch $larger [[$inst getMaster] getName]]
+    if {$step < 0 || $step == [llength $larger] - 1} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $larger [expr {$step + 1}]]]
+    lappend resized $name
+    foreach term [$inst getITerms] { if {[$term getNet] ne "NULL"} { lappend changed [[$term getNet] getName] } }
+    incr grown
+  }
+  if {!$grown} break
+}
+set resized [lsort -unique $resized]
+lappend new_cells {*}$resized
+puts "eco: [llength $resized] clock leaves resized"
+
 # SLEW
 # A load of a planned net within 10% of the library's slew limit of 320 ps,
 # or any load over a limit, gets a repeater half way along the way from its
@@ -96,7 +196,7 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 foreach name [lsort -unique $changed] {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
 lassign [split $env(ROUTING_LAYERS) -] bottom_layer top_layer
