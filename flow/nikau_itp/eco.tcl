@@ -42,6 +42,53 @@ foreach term [$block getBTerms] {
   puts "eco: buffer at input [$term getName]"
 }
 
+# PORT REGISTERS BEHIND THE MEAN
+# Sign-off holds the registers on port paths to 62.5 ps of the mean clock
+# arrival at SS. Nine retire registers came 80 ps behind, on a leaf fed
+# through a BUFx2 and a BUFx4f over 85 um of wire. The leaf of a port
+# register over 50 ps behind takes its input from the buffer above those
+# two, when that buffer is nearer the mean by at least 40 ps and lies
+# within 100 um.
+set mean [mean_clock_arrival core_clk SS]
+set free_inputs [get_ports {core_clk apb_clk core_rst_n apb_rst_n scan_en test_mode}]
+set port_cells {}
+foreach pin [concat [get_fanout -from [delete_from_list [all_inputs] $free_inputs] -endpoints_only] \
+  [get_fanin -to [all_outputs] -startpoints_only]] {
+  if {[get_property $pin is_port]} continue
+  lappend port_cells [get_full_name [get_cells -of_objects $pin]]
+}
+proc upper_buffer {cell} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $cell/A]] -filter "direction == output"]
+  if {![llength $driver]} { return "" }
+  set upper [get_cells -of_objects $driver]
+  if {![string match BUF* [get_property $upper ref_name]]} { return "" }
+  return [get_full_name $upper]
+}
+set lifted {}
+foreach cell [lsort -unique $port_cells] {
+  set clock_pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_register_clock == true"]
+  if {[llength $clock_pin] != 1 || [get_property $clock_pin arrival_max_rise] <= $mean + 50} continue
+  set leaf_driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  if {![llength $leaf_driver]} continue
+  set leaf [get_full_name [get_cells -of_objects $leaf_driver]]
+  if {$leaf in $lifted || ![string match BUF* [get_property [get_cells $leaf] ref_name]]} continue
+  set parent [upper_buffer $leaf]
+  if {$parent eq ""} continue
+  set grandparent [upper_buffer $parent]
+  if {$grandparent eq ""} continue
+  set gain [expr {[get_property [get_pins $parent/Y] arrival_max_rise] - [get_property [get_pins $grandparent/A] arrival_max_rise]}]
+  lassign [[$block findInst $leaf] getLocation] x0 y0
+  lassign [[$block findInst $grandparent] getLocation] x1 y1
+  if {$gain < 40 || abs($x1 - $x0) + abs($y1 - $y0) > 100 * $dbu} continue
+  set input [[$block findInst $leaf] findITerm A]
+  set upper_net [[[$block findInst $grandparent] findITerm A] getNet]
+  lappend changed [[$input getNet] getName] [$upper_net getName]
+  $input disconnect
+  $input connect $upper_net
+  lappend lifted $leaf
+  puts "eco: leaf $leaf fed from the input of $grandparent, [format %.0f $gain] ps earlier"
+}
+
 # BUFFERS ON SHORT SETUP PATHS
 # Hold repair at the tree, on global routes and after extraction each
 # padded input paths against its own estimate of the clock, and left up to
