@@ -40,3 +40,6 @@ nikau_itp-route-1,nikau_itp,global_route,36.8,0.0,10.6,,,60207,global route afte
 nikau_itp-route-1,nikau_itp,route,8.9,0.0,12.8,,0,60440,filled and extracted by the flow; 50 pins over the slew limit
 nikau_itp-signoff-1,nikau_itp,signoff,32.7,0.0,12.3,,0,60440,whole sign-off; setup at SS and hold at FF; 44782 placed cells; electrical open
 itp_table-signoff-2,itp_table,signoff,-0.9,-1.4,5.8,,0,2643,whole sign-off after the RTL fixes; 25 checks pass; slack and one port buffer fail
+itp_table-signoff-3,itp_table,signoff,2.0,0.0,3.4,,0,2665,whole sign-off PASS on the ECO database; 19.6 mW; drop 0.43%
+nikau_itp-signoff-2,nikau_itp,signoff,47.8,0.0,7.5,,0,6307,whole sign-off FAIL on port skew alone (80.7 ps against 62.5); drop 1.96% with the partitions counted
+nikau_itp-signoff-3,nikau_itp,signoff,66.6,0.0,2.5,,0,6289,whole sign-off PASS; 179.9 mW; drop 1.96%; 42310 placed cells
