@@ -229,7 +229,7 @@ fix and result columns were filled in as each fix was applied and run.
        that mean is, and sign-off bounds it to 30 ps.
      - top timing at SS after routing, output paths of ``pred_*`` and
        ``retire_ready``
-     - pass: top sign-off setup +32.7 ps at SS (nikau_itp-signoff-1)
+     - pass: top sign-off setup +66.6 ps at SS (nikau_itp-signoff-3)
    * - 16
      - A three-block loop of correctly predicted jumps whose three rows in
        their provider table fall in one bank. The blocks pair as (A,B),
@@ -260,12 +260,13 @@ fix and result columns were filled in as each fix was applied and run.
        net from the middle of the edge to gates spread over 189 um, with
        nothing left for OCV.
      - medium
-     - Open. Leave the pin registers ungated, since both ports are valid
-       in nearly every cycle, and gate the stage behind them with the
-       registered valid.
+     - Closed without the RTL change. The partition's ECO feeds the OR
+       gates that make the enables from the port buffers themselves, ahead
+       of the repeaters that repair had put between them.
      - partition timing at SS after placement, paths from ``lk_valid`` and
        ``up_op`` to the gate enables
-     - pass: partition sign-off setup +3.9 ps at SS
+     - pass: partition sign-off setup +2.0 ps at SS (itp_table-signoff-3),
+       after -0.9 ps in itp_table-signoff-2
    * - 18
      - The edge 2 budget covers up to 450 um of wire. Lookups are captured
        next to the west pins, and the farthest lookup pin is at the east end

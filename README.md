@@ -10,76 +10,93 @@ select and the APB4 registers. The block is implemented on ASAP7 at 800 MHz.
 
 ![routed nikau_itp top](runs/nikau_itp-layout.png)
 
-The routed top (run nikau_itp-route-1): the west column holds T0, T1, the
+The routed top (run nikau_itp-signoff-3): the west column holds T0, T1, the
 hub and T5 to T7, the east column T2 to T4 under the band, and the M7
 broadcast wiring runs north and south over the partitions. The routed
 partition is in `runs/itp_table-layout.png`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column: the partition's
-sign-off itp_table-signoff-2 at commit 2d220e5, the top's sign-off on its
-ECO database (nikau_itp-signoff-1 and its rerun) at commit c777a37, and the
-bench at commit 3687289. Each run's record in `runs/` gives its commands
-and report lines. Figures that rest on the SRAM's typical-only timing view
-carry the 10% derate and are estimates.
+Both levels are signed off. Figures come from the runs named in the last
+column: the partition's whole sign-off itp_table-signoff-3 and the top's
+nikau_itp-signoff-3, both built with `THREADS=8` at commit 916cf35, where
+the partition's database is that of commit b804af5. Each run's record in
+`runs/` gives its commands and report lines. Figures that rest on the
+SRAM's typical-only timing view carry the 10% derate and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 40 ps uncertainty | 800 MHz | partition -0.9 ps (3 endpoints), top +19.3 ps; flat -10.1 ps | itp_table-signoff-2, nikau_itp-signoff-1 ECO, `check-flat-timing` |
-| hold at FF (and SS), 8 ps uncertainty | met | partition +5.8 ps, top +12.1 ps, flat +12.8 ps | same |
-| scan shift mode at 100 MHz | met | top setup +244.9 ps, hold +36.3 ps at SS; 17 chains shift on the routed netlist | nikau_itp-signoff-1, `check-scan-nikau_itp` |
+| core clock, setup at SS with 5% OCV and 40 ps uncertainty | 800 MHz | partition +2.0 ps, top +66.6 ps, flat +36.0 ps | itp_table-signoff-3, nikau_itp-signoff-3, `check-flat-timing` |
+| hold at FF (and SS), 8 ps uncertainty | met | partition +3.4 ps, top +2.5 ps, flat +9.3 ps | same |
+| scan shift mode at 100 MHz | met | top setup +145.6 ps, hold +2.5 ps; 17 chains shift on the routed netlist | nikau_itp-signoff-3, `check-scan-nikau_itp` |
 | lookup latency | 6 cycles | 6 in every bench run | bench, 12 runs |
 | training rate with both ports busy | at least 500 updates per 1,000 cycles | 1,000 (workload, hotset, loop2, loop4) | bench |
 | SLVT share | at most 32% of cells | 0% (RVT and LVT only) | `check-slvt` |
 | partition starting utilization | 52% | 51.3%, core 189.0 by 35.64 um | itp_table-route-1 |
 | top channels between partitions | at most 12 um | 10.8 um facing, 11.99 um strip | `check-floorplan-nikau_itp` |
 | routing layers | partition M1-M6, top M1-M7, M8 and M9 power | as specified, router violations 0 at both levels | signoff routing check |
-| static IR drop per rail | 3%, split 1% partition and 2% top | partition 0.43% of VDD; top 9.28% of VDD, 2.99% of VSS (missed) | itp_table-signoff-2, nikau_itp-signoff-1 ECO |
+| static IR drop per rail | 3%, split 1% partition and 2% top | partition 0.43%, top 1.96% with every partition at 19.6 mW | itp_table-signoff-3, nikau_itp-signoff-3 |
+| power at the bench workload | none stated | 179.9 mW, of which the partitions 156.8 mW | nikau_itp-signoff-3 |
 | withdrawn `fakeram_256x64` | zero instances | 0 in every netlist, DEF and database | `check-withdrawn` |
-| cells | about 170,000 placed, 32 macros | about 172,800 placed (45,459 top and about 15,900 a partition), 32 macros | both sign-off runs |
-| cells per partition | about 19,000 (ceiling 38,000) | 12,228 synthesized | itp_table-signoff-2 |
-| top's own cells | about 18,000 (ceiling 36,000) | 17,670 synthesized | nikau_itp-signoff-1 |
+| cells | about 170,000 placed, 32 macros | 42,310 placed at the top and 16,761 in each partition's netlist (176,400 in all), 32 macros | nikau_itp-signoff-3, `check-slvt` |
+| cells per partition | about 19,000 (ceiling 38,000) | 12,228 synthesized | itp_table-signoff-3 |
+| top's own cells | about 18,000 (ceiling 36,000) | 17,761 synthesized | nikau_itp-signoff-3 |
 
 Lookups and training were measured in Verilator and in the simulator by
 `tests/run_bench.sh`. The partition is smaller than planned because its
 update queue holds folded entries; the plan records the measured size and
 the queue depth of 24 that came nearest to it.
 
+The top's drop assumes a bump map, since the chip's is not yet known: each
+rail is fed from staggered 16 um pads 50 um apart (the `[power]` table of
+`signoff/nikau_itp.toml` gives the points). The M8 and M9 mesh repeats
+every 5.4 um to carry the partitions' current.
+
 ## Status
 
 Closed:
 
 - RTL of both levels, the reference model and the self-checking testbench
-  (12 runs), with mutants (top 26 of 30 and 19 of 20 in control logic,
-  partition 26 of 30 and 18 of 20) and coverage (top 100% of lines and
-  branches) passing under the sign-off command.
-- Both levels routed on their designed floorplans, with GDS, the
-  partition's LEF and Liberty views, and whole sign-off runs whose report
-  excerpts are in `runs/`.
-- RTL freeze at commit 821b27a (`rtl/` unchanged since). The outline it
-  fixes is an L of 394.2 by 338.04 um with the northeast quarter notched
-  above 169.02 um and east of 197.04 um, derived in the plan's Floorplan
-  section.
+  (12 runs), with mutants (partition 28 of 30 and 20 of 20 in control
+  logic, top 29 of 30 and 20 of 20, in runs of the mutant check after the
+  last bench changes) and coverage passing under the sign-off command.
+- Both levels routed on their designed floorplans, with ECO stages on the
+  routed databases, GDS, the partition's LEF and Liberty views, and whole
+  sign-off runs that pass (`SIGNOFF PASS itp_table`, `SIGNOFF PASS
+  nikau_itp`). `signoff/pending` is empty.
+- The project's own checks pass on the final netlists: scan shift through
+  all 4 and 17 chains, flat timing in both modes at SS and FF, the unknown
+  check, floorplan and channel checks, the withdrawn macro and the SLVT
+  share. The drop split holds (0.43% against 1%, 1.96% against 2%).
+- RTL freeze at commit 821b27a. Two later changes carry their reason from a
+  report in the commit message: the retire PC fold moved behind its input
+  register (7b4e3c2, flat timing) and the fetch PC fold behind the capture
+  registers (ffa0d32, the routed top's timing). The outline is unchanged:
+  an L of 394.2 by 338.04 um with the northeast quarter notched above
+  169.02 um and east of 197.04 um, derived in the plan's Floorplan section.
 
-Open (each row stands in `signoff/pending` with its figure):
+Open:
 
-- Neither level is signed off. The partition's second whole run passed 25
-  checks and missed setup by 0.9 ps on an input clock gate's enable (plan
-  review row 17) and a port buffer on `scan_out[1]`. The top's whole run and
-  its ECO rerun leave static drop (9.28% of VDD against 2%, at repeaters in
-  the edge rows under T0 and at the inside corner of the L) and the levels
-  and record checks, which wait for a passing partition run.
-- Flat timing across the hierarchy misses func SS setup by 10.1 ps on the
-  `retire_pc` inputs, where the PC hash sits ahead of the retire input
-  register. The other three mode and corner pairs pass.
-- `make signoff` exists but has not been run whole from a clean checkout;
-  each of its steps was run on its own.
+- `make signoff` was started from a clean clone of commit b444a16, after
+  that clone had built both levels with `make backend-itp_table
+  backend-nikau_itp THREADS=8` at commit 916cf35 (its DEFs equal the ones
+  signed off, byte for byte). Its result is not recorded here.
+- Hold margins are thin: +3.4 ps in the partition and +2.5 ps at the top
+  at FF, +9.3 ps in flat timing.
+- About 10,000 of the top's cells are hold delay cells, most of them on
+  scan shift paths, and 477 were trimmed again by the top's ECO.
+- Mutants that survive: partition 14 and top 23 (same-bank queue order when
+  a younger head sits in a lower slot), with no directed case yet; the
+  partition's 29 (`lookup_skip_q` not reset) is judged equivalent, since the
+  partition's reset always lasts two edges.
 - The scan chains have no lockup latch at the partition links, unlike the
-  plan; shift-mode hold passes in sign-off (+36.3 ps at SS).
+  plan; shift-mode hold passes.
 - Three hot rows in one bank of a table that lookups use every cycle still
   limit training to about one update in 64 cycles (plan review, row 16);
   the specification states the bound.
+- The bench's own weaknesses: `tests/run_bench.sh` counts the simulator's
+  twelve runs as one line, and the `tables` and `queue` runs measure no
+  lookup latency.
 
 ## Building and testing
 
