@@ -28,7 +28,7 @@ verdict-$(1):
 	@mkdir -p $(BUILD)/logs
 	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) > $(BUILD)/logs/signoff_$(1).log 2>&1; \
 	  tail -n 1 $(BUILD)/logs/signoff_$(1).log; \
-	  tail -n 1 $(BUILD)/logs/signoff_$(1).log | grep -qx 'SIGNOFF PASS'
+	  tail -n 1 $(BUILD)/logs/signoff_$(1).log | grep -q '^SIGNOFF PASS '
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call verdict_rule,$(level))))
 
