@@ -77,15 +77,14 @@ Closed:
 
 Open:
 
-- `make signoff` ran from a clean clone of commit b444a16, after that clone
-  had built both levels with `make backend-itp_table backend-nikau_itp
-  THREADS=8` at commit 916cf35 (its DEFs equal the ones signed off, byte
-  for byte). Its partition step printed `SIGNOFF PASS itp_table`, yet make
-  counted it as a miss, because the step matched the verdict line exactly
-  and the command appends the level and its counts; commit after b444a16
-  matches the line's start instead. The top's step and the own checks were
-  still running when these figures were written, so that run's full
-  result is not recorded here.
+- `make signoff` ran from a clean clone of commit b444a16 in 33 minutes,
+  after that clone had built both levels with `make backend-itp_table
+  backend-nikau_itp THREADS=8` at commit 916cf35 (its DEFs equal the ones
+  signed off, byte for byte). Both sign-off steps printed `SIGNOFF PASS`
+  (27 and 29 checks) and every own check passed, yet make counted the two
+  sign-off steps as misses, because they matched the verdict line exactly
+  and the command appends the level and its counts. Commit 497ab66 matches
+  the line's start instead; `make signoff` has not been run again since.
 - Hold margins are thin: +3.4 ps in the partition and +2.5 ps at the top
   at FF, +9.3 ps in flat timing.
 - About 10,000 of the top's cells are hold delay cells, most of them on
