@@ -67,3 +67,7 @@ max = 6
 [[goal]]
 figure = "bench_train_updates_per_kcycle"
 min = 500                      # one update every two cycles with both lookup ports busy
+
+[[goal]]
+figure = "die_area_um2"
+max = 133256                   # outline fixed at RTL freeze: an L in a 394.2 by 338.04 um box (the figure counts the box)
