@@ -292,27 +292,28 @@ Partition update path
 ~~~~~~~~~~~~~~~~~~~~~
 
 An arriving update is folded with the partition's own length and queued
-(``UPDQ_DEPTH`` entries). Each bank has two set registers, each holding a
-row, its 64-bit word and a dirty bit.
+(``UPDQ_DEPTH`` entries). Each bank has three set registers, each holding
+a row, its 64-bit word and a dirty bit.
 
 - Merge. An update whose row is held in a set register of its bank is
   applied there, with no read.
 - Read. Otherwise the update reads its set when the bank has no lookup and
-  no other access, a set register is clean, and no read of that bank is in
-  flight. The operation is applied when the data returns, and the register
-  becomes dirty. The read refills an empty register if there is one, else
-  the register whose row was used less recently, where a read or a merge
-  counts as a use.
+  no other access, every set register of the bank is clean, and no read of
+  that bank is in flight. The operation is applied when the data returns,
+  and the register becomes dirty. The read refills the lowest-numbered
+  empty register if there is one, else the register whose row was used
+  least recently, where a read or a merge counts as a use.
 - Write-back. A dirty register writes its word when its bank is free.
   After that it stays valid and clean, so later updates to that row still
-  merge. When both registers are dirty, the one that did not write back
-  last goes first, so neither waits behind more than one write-back of the
-  other.
+  merge. Dirty registers of a bank write back in turn: the next one after
+  the register that wrote last (register 0 follows register 2, and comes
+  first after reset) goes first, so none waits behind more than two
+  write-backs of the others.
 - One update leaves the queue a cycle. The oldest waiting update of each
   bank is picked a cycle ahead, and the oldest of these that can go is
   granted. Updates of one bank apply in arrival order.
-- Write-back comes first. A read issues only when both set registers of
-  its bank are clean.
+- Write-back comes first. A read issues only when every set register of
+  its bank is clean.
 - Starvation. A bank that has had a waiting read or write-back for 32
   consecutive cycles without access takes the bank in the next cycle, ahead
   of lookups (see Bank rules). It writes back if a register is dirty and
@@ -332,8 +333,17 @@ valid every cycle. Bounds for the specification's bench:
 - Updates at distinct rows of one bank of one table, under random lookups
   on both ports: each needs a read and a write-back in free cycles of the
   bank, which is free in 9/16 of cycles, so about 9/32 of an update a cycle.
-- Three or more hot rows in one bank that lookups use every cycle: one
-  access every 32 cycles, so about one update in 64 cycles.
+- Up to three hot rows in one bank that lookups use every cycle (the
+  three-block loop whose blocks pair as (A,B), (C,A) and (B,C) with all
+  three rows in one bank of its provider table): once held, every update
+  merges, so one update a cycle for that partition. Each dirty register
+  still takes the bank once in 32 cycles to write back.
+- Four hot rows in one bank that lookups use every cycle, for example a
+  four-block loop (A,B), (C,D) with all four rows in one bank of the
+  provider table: the least recently used row is always the next one
+  needed, so no update merges. Each needs a forced write-back and a forced
+  read, about one update in 66 cycles, and training falls below 500 updates
+  per 1,000 cycles. This is the smallest pattern that does.
 
 Initialization
 --------------

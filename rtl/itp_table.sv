@@ -256,8 +256,8 @@ module itp_table #(
   logic [3:0]       lookup1_here;
   logic [3:0]       bank_free;
   logic [3:0]       merge;
-  logic [3:0]       match_set;
-  logic [3:0]       victim;
+  logic [3:0][1:0]  match_set;
+  logic [3:0][1:0]  victim;
   logic [3:0]       dirty;
   logic [3:0]       needs_read;
   logic [3:0]       forced_read;
@@ -269,7 +269,7 @@ module itp_table #(
   logic [3:0]       due_write;
   logic [3:0][6:0]  write_row;
   logic [3:0][63:0] write_data;
-  logic [3:0][1:0][63:0] set_data;
+  logic [3:0][2:0][63:0] set_data;
   logic [3:0]       sram_enable;
   logic [3:0]       sram_write;
   logic [3:0][6:0]  sram_address;
@@ -331,7 +331,7 @@ module itp_table #(
   logic        apply_valid_q;
   logic        apply_fill_q;
   logic [1:0]  apply_bank_q;
-  logic        apply_set_q;
+  logic [1:0]  apply_set_q;
   logic [63:0] apply_source;
   logic [63:0] apply_word;
   logic [8:0]  apply_tag;
@@ -341,7 +341,7 @@ module itp_table #(
       apply_valid_q <= 1'b0;
       apply_fill_q <= 1'b0;
       apply_bank_q <= '0;
-      apply_set_q <= 1'b0;
+      apply_set_q <= '0;
       apply_slot_q <= '0;
     end
     else begin
