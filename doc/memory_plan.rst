@@ -1,114 +1,103 @@
 Nikau-ITP memory plan
 =====================
 
-Each of the eight tables holds 512 sets of two 32-bit ways, 32 kbit. The
-table used to sit in two ``fakeram_256x64`` banks, which the memory release
-withdraws. It now sits in four ``fakeram7_128x64`` macros behind
-``itp_sram``, interleaved on the low index bits. That makes four macros a
-partition and 32 in all, with the same read latency.
+Each table holds 512 sets of two 32-bit ways. It was planned as two
+``fakeram_256x64`` banks, which the memory release withdraws. It now sits in
+four ``fakeram7_128x64`` macros behind ``itp_sram``, interleaved on index
+bits 1:0, so bank ``index[1:0]`` holds row ``index[8:2]``. A word is one set,
+with way 0 in bits 31:0 and way 1 in bits 63:32. The macro has no bit mask,
+so an update reads the whole word and later writes it whole.
 
-Organization
-------------
+=====================  ===================  ===================
+                       withdrawn            now
+=====================  ===================  ===================
+macro                  ``fakeram_256x64``   ``fakeram7_128x64``
+size (um)              16.72 x 42.0         16.72 x 21.6
+macros a table         2                    4
+macros in all          16                   32
+initialization walk    256 cycles           128 cycles
+=====================  ===================  ===================
 
-- Index bits 1:0 select the bank, which is one macro, and bits 8:2 its row.
-  A set is one 64-bit word, with way 0 in bits 31:0 and way 1 in bits 63:32.
-- 4 macros x 128 words x 64 bits = 512 sets x 2 ways x 32 bits.
-- The macro has no bit mask, so every update is a read of the whole set and
-  a later write of the whole set.
-- The kit ships no simulation model for ``fakeram7_128x64``. The model
-  behind ``itp_sram`` is the project's own, written from the macro's LEF and
-  Liberty pins.
+Read stage
+----------
 
-=====================  ==================  ==================
-                       withdrawn           now
-=====================  ==================  ==================
-macro                  ``fakeram_256x64``  ``fakeram7_128x64``
-size (um)              16.72 x 42.0        16.72 x 21.6
-macros per table       2                   4
-macros in all          16                  32
-macro area per table   1,404 um2           1,445 um2
-clock to read data     218 ps              218 ps
-initialization walk    256 cycles          128 cycles
-=====================  ==================  ==================
+Read latency is unchanged. The address and enable are set up before edge 3
+and the word is registered at edge 4, so the 4-to-1 bank mux sits in the
+read stage and lookups still take six cycles. The figures below come from a
+timing query on the partition's ECO database with three set registers
+(``build/itp_table/eco/final.odb``, DEF sha256 4616f659), read with its
+SPEF at SS in the func mode with propagated clocks. The SDC derates the
+macro's arcs by 10% because its view is typical only, so they are
+estimates.
 
-Timing
-------
+=================================================  =======
+worst path, macro clock pin to ``rs_offset0[0]``   ps
+=================================================  =======
+clock to read data (218 ps, derated)               239.8
+bank mux (``AO32x1``, ``AO221x1``)                 152.3
+two tag compares and hit                           349.1
+way select, result gating and wire                 179.2
+register setup                                     61.2
+slack                                              +195.3
+=================================================  =======
 
-The macro reads in the same stage as before. The address and enable are
-set up before edge 3 and the data is registered at edge 4, so the bank mux
-sits in the read stage and adds no cycle. Lookup latency stays at six
-cycles. The macro has a typical view only, so its arcs carry a 10% derate
-and every figure below is an estimate.
+The slack also counts 40 ps of uncertainty and a capture clock 41 ps
+earlier than the macro's.
 
-==========================================================  ==========
-edge 4, read stage (SS, RVT)                                ps (est.)
-==========================================================  ==========
-clock to read data, 218 ps with the 10% derate              240
-read data from the pin channels to the bank mux             50
-bank mux, 4 to 1 on 64 bits, select registered at edge 3    60
-two 9-bit tag compares                                      110
-way select and hit                                          60
-result register setup                                       40
-**sum**                                                     **560**
-setup uncertainty and 5% OCV                                70
-**left of 1,250 ps**                                        **620**
-==========================================================  ==========
+The tightest path into a macro is the edge 3 index fold into
+``g_bank[1]`` ``addr_in[4]``, at +13.0 ps against the macro's 50 ps setup.
 
-- Edge 3 ends at the macro's 50 ps setup (55 ps derated). Its budget, with
-  the fold in front of the address, is in the Nikau-ITP implementation plan
-  (Timing budget of edge 3).
-- The macro needs 50 ps of hold at every corner. Inputs driven from a
-  register through little logic (write data, and the update's row and
-  enable) get delay cells in the pin channel, up to five a pin (est.).
-  Lookup addresses come through the fold and need none.
-- The macros' clock pins hang on the partition's register tree, so that
-  they see the same latency as the flops.
+Bank rules
+----------
 
-Pins and placement
-------------------
+The rules are defined in the Nikau-ITP interface specification (Bank rules,
+Partition update path). In short:
 
-Every signal pin is on the macro's left edge on M4, at a 0.144 um pitch
-from read data at the bottom, through write data and address, to
-``we_in``, ``ce_in`` and ``clk`` at the top. The supply is on M4 stripes
-across the macro, and the macro blocks M1 to M4.
+- Lookup 1 in lookup 0's bank of a table gets no result from it, and its
+  skip bit is set.
+- An update queues (24 entries) and goes to its bank only when no lookup
+  uses it. Updates of one bank apply in arrival order.
+- A bank that has waited 32 cycles for a read or write-back takes the next
+  cycle ahead of both lookups, which are skipped. One forced read goes a
+  cycle, lowest bank first, so no bank waits more than 38 cycles.
 
-- The four macros sit in a row along the partition's core edge away from
-  the pins, flush with that edge.
-- They are mirrored in pairs (MY and R0), so that two macros share one
-  8.64 um pin channel for their 276 pins. The pairs are centred at a quarter
-  and at three quarters of the partition's width.
-- The partition's M5 straps cross the macros and join their M4 supply
-  stripes.
-- Each macro counts at 1.5 mW in the IR analysis, 6 mW a partition and
-  48 mW in all.
+Each bank has three set registers, each holding a row, its word and a dirty
+bit. An update to a held row merges with no read. Otherwise it reads the
+set once every register of the bank is clean and no read is in flight, and
+the read refills the lowest empty register, else the least recently used.
+Dirty registers write back in turn, each after the one that wrote last.
+Three hot rows in one bank then train at one update a cycle, and four fall
+to about one in 66 cycles.
 
-Bank conflicts and the update path
-----------------------------------
+Placement
+---------
 
-Four single-port banks decide who reads in each cycle. The rules are the
-Nikau-ITP interface specification's (Lookup, Bank rules), and their effects
-under random indices are:
+In the partition's R0 frame the four macros sit on the south core edge, away
+from the pins, flush with it. Banks 0 and 2 are placed MY and banks 1 and 3
+R0, at x = 0, 25.36, 146.88 and 172.24 um, so each pair is flush with the
+west or east core edge and its M4 pins face one 8.64 um channel
+(``flow/itp_table/floorplan.tcl``).
 
-- Lookup 1 falls in lookup 0's bank in a quarter of cycles for each table
-  and then gets no result from that table. It is free of conflicts in all
-  eight tables in only 10% of cycles, so training must use the skip mask
-  table by table and not drop such a jump whole.
-- A bank is free of both lookups in 9/16 of cycles. A read-modify-write of
-  a new row needs two such cycles, so distinct rows in one bank train at
-  about 9/32 of an update a cycle.
-- Two set registers a bank hold recently updated rows, and updates to them
-  merge with no read. Hot rows of a loop, which lookups read every cycle,
-  then train at up to one update a cycle once held.
-- A bank whose read or write-back has waited 32 cycles takes the bank for
-  one cycle, and every lookup in that bank loses it, lookup 0 included.
-- Initialization writes all four macros at once, 128 cycles after each core
-  reset.
+- A soft blockage keeps logic out of each channel, and rows stop 2 um short
+  of every macro.
+- The macros' 50 ps hold is met by delay cells on register-driven inputs.
+  In the database above, 123 delay cells sit in the two channels, and 120
+  of the 292 address, data and control pins are driven by one.
+- The M5 straps cross the macros and join their M4 supply stripes.
+- The IR analysis counts each macro at 1.5 mW
+  (``signoff/itp_table.limits.toml``), 6 mW a partition and 48 mW in all.
+  The partition's worst drop was 0.43% of VDD at bank 0, against its 1%
+  share (itp_table-signoff-3).
 
 Withdrawn macro
 ---------------
 
-The flow's technology set-up copies the kit's memory views under
-``build/`` without ``fakeram_256x64``, so synthesis and layout cannot bind
-it. A project script counts its instances in every netlist and database and
-fails on any, and on a file that it cannot read. The specification's target
-is zero instances.
+``flow/tech/setup.py`` (``make tech``) copies the kit's memory views into
+``build/tech/memory`` without ``fakeram_256x64``, deletes any stale copy,
+and fails if its memory list still names the macro. Synthesis and layout
+read only that list. ``scripts/check_withdrawn.py`` (``make
+check-withdrawn``) counts the macro's instances in every netlist, DEF,
+database and GDS under both levels' build folders, and fails on any
+instance and on a file that it cannot read. Run on both levels' synthesis
+netlists and ECO outputs (the partition database above and the top's of
+nikau_itp-signoff-3), it read 11 files and found no instance.
