@@ -66,8 +66,7 @@
       "+test=core_reset",
       "+test=directed",
       "+test=hotset",
-      "+test=loop2",
-      "+test=loop4",
+      "+test=loop",
       "+test=queue",
       "+test=tables",
       "+test=workload"

@@ -228,6 +228,7 @@ class Case:
     # CHECK BLOCKS
 
     def probe(self, pc, history):
+        assert self.prediction(pc, history).valid, "a latency probe must hit"
         for _ in range(10):
             self.lookup_record(0, 0, 0, 0)
         self.lookup_record(1, pc, 0, history, probe=1)
@@ -336,7 +337,7 @@ def workload(case):
                                      random_meta(case.rng))
         pairs.append((pc, history))
     case.cmd(CMD_BG_LOOKUP, BG_RANDOM)
-    case.cmd(CMD_RATE, 300, 500, 1, 0)
+    case.cmd(CMD_RATE, 300, 500, rate_figure(FIGURE_TRAIN), 0)
     case.play_retires(first)
     case.cmd(CMD_BG_LOOKUP, BG_IDLE)
     case.settle()
@@ -365,7 +366,7 @@ def hotset(case):
                                 meta_for(None, 0x3)])
         case.retire_record(3, fp0, fp1, 1, 0, pc, target, case.rng.getrandbits(1), meta)
     case.cmd(CMD_BG_LOOKUP, BG_RANDOM)
-    case.cmd(CMD_RATE, 300, 0, 1, 0)
+    case.cmd(CMD_RATE, 300, 0, rate_figure(FIGURE_TRAIN), 0)
     case.play_retires(first)
     case.cmd(CMD_BG_LOOKUP, BG_IDLE)
     case.settle()
@@ -374,8 +375,33 @@ def hotset(case):
     case.check_block([(pc, history) for pc in pcs], variants=6)
 
 
-def loop2(case):
-    case.start()
+# FIGURE CODES (tb/nikau_itp_tb.sv)
+FIGURE_NONE = 0
+FIGURE_TRAIN = 1
+FIGURE_BOUND = 2
+
+
+def rate_figure(figure, ceiling=0):
+    return figure | (ceiling << 16)
+
+
+def bank_rows(case, table, history, count):
+    """Block PCs at distinct rows of one bank of table."""
+    length = case.model.hist_len[table]
+    first = case.random_pc()
+    bank = bank_of(fold(history, first, length)[0])
+    pcs = [first]
+    rows = {fold(history, first, length)[0]}
+    while len(pcs) < count:
+        pc = case.random_pc()
+        index, _, _ = fold(history, pc, length)
+        if bank_of(index) == bank and index not in rows:
+            rows.add(index)
+            pcs.append(pc)
+    return pcs
+
+
+def loop_two_blocks(case):
     fp0, fp1 = 0x9, 0x3
     history = saturated_history(fp0, fp1)
     block_a = case.random_pc()
@@ -388,7 +414,7 @@ def loop2(case):
         case.retire_record(3, fp0, fp1, 1, 0, block_a, target, 1, meta_for(1))
     loop_first, loop_count = case.loop_records([(3, block_a, block_b, history, 1, fp1)])
     case.cmd(CMD_BG_LOOKUP, BG_LOOP, loop_first, loop_count)
-    case.cmd(CMD_RATE, 300, 0, 1, 256)
+    case.cmd(CMD_RATE, 300, 0, rate_figure(FIGURE_NONE), 256)
     case.play_retires(first)
     case.cmd(CMD_BG_LOOKUP, BG_IDLE)
     case.settle()
@@ -397,18 +423,10 @@ def loop2(case):
 
 
 def same_bank_pair(case, table, history):
-    length = case.model.hist_len[table]
-    first = case.random_pc()
-    index_a, _, _ = fold(history, first, length)
-    while True:
-        second = case.random_pc()
-        index_b, _, _ = fold(history, second, length)
-        if bank_of(index_a) == bank_of(index_b) and index_a != index_b:
-            return first, second
+    return bank_rows(case, table, history, 2)
 
 
-def loop4(case):
-    case.start()
+def loop_four_blocks(case):
     fp0, fp1 = 0x6, 0xA
     history = saturated_history(fp0, fp1)
     table = 4
@@ -430,12 +448,61 @@ def loop4(case):
     loop_first, loop_count = case.loop_records([(3, block_a, block_b, history, 0, 0),
                                                 (3, block_c, block_d, history, 1, 0x2)])
     case.cmd(CMD_BG_LOOKUP, BG_LOOP, loop_first, loop_count)
-    case.cmd(CMD_RATE, 300, 500, 1, 256)
+    case.cmd(CMD_RATE, 300, 500, rate_figure(FIGURE_NONE), 256)
     case.play_retires(first)
     case.cmd(CMD_BG_LOOKUP, BG_IDLE)
     case.settle()
     case.check_probe(block_a, history)
     case.check_block([(block_a, history), (block_c, history)], variants=6)
+
+
+def hot_loop(case, fp0, fp1, count, pairs, order, jumps, rate):
+    """Blocks whose rows share one bank of table 4, looked up as pairs every cycle and
+    retired in the order that port 0 looks them up."""
+    history = saturated_history(fp0, fp1)
+    table = 4
+    blocks = bank_rows(case, table, history, count)
+    targets = [case.target(case.new_upper()) for _ in blocks]
+    first = len(case.retires)
+    case.groups(64, taken=3, fp0=fp0, fp1=fp1)
+    for block, target in zip(blocks, targets):
+        case.retire_record(3, fp0, fp1, 1, 0, block, target, 1, meta_for(3))
+    case.play_retires(first)
+    case.settle()
+    case.check_block([(block, history) for block in blocks], variants=2)
+    first = len(case.retires)
+    for number in range(jumps):
+        block = order[number % len(order)]
+        case.retire_record(3, fp0, fp1, 1, 0, blocks[block], targets[block], 0, meta_for(table))
+    loop_first, loop_count = case.loop_records([(3, blocks[pc0], blocks[pc1], history, 0, 0)
+                                                for pc0, pc1 in pairs])
+    case.cmd(CMD_BG_LOOKUP, BG_LOOP, loop_first, loop_count)
+    case.cmd(CMD_RATE, *rate)
+    case.play_retires(first)
+    case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+    case.settle()
+    case.check_probe(blocks[0], history)
+    case.check_block([(block, history) for block in blocks], variants=3)
+
+
+# Four hot rows in one bank cost a forced write-back and a forced read an update, each after
+# at most 38 cycles of waiting, so the rate stays above 1000 / (2 * 39) per 1000 cycles.
+BOUND_FLOOR = 12
+BOUND_CEILING = 499
+
+
+def loop(case):
+    case.start()
+    loop_two_blocks(case)
+    loop_four_blocks(case)
+
+    # three-block loop (A,B), (C,A), (B,C), trained in the order A, C, B
+    hot_loop(case, 0x2, 0xD, 3, pairs=((0, 1), (2, 0), (1, 2)), order=(0, 2, 1), jumps=900,
+             rate=(300, 500, rate_figure(FIGURE_TRAIN), 256))
+
+    # four-block loop (A,B), (C,D), trained in the order A, B, C, D
+    hot_loop(case, 0xB, 0x4, 4, pairs=((0, 1), (2, 3)), order=(0, 1, 2, 3), jumps=150,
+             rate=(30, BOUND_FLOOR, rate_figure(FIGURE_BOUND, BOUND_CEILING), 0))
 
 
 def raw_zero_pc(case, table, history):
@@ -913,6 +980,7 @@ def tables(case):
         case.play_retires(first)
         case.settle()
         check_pairs(case, spread)
+        case.check_probe(*spread[0])
 
         # bursts into one bank at a time, which fill each table's update queue
         first = len(case.retires)
@@ -950,7 +1018,7 @@ def tables(case):
             case.jump(pc, case.target(rng.choice(uppers)), meta=meta_for(None, (1 << table) - 1),
                       mispredict=1, taken=0)
             turn.append((pc, history))
-        case.cmd(CMD_RATE, 16, 900, 0, 8)
+        case.cmd(CMD_RATE, 16, 900, rate_figure(FIGURE_NONE), 8)
         case.play_retires(first)
         case.settle(40)
         check_pairs(case, turn[::3])
@@ -1101,6 +1169,7 @@ def queue(case):
             case.settle(40)
             check_pairs(case, [(held_rows[older], history), (held_rows[younger], history)])
         check_pairs(case, fresh + [(pc, history) for pc in held_rows])
+    case.check_probe(held_rows[0], history)
 
 
 def program_lengths(case, rng):
@@ -1425,25 +1494,25 @@ def apb(case):
     case.apb_read(ADDR_STATUS)
 
 
+# Each run keeps its seed when runs are added or removed.
 RUNS = {
-    "workload": workload,
-    "hotset": hotset,
-    "loop2": loop2,
-    "loop4": loop4,
-    "directed": directed,
-    "conflict": conflict,
-    "core_reset": core_reset,
-    "apb_reset": apb_reset,
-    "both_reset": both_reset,
-    "apb": apb,
-    "tables": tables,
-    "queue": queue,
+    "workload": (workload, 1),
+    "hotset": (hotset, 2),
+    "loop": (loop, 3),
+    "directed": (directed, 5),
+    "conflict": (conflict, 6),
+    "core_reset": (core_reset, 7),
+    "apb_reset": (apb_reset, 8),
+    "both_reset": (both_reset, 9),
+    "apb": (apb, 10),
+    "tables": (tables, 11),
+    "queue": (queue, 12),
 }
 
 
 def main():
-    for number, (name, build) in enumerate(RUNS.items()):
-        case = Case(name, 7919 * (number + 1))
+    for name, (build, number) in RUNS.items():
+        case = Case(name, 7919 * number)
         build(case)
         case.write()
         print("%-12s %5d commands %5d lookups %5d retires" % (

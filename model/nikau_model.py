@@ -4,6 +4,8 @@ PC_MASK = (1 << 47) - 1
 TABLES = 8
 SETS = 512
 REGIONS = 32
+BANKS = 4
+SET_REGISTERS = 3
 
 RESET_LENGTHS = [8, 16, 32, 64, 128, 192, 320, 512]
 CTRL_RESET = 0x3
@@ -97,6 +99,8 @@ class NikauItp:
         self.region_upper = [0] * REGIONS
         self.region_pointer = 0
         self.retired_history = 0
+        self.held = [[SetRegisters() for _ in range(BANKS)] for _ in range(TABLES)]
+        self.accesses = []
 
     # CONFIGURATION IN USE
 
@@ -244,6 +248,9 @@ class NikauItp:
 
     def update_table(self, table, op, history, pc, region, offset):
         index, tag, _ = fold(history, pc, self.hist_len[table])
+        bank = bank_of(index)
+        kind, register = self.held[table][bank].access(index >> 2)
+        self.accesses.append((table, bank, index >> 2, kind, register))
         ways = self.tables[table][index]
         match = next((w for w in range(2) if ways[w] and unpack_entry(ways[w])["tag"] == tag), None)
         if match is not None:
@@ -260,6 +267,26 @@ class NikauItp:
                 ways[w] &= ~(1 << 20)
             return
         ways[victim] = pack_entry(tag, 0, 0, region, offset)
+
+
+class SetRegisters:
+    """Rows held in one bank's set registers, as updates reach them in arrival order."""
+
+    def __init__(self):
+        self.rows = [None] * SET_REGISTERS
+        self.order = []  # registers in use order, least recently used first
+
+    def access(self, row):
+        if row in self.rows:
+            register = self.rows.index(row)
+            kind = "merge"
+            self.order.remove(register)
+        else:
+            register = self.rows.index(None) if None in self.rows else self.order.pop(0)
+            self.rows[register] = row
+            kind = "read"
+        self.order.append(register)
+        return kind, register
 
 
 def provider_update(word, region, offset):

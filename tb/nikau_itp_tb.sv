@@ -39,6 +39,7 @@ module nikau_itp_tb;
   localparam int CMD_BG_APB = 18;
   localparam int CMD_APB_DRIVE = 19;
   localparam int CMD_DELAY = 20;
+  localparam int CMD_WAIT_ALT = 21;
 
   localparam int BG_IDLE = 0;
   localparam int BG_RANDOM = 1;
@@ -52,6 +53,13 @@ module nikau_itp_tb;
   localparam int APB_NOWAIT = 2;
   localparam int APB_ALLOW_WAIT = 4;
   localparam int APB_ABORT = 8;
+
+  localparam int FIGURE_NONE = 0;
+  localparam int FIGURE_TRAIN = 1;
+  localparam int FIGURE_BOUND = 2;
+
+  // A probe that has not predicted by then counts as a missing latency figure.
+  localparam int PROBE_LIMIT = 12;
 
   localparam logic [11:0] ADDR_STATUS = 12'h004;
 
@@ -393,6 +401,7 @@ module nikau_itp_tb;
   longint probe_edge = 0;
   int latency_min = 1000;
   int latency_max = -1;
+  bit lookups_driven = 1'b0;
 
   function automatic logic [119:0] outputs_word();
     return {pred_meta1, pred_meta0, pred_target1, pred_target0, pred_valid};
@@ -507,10 +516,15 @@ module nikau_itp_tb;
       if (latency > latency_max) latency_max = latency;
       probe_pending = 1'b0;
     end
+    if (probe_pending && (zero_window || edge_count - probe_edge > longint'(PROBE_LIMIT))) begin
+      fail($sformatf("latency probe at edge %0d never predicted", probe_edge));
+      probe_pending = 1'b0;
+    end
     if (now.probe) begin
       probe_pending = 1'b1;
       probe_edge = edge_count;
     end
+    if (now.valid != 2'b00 && !zero_window) lookups_driven = 1'b1;
   end
 
   // APB MONITOR
@@ -680,7 +694,8 @@ module nikau_itp_tb;
   endtask
 
   int rate_min = 0;
-  bit rate_print = 1'b0;
+  int rate_max = 0;
+  int rate_figure = FIGURE_NONE;
   int rate_max_low = 0;
 
   task automatic finish_rate();
@@ -694,12 +709,14 @@ module nikau_itp_tb;
     rate = int'((longint'(rate_window_jumps) * 1000) / (rate_last_edge - rate_start_edge));
     $display("training rate: %0d jumps in %0d cycles, longest retire_ready low %0d cycles",
              rate_window_jumps, rate_last_edge - rate_start_edge, low_stretch_max);
-    if (rate_print) begin
+    if (rate_figure == FIGURE_TRAIN) begin
       $display("FIGURE train_updates_per_kcycle %0d", rate);
       $display("FIGURE steady_start_ns %0d", longint'(rate_start_time));
       $display("FIGURE steady_end_ns %0d", longint'(rate_last_time));
     end
+    if (rate_figure == FIGURE_BOUND) $display("FIGURE train_bound_updates_per_kcycle %0d", rate);
     if (rate < rate_min) fail($sformatf("training rate %0d below %0d per 1000 cycles", rate, rate_min));
+    if (rate_max != 0 && rate > rate_max) fail($sformatf("training rate %0d above %0d per 1000 cycles", rate, rate_max));
     if (rate_max_low != 0 && low_stretch_max > rate_max_low)
       fail($sformatf("retire_ready stayed low for %0d cycles", low_stretch_max));
   endtask
@@ -779,7 +796,9 @@ module nikau_itp_tb;
         rate_armed = 1'b1;
         rate_warm = int'(a);
         rate_min = int'(b);
-        rate_print = c[0];
+        // c holds the figure to print in bits 7:0 and a ceiling in bits 31:16
+        rate_figure = int'(c[7:0]);
+        rate_max = int'(c[31:16]);
         rate_max_low = int'(d);
         rate_start_edge = 0;
         rate_last_edge = 0;
@@ -832,6 +851,16 @@ module nikau_itp_tb;
         end
       end
       CMD_DELAY: wait_core(int'(a));
+      CMD_WAIT_ALT: begin
+        int waited;
+        waited = 0;
+        while (alt_matches < int'(a) && waited < int'(b)) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (alt_matches < int'(a))
+          fail($sformatf("forced update seen in %0d lookups after %0d cycles, waited for %0d", alt_matches, b, a));
+      end
       default: fail($sformatf("unknown command %0d", op));
     endcase
   endtask
@@ -863,6 +892,8 @@ module nikau_itp_tb;
       $display("FIGURE lookup_latency_cycles %0d", latency_max);
       if (latency_min != LATENCY || latency_max != LATENCY)
         fail($sformatf("lookup latency %0d to %0d cycles", latency_min, latency_max));
+    end else if (lookups_driven) begin
+      fail("lookups ran but no latency probe predicted");
     end
     $display("%s: %0d commands, %0d lookups checked exactly, %0d edges", test_name, position, exact_checks, edge_count);
     if (errors == 0) begin

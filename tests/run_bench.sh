@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload hotset loop2 loop4 directed conflict core_reset apb_reset both_reset apb tables queue)
+  runs=(workload hotset loop directed conflict core_reset apb_reset both_reset apb tables queue)
 fi
 
 out=build/bench
@@ -41,11 +41,17 @@ done
 printf 'verilator total %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
 
 # SIMULATOR RUNS
-if tools/sim_bench.sh "${runs[@]}"; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
+# Each run is counted from its own line, and a run that prints no line counts as failed.
+tools/sim_bench.sh "${runs[@]}" | tee "$out/logs/simulator_runs.txt"
+simulator_status=${PIPESTATUS[0]}
+simulator_passed=$(awk '$3 == "PASS"' "$out/logs/simulator_runs.txt" | wc -l)
+simulator_failed=$(( ${#runs[@]} - simulator_passed ))
+if [ $simulator_status -ne 0 ] && [ $simulator_failed -eq 0 ]; then
+  echo "simulator script failed with every run passing"
+  simulator_failed=1
 fi
+passed=$((passed + simulator_passed))
+failed=$((failed + simulator_failed))
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
