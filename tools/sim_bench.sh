@@ -14,8 +14,10 @@ for run in "$@"; do
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(tail -n 1 "$log")
+  figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+  # tests/run_bench.sh counts the runs by the third field
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
-    printf 'poppy     %-11s PASS %6.2f s\n' "$run" "$seconds"
+    printf 'poppy     %-11s PASS %6.2f s  %s\n' "$run" "$seconds" "$figures"
   else
     failed=$((failed + 1))
     printf 'poppy     %-11s FAIL %6.2f s  exit %d, %s\n' "$run" "$seconds" "$status" \
