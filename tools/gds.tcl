@@ -5,6 +5,6 @@
 source $env(TECH_TCL)
 read_db $env(RESULTS)/final.odb
 write_gds -tech $platform_dir/KLayout/asap7.lyt \
-  -cells [lmap flavour $env(VT_FLAVOURS) { string cat $platform_dir/gds/asap7sc7p5t_28_ $flavour _220121a.gds }] \
+  -cells [lmap flavour [concat $env(VT_FLAVOURS) [expr {[info exists env(ECO_FLAVOURS)] ? $env(ECO_FLAVOURS) : ""}]] { string cat $platform_dir/gds/asap7sc7p5t_28_ $flavour _220121a.gds }] \
   -allow_empty {fakeram7_.*} \
   $env(RESULTS)/final.gds
