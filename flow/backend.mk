@@ -10,8 +10,10 @@ itp_table_DENSITY = 0.62
 # corner and keeps the port registers within 30 ps of the mean arrival. Hold
 # keeps 10 ps for flat timing at the top, and 3 ps on port paths, which the
 # top repairs itself.
+# The ECO aims for the plan's setup margin of 10 ps at sign-off, and the
+# flow's slack reads a few ps below sign-off's there.
 itp_table_BACKEND_ENV = $(itp_table_ENV) TOOLS_DIR=$(CURDIR)/tools CLOCK_SLEW=60 CLOCK_SKEW=30 HOLD_MARGIN=10 \
-  PORT_HOLD_MARGIN=3
+  PORT_HOLD_MARGIN=3 ECO_SETUP_MARGIN=12
 
 # $(1) stage, $(2) the previous stage's database, $(3) this stage's database
 define backend_rule

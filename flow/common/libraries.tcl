@@ -4,7 +4,7 @@ set_thread_count $env(THREADS)
 
 set corner [expr {[info exists env(CORNER)] ? $env(CORNER) : "SS"}]
 foreach lib [set libs_[string tolower $corner]] {
-  foreach flavour $env(VT_FLAVOURS) {
+  foreach flavour [concat $env(VT_FLAVOURS) [expr {[info exists env(ECO_FLAVOURS)] ? $env(ECO_FLAVOURS) : ""}]] {
     if {[string match "*_${flavour}VT_*" [file tail $lib]]} { read_liberty $lib }
   }
 }

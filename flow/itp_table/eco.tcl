@@ -42,6 +42,48 @@ foreach enable [get_pins -quiet -of_objects [get_cells -filter "ref_name =~ ICG*
 }
 puts "eco: $bypassed enable gate inputs moved ahead of their repeaters"
 
+# SLVT ON THE ENABLES
+# The input clock gates' registers make up most of the partition's flops, so
+# the mean arrival that the port budgets count from lies a gate delay (about
+# 55 ps) after the gates' own clock pins. An enable from a port then has
+# about 95 ps for its port buffer, OR gate and wire. Each gate whose enable
+# is short of the margin gets SLVT cells of the same size, so placement and
+# routing stay as they are, in the gate that makes the enable and the port
+# buffers ahead of that. The clock gate itself keeps its flavour, because a
+# faster gate would clock its registers ahead of the port data.
+proc to_fast_flavour {inst} {
+  set master [[$inst getMaster] getName]
+  set fast [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_[lindex $::env(ECO_FLAVOURS) 0]]
+  if {$fast eq $master} { return 0 }
+  replace_cell [$inst getName] $fast
+  puts "eco: [$inst getName] $master -> $fast"
+  return 1
+}
+set swapped 0
+set seen {}
+foreach enable [get_pins -quiet -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"] {
+  if {[get_property $enable slack_max] >= $env(ECO_SETUP_MARGIN)} continue
+  set gate_iterm [$block findITerm [get_full_name $enable]]
+  set cone {}
+  set driver [net_driver [$gate_iterm getNet]]
+  if {$driver ne ""} {
+    lappend cone [$driver getInst]
+    foreach input [[$driver getInst] getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      set port_buffer [net_driver [$input getNet]]
+      if {$port_buffer eq "" || ![is_buffer $port_buffer]} continue
+      if {![llength [[[[$port_buffer getInst] findITerm A] getNet] getBTerms]]} continue
+      lappend cone [$port_buffer getInst]
+    }
+  }
+  foreach inst $cone {
+    if {[$inst getName] in $seen} continue
+    lappend seen [$inst getName]
+    incr swapped [to_fast_flavour $inst]
+  }
+}
+puts "eco: $swapped cells on clock gate enables moved to SLVT"
+
 # PORT BUFFERS
 # Sign-off wants a buffer between every output and logic on its net. A
 # chain's last flop, whose output also feeds the logic, gets one a
@@ -87,15 +129,15 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $env(REPORTS)/eco_drc.rpt -verbose 1
 
 # SETUP MARGIN
-# The input clock gates' enables missed sign-off by 0.9 ps after the last
-# routed repair, which stopped at its default target of zero. The round aims
-# for 8 ps, because the flow's slack read 4 ps below sign-off's on that path.
+# The last routed repair stopped at its default target of zero, which left
+# the input clock gates' enables 0.9 ps short at sign-off.
 source $env(TOOLS_DIR)/routed_repair.tcl
-repair_routed $env(HOLD_MARGIN) $env(PORT_HOLD_MARGIN) "-ext_model_file $platform_dir/rcx_patterns.rules" 8
+repair_routed $env(HOLD_MARGIN) $env(PORT_HOLD_MARGIN) "-ext_model_file $platform_dir/rcx_patterns.rules" \
+  $env(ECO_SETUP_MARGIN)
 
 # FILL AND OUTPUTS
 set fillers {}
-foreach flavour $env(VT_FLAVOURS) {
+foreach flavour [concat $env(VT_FLAVOURS) $env(ECO_FLAVOURS)] {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fillers ${cell}_ASAP7_75t_$flavour
   }

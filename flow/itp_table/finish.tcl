@@ -8,7 +8,7 @@ source $env(FLOW_DIR)/common/timing.tcl
 # filler cells in the gaps that remain, each gap in the flavour of its
 # neighbours so that the implant layers stay whole.
 set fillers {}
-foreach flavour $env(VT_FLAVOURS) {
+foreach flavour [concat $env(VT_FLAVOURS) $env(ECO_FLAVOURS)] {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fillers ${cell}_ASAP7_75t_$flavour
   }

@@ -5,7 +5,7 @@ set_thread_count $env(THREADS)
 define_corners SS FF
 foreach corner {SS FF} {
   foreach lib [set libs_[string tolower $corner]] {
-    foreach flavour $env(VT_FLAVOURS) {
+    foreach flavour [concat $env(VT_FLAVOURS) $env(ECO_FLAVOURS)] {
       if {[string match "*_${flavour}VT_*" [file tail $lib]]} { read_liberty -corner $corner $lib }
     }
   }
@@ -14,6 +14,8 @@ foreach corner {SS FF} {
     if {[file rootname [file tail $lib]] in $env(MACROS)} { read_liberty -corner $corner $lib }
   }
 }
+
+foreach flavour $env(ECO_FLAVOURS) { set_dont_use [get_lib_cells *_ASAP7_75t_$flavour] }
 
 # HOLD REPAIR
 # The full margin is kept for flat timing of the partition's own paths. Port
