@@ -22,10 +22,12 @@ $(TECH_FILES) &: flow/tech/setup.py
 # SETTINGS PER LEVEL
 COMMON_ENV = FLOW_DIR=$(CURDIR)/flow TECH_TCL=$(abspath $(TECH)/tech.tcl) THREADS=$(THREADS) VT_FLAVOURS="R L"
 
+# SLVT cells are read from the clock tree on, but kept from repair: the
+# partition's ECO places them by hand on the input clock gates' enables.
 itp_table_ENV = $(COMMON_ENV) DESIGN=itp_table RESULTS=$(abspath $(BUILD)/itp_table) \
   REPORTS=$(abspath $(BUILD)/itp_table/reports) SDC_FILE=$(abspath $(itp_table_SDC)) \
   RTL_LIST=$(abspath $(itp_table_RTL)) MACROS=fakeram7_128x64 BLACK_BOXES= BOX_LIBS= BOX_LEFS= \
-  ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SCAN_CHAINS=4 PLACE_DENSITY=$(itp_table_DENSITY)
+  ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SCAN_CHAINS=4 PLACE_DENSITY=$(itp_table_DENSITY) ECO_FLAVOURS=SL
 itp_table_DENSITY ?= 0.57
 
 # The top reads the partition as a black box, with the slow view and the
