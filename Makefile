@@ -93,7 +93,7 @@ $(eval $(call stage_rule,nikau_itp,groute,$(BUILD)/nikau_itp/5_place.odb,$(BUILD
 # PARTITION VIEWS
 $(BUILD)/itp_table/stamps/views.hash: FORCE $(BUILD)/itp_table/eco/final.odb
 	@$(STAMP) $@ flow/itp_table/views.tcl flow/common/libraries.tcl flow/common/timing.tcl $(BUILD)/itp_table/eco/final.odb \
-	  $(itp_table_SDC) -s '$(PNR_CMD)' -s '$(itp_table_ENV)'
+	  $(BUILD)/itp_table/eco/final.spef $(itp_table_SDC) -s '$(PNR_CMD)' -s '$(itp_table_ENV)'
 $(PARTITION_VIEWS)/itp_table_SS.lib: $(PARTITION_VIEWS)/itp_table.lef
 $(PARTITION_VIEWS)/itp_table.lef: $(BUILD)/itp_table/stamps/views.hash
 	for corner in SS TT FF; do \

@@ -6,8 +6,11 @@ set env(SDC_NO_DRIVERS) 1
 source $env(FLOW_DIR)/common/libraries.tcl
 read_db $env(RESULTS)/eco/final.odb
 set ::clock_tree_built 1
+
+# Extraction alone leaves timing on estimated wires, so the model reads the
+# hand-off database's own parasitics before its constraints.
+read_spef $env(RESULTS)/eco/final.spef
 source $env(FLOW_DIR)/common/timing.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 file mkdir $env(RESULTS)/views
 write_timing_model -library_name itp_table_$corner -cell_name itp_table $env(RESULTS)/views/itp_table_$corner.lib
