@@ -146,3 +146,4 @@ $(BUILD)/itp_table/equivalence/result.txt: $(BUILD)/itp_table/4_global_place.odb
 include flow/backend.mk
 include flow/signoff.mk
 include flow/top_backend.mk
+include flow/handoff.mk

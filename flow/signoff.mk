@@ -1,15 +1,15 @@
 # WHOLE SIGN-OFF
-# Every level is built to GDS, judged by the sign-off command, partition
-# first, and then held to the project's own checks. Each step runs even when
-# an earlier one failed, so that one run lists every miss, and the target
-# fails at the end if any step failed. A level passes only on SIGNOFF PASS:
-# OPEN, which leaves pending rows, is a miss here.
+# Every level is built to GDS and its hand-off views, judged by the sign-off
+# command, partition first, and then held to the project's own checks. Each
+# step runs even when an earlier one failed, so that one run lists every
+# miss, and the target fails at the end if any step failed. A level passes
+# only on SIGNOFF PASS: OPEN, which leaves pending rows, is a miss here.
 
 CHECKS = $(BUILD)/checks
 SIGNOFF_LEVELS = itp_table nikau_itp
-SIGNOFF_BUILDS = backend-itp_table backend-nikau_itp
+SIGNOFF_BUILDS = backend-itp_table backend-nikau_itp handoff-files
 OWN_CHECKS = scan-itp_table scan-nikau_itp unknowns flat-timing ir-split floorplan-itp_table floorplan-nikau_itp \
-  withdrawn slvt
+  withdrawn slvt views
 
 .PHONY: signoff
 signoff:

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Continuous integration of Nikau-ITP: the bench, the partition to global placement, its equivalence,
-# early sign-off of both levels and the project's floorplan, scan, macro and SLVT checks.
+# early sign-off of both levels, the project's floorplan, scan, macro and SLVT checks, and the view check's test.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -58,6 +58,7 @@ run_step floorplan python3 scripts/check_floorplan.py itp_table "$PARTITION_DEF"
 run_step withdrawn-macro python3 scripts/check_withdrawn.py --reader "$(make_variable PNR_CMD)" \
   --reader "openroad -threads $THREADS -no_splash -exit" build
 run_step slvt python3 scripts/check_slvt.py build/itp_table/synth.v "$PARTITION_DEF" build/nikau_itp/synth.v
+run_step views-check make test-check-views THREADS="$THREADS"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
