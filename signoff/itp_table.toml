@@ -6,6 +6,25 @@ synth = "build/itp_table/synth.v"
 def = "build/itp_table/eco/final.def"
 gds = "build/itp_table/eco/final.gds"
 
+# HAND-OFF VIEWS
+# The committed LEF and Liberty views must equal those of the last make
+# handoff. make views-commit copies them after a layout change.
+[[rebuilt]]
+committed = "views/itp_table/itp_table.lef"
+built = "build/handoff/itp_table/itp_table.lef"
+
+[[rebuilt]]
+committed = "views/itp_table/itp_table_SS.lib"
+built = "build/handoff/itp_table/itp_table_SS.lib"
+
+[[rebuilt]]
+committed = "views/itp_table/itp_table_TT.lib"
+built = "build/handoff/itp_table/itp_table_TT.lib"
+
+[[rebuilt]]
+committed = "views/itp_table/itp_table_FF.lib"
+built = "build/handoff/itp_table/itp_table_FF.lib"
+
 # PORT BUDGETS
 # The top spends 1000 ps of each boundary cycle on its register and wire, so
 # the partition keeps 210 ps after 40 ps of uncertainty. scan_en has no pin

@@ -7,6 +7,25 @@ synth = "build/nikau_itp/synth.v"
 def = "build/nikau_itp/eco/final.def"
 gds = "build/nikau_itp/eco/final.gds"
 
+# HAND-OFF VIEWS
+# The committed LEF and Liberty views must equal those of the last make
+# handoff. make views-commit copies them after a layout change.
+[[rebuilt]]
+committed = "views/nikau_itp/nikau_itp.lef"
+built = "build/handoff/nikau_itp/nikau_itp.lef"
+
+[[rebuilt]]
+committed = "views/nikau_itp/nikau_itp_SS.lib"
+built = "build/handoff/nikau_itp/nikau_itp_SS.lib"
+
+[[rebuilt]]
+committed = "views/nikau_itp/nikau_itp_TT.lib"
+built = "build/handoff/nikau_itp/nikau_itp_TT.lib"
+
+[[rebuilt]]
+committed = "views/nikau_itp/nikau_itp_FF.lib"
+built = "build/handoff/nikau_itp/nikau_itp_FF.lib"
+
 # PORT BUDGETS
 # The specification's budgets stand in the limits. Test pins get a fifth of
 # the core period, and every port is driven or loaded as in the SDC.
