@@ -164,25 +164,73 @@ capture        ``test_mode`` = 1, ``scan_en`` = 0
 Hand-off views
 --------------
 
-``make`` builds each level, ``itp_table`` and ``nikau_itp``, into
-``build/LEVEL/``. The chip needs the top's views. The partition's views are
-listed because the top is built from them.
+``make handoff`` writes the views of each level, ``itp_table`` and
+``nikau_itp``, into ``build/handoff/LEVEL/`` and then reads them back with
+``make check-views``. The chip needs the top's views. The partition's views
+are listed because the top is built from them, and the top's GDS already
+contains the partition's layout. Every view comes from the level's ECO
+database, ``build/LEVEL/eco/final.odb``, and the parasitics extracted from it.
 
-==========  ==================================================================
-view        file under ``build/LEVEL/``
-==========  ==================================================================
-GDS         ``final.gds``
-LEF         ``LEVEL.lef``
-Liberty     ``LEVEL_slow.lib`` (SS), ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-            (FF)
-netlist     ``final.v`` (planned name)
-SPEF        ``final.spef`` (planned name)
-SDC         ``constraints/LEVEL.sdc`` in the repository, with ``SDC_MODE`` set
-            to ``func`` or ``shift``
-==========  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - view
+     - file in ``build/handoff/LEVEL/``
+     - built from
+   * - GDS
+     - ``LEVEL.gds``
+     - the database streamed with the kit's cell layouts. The top is
+       streamed with an empty ``itp_table`` cell, and the partition's GDS is
+       merged into it.
+   * - LEF
+     - ``LEVEL.lef``
+     - an abstract of the database, written in the SS session of the
+       Liberty views
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - a timing model of the database with its SPEF and
+       ``constraints/LEVEL.sdc``, one corner a session. The top's session
+       reads the partition's view of the same corner.
+   * - netlist
+     - ``LEVEL.v``
+     - the database's netlist (``build/LEVEL/eco/final.v``)
+   * - SPEF
+     - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
+     - extraction of the database in a session at that corner
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``constraints/LEVEL.sdc`` with ``SDC_MODE`` set to the mode, read on
+       the database with its SPEF and written back
+   * - list
+     - ``files.txt``
+     - the SHA-256 sum, the size in bytes and the name of every file above
 
 - Each Liberty view is written in a session with one corner loaded, from
   the SDC without driving cells, so that no arc carries a driver's delay.
+  ``SDC_MODE`` is left unset there, so the views time the functional clock
+  period with ``scan_en`` free.
+- The SDC files are written after the routed clock tree is read, so each
+  port budget names the register at the mean clock arrival
+  (``-reference_pin``). They keep the driving cells and loads of the
+  constraints.
+- The kit has one set of extraction rules, so the SS and FF SPEF files hold
+  the same parasitics, apart from rounding between the two extraction runs.
+- The top's SPEF names 16 scan segment nets (``scan_out[0]_segment`` and
+  the like) with escaped brackets, unlike the netlist. The router finds
+  them by their pins, but a timer that matches net names alone leaves them
+  unannotated.
+- The LEF and Liberty views are also committed, as
+  ``views/LEVEL/LEVEL.lef`` and ``views/LEVEL/LEVEL_SS.lib`` (and TT, FF).
+  Sign-off fails when they differ from the last hand-off, and
+  ``make views-commit`` copies the built ones in after a layout change.
+- ``make check-views`` reads every view back in the router. It links the
+  netlist against the kit, the macro and the views of the level below,
+  reads each SPEF alone, and compares the ports of the LEF, each Liberty
+  file and the netlist. On the current databases the port sets are equal
+  (1,178 ports in the partition, 982 at the top), and every driver with a
+  load has parasitics. The 710 and 52 drivers without parasitics have no
+  load (unused carry outputs of adders and a few buffers).
 - The macros have a typical view only. Their timing inside the views
   carries a 10% derate and is an estimate.
 - The netlist contains no instance of the withdrawn ``fakeram_256x64``. A
