@@ -126,7 +126,9 @@ Other targets:
 |---|---|
 | `make place-itp_table`, `make place-nikau_itp` | synthesis to detailed placement of one level |
 | `make backend-itp_table`, `make backend-nikau_itp` | clock tree, routing, fill, GDS and views |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, then the project's own checks |
+| `make handoff` | each level's hand-off views in `build/handoff/LEVEL/` with a list of their sums, then `make check-views` ([doc/integration.rst](doc/integration.rst)) |
+| `make views-commit` | copies the built LEF and Liberty views into `views/`, which sign-off compares with the last hand-off |
+| `make signoff` | every level from a clean checkout to GDS and hand-off views, the sign-off command on each level, then the project's own checks |
 | `tests/run_bench.sh` | every bench run in Verilator and in the simulator |
 
 `build/` holds every result and is never committed.
@@ -145,6 +147,7 @@ do. Each was seen to fail once on a bad input.
 | utilization, keep-outs, pin sides, macro orientation, channels, layers, chains | `scripts/check_floorplan.py` | `check-floorplan-itp_table`, `check-floorplan-nikau_itp` |
 | zero instances of the withdrawn `fakeram_256x64` | `scripts/check_withdrawn.py` | `check-withdrawn` |
 | SLVT share at most 32% of cells | `scripts/check_slvt.py` | `check-slvt` |
+| hand-off views read back, with equal ports in LEF, Liberty and netlist and every loaded net annotated | `scripts/check_views.py` | `check-views`, and `test-check-views` on bad inputs in CI |
 
 No SDC limits clock-path slew, so no clock-slew script is needed.
 
