@@ -124,6 +124,21 @@ endef
 $(eval $(call picture_rule,itp_table,0.1))
 $(eval $(call picture_rule,nikau_itp,0.25))
 
+# The top's placement by cell class, committed for the run records.
+CELL_LEF_OPTIONS = $$(sed -n 's/^CELL_LEFS = //p' $(TECH)/tech.mk | sed 's/\([^ ]*\)/--lef \1/g')
+.PHONY: placement-picture-nikau_itp
+placement-picture-nikau_itp: $(BUILD)/nikau_itp/eco/final.odb
+	$(PYTHON_EXE) flow/placement_picture.py $(BUILD)/nikau_itp/eco/final.def runs/nikau_itp-placement.png \
+	  $(CELL_LEF_OPTIONS) $(addprefix --lef ,$(nikau_itp_BOX_LEFS))
+
+# PIN MAPS
+# The pin positions that the chip team places against, from each level's
+# hand-off DEF, committed under doc/.
+.PHONY: pin-map
+pin-map: $(BUILD)/nikau_itp/eco/final.odb $(BUILD)/itp_table/eco/final.odb
+	$(PYTHON) scripts/pin_map.py $(BUILD)/nikau_itp/eco/final.def doc/pins_nikau_itp.csv --target pin-map
+	$(PYTHON) scripts/pin_map.py $(BUILD)/itp_table/eco/final.def doc/pins_itp_table.csv --target pin-map
+
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to its constraints, macros and
 # supplies, then the stitched netlist proved against the RTL.
