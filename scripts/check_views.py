@@ -215,8 +215,7 @@ def check_gds(path, level, sub_levels):
         cell = layout.cell(name)
         if cell is None:
             faults.append(f"{path.name}: no cell {name}")
-        elif cell.is_empty() or (cell.child_cells() == 0 and all(cell.shapes(layer).is_empty()
-                                                                   for layer in layout.layer_indexes())):
+        elif cell.is_empty():
             faults.append(f"{path.name}: cell {name} is empty, so its layout was not merged")
     return faults
 

@@ -4,7 +4,8 @@
 The level in tests/cases/views/view_case has a NAND gate and a flop. Its
 typical and fast Liberty files, its fast SPEF and its GDS are made here, so
 that the case needs no layout run. The whole case must pass, and each
-damaged copy must fail with its own message.
+damaged copy must fail with its own message, as must a top GDS whose
+partition cell is empty.
 """
 
 import argparse
@@ -108,7 +109,24 @@ def main():
         print(f"{'ok  ' if good else 'FAIL'} {name}: {'passes' if message is None else 'fails as it must'}"
               if good else f"FAIL {name}: exit {run.returncode}, expected {'0' if message is None else message}")
         failed += not good
-    print(f"view check test: {len(CASES)} cases, {failed} wrong")
+    # A top whose partition cell was never filled from the partition's GDS.
+    import klayout.db as kdb
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_views
+    layout = kdb.Layout()
+    top = layout.create_cell("view_top")
+    part = layout.create_cell(LEVEL)
+    top.insert(kdb.CellInstArray(part.cell_index(), kdb.Trans()))
+    top.shapes(layout.layer(10, 0)).insert(kdb.Box(0, 0, 10000, 10000))
+    path = work / "gds_unmerged.gds"
+    layout.write(str(path))
+    faults = check_views.check_gds(path, "view_top", [LEVEL])
+    good = any("is empty, so its layout was not merged" in fault for fault in faults)
+    print(f"-- gds_unmerged: {faults}")
+    print(f"{'ok  ' if good else 'FAIL'} gds_unmerged: {'fails as it must' if good else 'passed an empty cell'}")
+    failed += not good
+
+    print(f"view check test: {len(CASES) + 1} cases, {failed} wrong")
     return 1 if failed else 0
 
 
