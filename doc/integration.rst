@@ -5,17 +5,26 @@ Nikau-ITP is one hard block per core. It takes two fetch lookups every
 ``core_clk`` cycle with no stall and returns each prediction six cycles
 later, from registers. It trains on retired indirect jumps through a
 valid and ready retire port, and it is configured over APB4 on its own
-clock. The block is an L: a rectangle of about 412 by 387 um (est.) with its
-northeast quarter left free for the micro-op cache, which shares no signals
-with it. The port behaviour is defined in the Nikau-ITP interface
-specification, and the floorplan in the Nikau-ITP implementation plan.
+clock. The block is an L: a rectangle of 394.2 by 338.04 um with its
+northeast quarter, above 169.02 um and east of 197.04 um, left free for the
+micro-op cache, which shares no signals with it. The port behaviour is
+defined in the Nikau-ITP interface specification, and the floorplan in the
+Nikau-ITP implementation plan.
+
+The notch holds no cell, pin, wire or supply strap of the block. A scan of
+the top's ECO DEF (run nikau_itp-signoff-3) found no component origin and no
+wire or strap point inside it.
 
 Ports by edge
 -------------
 
 Every input is captured by a register near its pin, and every output
-leaves a register. The budgets are external delays from the mean clock
-arrival at the block's registers.
+leaves a register. Each budget below is the external delay that
+``constraints/nikau_itp.sdc`` sets, referenced to the mean arrival of its
+clock at the block's port registers (see Clock insertion delay), with a
+minimum of 0. The pins alternate between the two layers of their edge.
+Their positions are in ``doc/pins_nikau_itp.csv``, which ``make pin-map``
+writes from the top's hand-off DEF.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +32,7 @@ arrival at the block's registers.
 
    * - edge
      - ports
-     - layers (planned)
+     - layers
      - clock
      - external delay (max)
    * - west
@@ -39,11 +48,6 @@ arrival at the block's registers.
      - M4, M6
      - ``core_clk``
      - 560 ps
-   * - west
-     - ``core_clk``
-     - M4, M6
-     -
-     -
    * - south
      - ``retire_valid``, ``retire_taken[1:0]``, ``retire_fp0[3:0]``,
        ``retire_fp1[3:0]``, ``retire_ijmp_valid``, ``retire_ijmp_slot``,
@@ -61,27 +65,38 @@ arrival at the block's registers.
      - ``apb_clk``
      - 4.5 ns both ways
    * - south
-     - ``apb_clk``, ``core_rst_n``, ``apb_rst_n``
+     - ``core_clk``, ``apb_clk``
      - M5, M7
      -
-     - asynchronous resets
+     -
+   * - south
+     - ``core_rst_n``, ``apb_rst_n``
+     - M5, M7
+     - own clock
+     - asserted asynchronously, max delay 1.25 ns and 10 ns
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in[16:0]`` in,
        ``scan_out[16:0]`` out
      - M5, M7
      - both
-     - a fifth of the period
+     - 250 ps in func, 2 ns in shift
 
-- The south pins sit within about 40 um of the foot of the channel between
-  the two columns of partitions. The north and east edges and the notch
-  carry no pins.
-- ``VDD`` and ``VSS`` are M9 straps, 1.6 um wide, a pair every 10.8 um.
-  The chip's grid should land on them. The block routes signals on M1 to M7
-  only, and M8 and M9 carry power.
-- The static IR drop inside the block is at most 3% of the supply, and the
-  chip's own drop comes on top of it. The block's analysis feeds it at
-  points on the M9 straps on a 50 um grid until the chip's bump map is
-  known.
+=====  ======  ===============  ====================================
+edge   layer   pins             span (um)
+=====  ======  ===============  ====================================
+west   M4      367              y = 85.26 to 215.00, along the hub
+west   M6      366
+south  M5      125              x = 191.68 to 202.67, at the foot of
+south  M7      124              the strip between the columns
+=====  ======  ===============  ====================================
+
+- On the west edge the outputs come first from the south (``pred_meta0``
+  at 85.26 um), then the fetch inputs, with ``fetch_hist`` in bit order
+  from 107.41 to 197.96 um.
+- On the south edge retire comes first from the west, then APB, then the
+  clocks, resets and test pins (``core_clk`` at x = 201.04 um).
+- The north and east edges and the notch carry no signal pins. The
+  supplies are described under Power.
 
 Clocks and resets
 -----------------
@@ -107,6 +122,31 @@ port           period    notes
 - A core reset alone keeps the APB registers, and an APB reset alone leaves
   lookups and training running. In both cases the APB side sends its
   registers to the core again when the reset ends.
+- The resets need no order. Either may be asserted or released first, and
+  they may overlap. The 40 ns minimum holds for each of them in every case.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip's tree must deliver each clock to the block's pin so that the
+block's port registers see the chip's edge at the delays below. Each figure
+is the mean arrival at the block's port registers, from the clock pin, in
+the func mode with extracted wires (856 port registers on ``core_clk``,
+118 on ``apb_clk``). The latest port register is given beside it. The
+figures come from the sign-off report of run nikau_itp-signoff-3, and they
+rest on the partition's timing views and the macro's typical view, so they
+are estimates.
+
+=========  ==============  ==============  ==============  ==============
+corner     ``core_clk``    latest          ``apb_clk``     latest
+           mean (ps)       (ps)            mean (ps)       (ps)
+=========  ==============  ==============  ==============  ==============
+SS         451.2           496.3           276.1           356.7
+TT         335.2           369.3           187.8           245.0
+FF         267.2           294.3           139.4           183.8
+=========  ==============  ==============  ==============  ==============
+
+The shift mode has the same tree and the same figures.
 
 Configuration
 -------------
