@@ -191,15 +191,88 @@ shift          ``test_mode`` = 1, ``scan_en`` = 1, both clocks at 10 ns
 capture        ``test_mode`` = 1, ``scan_en`` = 0
 =============  =============================================================
 
-- ``scan_in[15:0]`` and ``scan_out[15:0]`` are 16 chains on ``core_clk``,
-  about 1,750 flops each (est.). ``scan_in[16]`` and ``scan_out[16]`` are
-  one chain on ``apb_clk``, about 150 flops (est.).
+Sign-off times the function and shift modes. Capture is not timed at
+speed.
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths were traced
+on the top's final netlist of run nikau_itp-signoff-3 with the partition
+netlist it was built on, which has four chains of 816 flops.
+
+=========  ============  =======  ==========================================
+chains     clock         flops    path
+=========  ============  =======  ==========================================
+0 to 14    ``core_clk``  2,007    two chains of one partition (chains 0
+                                  and 1 through ``u_table0``, 2 and 3
+                                  through ``u_table1``, and so on) and 375
+                                  hub flops
+15         ``core_clk``  1,996    two chains of ``u_table7`` and 364 hub
+                                  flops
+16         ``apb_clk``   203      hub flops of the APB domain
+=========  ============  =======  ==========================================
+
+- A shift pattern needs 2,007 ``core_clk`` cycles to fill the longest
+  chain. Both clocks shift at 10 ns.
 - With ``test_mode`` at 1 the reset pins drive the resets directly. The
   reset synchronizers are on no chain.
 - ``scan_en`` is also the test enable of every clock gate, so shift clocks
   every flop.
 - The kit's scan flop has only an inverted output, so the scan data inverts
   at every flop. The final netlist shows each chain's order.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M9, where the chip's grid should land. The
+block routes signals on M1 to M7 only.
+
+=====  =====  =========  =========  ======================================
+layer  dir    width      pitch      notes
+=====  =====  =========  =========  ======================================
+M9     N-S    1.6 um     5.4 um     supply pins, ``VSS`` from x = 2.0 um
+                                    and ``VDD`` from 4.6 um, 73 and 74
+                                    straps, up to 338.04 um in the west
+                                    column and 168.0 um in the east
+M8     E-W    1.6 um     5.4 um     mesh under M9, 1.0 um inside a pair
+M7     N-S    0.544 um   10.8 um    joined to the partitions' M6 pins
+=====  =====  =========  =========  ======================================
+
+The pitch is that of one net, so a ``VDD`` and ``VSS`` pair repeats every
+5.4 um (``flow/nikau_itp/pdn.tcl``).
+
+The static drop limit of 3% a rail is split into 1% inside a partition,
+from its M6 pins, and 2% in the top, from the bumps to the partitions' pins
+and the hub's rails. The chip's own drop comes on top of these.
+
+==========  =================  ====================================
+level       worst drop         run
+==========  =================  ====================================
+partition   0.43% (3.02 mV)    itp_table-signoff-3
+top         1.96% (13.7 mV)    nikau_itp-signoff-3, every partition
+                               counted at its own 19.6 mW
+==========  =================  ====================================
+
+The top's figure rests on an assumed bump map, because the chip's is not
+known. Each rail is fed from staggered 16 um pads 50 um apart, ``VDD`` at
+(25 + 50i, 25 + 50j) um and ``VSS`` at (50 + 50i, 50 + 50j) um outside the
+notch, each pad as five points 3.6 um apart on the nearest M9 strap of its
+net. The ``[power]`` table of ``signoff/nikau_itp.toml`` holds the 200
+``VDD`` and 150 ``VSS`` points. The chip's bump map must replace it, and the
+top's drop must then be analysed again.
+
+Power at the bench workload (``+test=workload``, 5,337 ns at 800 MHz, TT,
+run nikau_itp-signoff-3) is 179.9 mW:
+
+==========================  ========
+part                        mW
+==========================  ========
+eight partitions            156.8
+top's own logic             23.1
+of which clock              2.1
+==========================  ========
+
+The activity comes from a simulation without cell delays, so glitch power
+is left out. The macros' power rests on their Liberty view, so the figure
+is an estimate. The drop analysis counts each macro at 1.5 mW.
 
 Hand-off views
 --------------

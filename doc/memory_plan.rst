@@ -25,27 +25,27 @@ Read latency is unchanged. The address and enable are set up before edge 3
 and the word is registered at edge 4, so the 4-to-1 bank mux sits in the
 read stage and lookups still take six cycles. The figures below come from a
 timing query on the partition's ECO database with three set registers
-(``build/itp_table/eco/final.odb``, DEF sha256 4616f659), read with its
+(``build/itp_table/eco/final.odb``, DEF sha256 3251be13), read with its
 SPEF at SS in the func mode with propagated clocks. The SDC derates the
 macro's arcs by 10% because its view is typical only, so they are
 estimates.
 
 =================================================  =======
-worst path, macro clock pin to ``rs_offset0[0]``   ps
+worst path, macro clock pin to ``rs_offset0[11]``  ps
 =================================================  =======
 clock to read data (218 ps, derated)               239.8
-bank mux (``AO32x1``, ``AO221x1``)                 152.3
-two tag compares and hit                           349.1
-way select, result gating and wire                 179.2
-register setup                                     61.2
-slack                                              +195.3
+bank mux (``AO32x1``, ``AO221x1``)                 147.9
+two tag compares and hit                           347.9
+way select, result gating and wire                 188.9
+register setup                                     38.0
+slack                                              +217.1
 =================================================  =======
 
-The slack also counts 40 ps of uncertainty and a capture clock 41 ps
+The slack also counts 40 ps of uncertainty and a capture clock 39 ps
 earlier than the macro's.
 
 The tightest path into a macro is the edge 3 index fold into
-``g_bank[1]`` ``addr_in[4]``, at +13.0 ps against the macro's 50 ps setup.
+``g_bank[0]`` ``addr_in[0]``, at +75.0 ps against the macro's 50 ps setup.
 
 Bank rules
 ----------
@@ -81,8 +81,8 @@ west or east core edge and its M4 pins face one 8.64 um channel
 - A soft blockage keeps logic out of each channel, and rows stop 2 um short
   of every macro.
 - The macros' 50 ps hold is met by delay cells on register-driven inputs.
-  In the database above, 123 delay cells sit in the two channels, and 120
-  of the 292 address, data and control pins are driven by one.
+  In the database above, 114 of the 292 address, data and control pins
+  are driven straight from a delay cell.
 - The M5 straps cross the macros and join their M4 supply stripes.
 - The IR analysis counts each macro at 1.5 mW
   (``signoff/itp_table.limits.toml``), 6 mW a partition and 48 mW in all.
