@@ -14,6 +14,7 @@ The routed top (run nikau_itp-signoff-3): the west column holds T0, T1, the
 hub and T5 to T7, the east column T2 to T4 under the band, and the M7
 broadcast wiring runs north and south over the partitions. The routed
 partition is in `runs/itp_table-layout.png`.
+The top's placement by cell class (partitions, hub, band and channel cells, broadcast repeaters, hold cells) is in `runs/nikau_itp-placement.png`, drawn by `make placement-picture-nikau_itp` from the ECO DEF of run nikau_itp-signoff-3 (built at commit 916cf35).
 
 ## Targets and results
 
