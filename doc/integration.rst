@@ -128,13 +128,13 @@ port           period    notes
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The chip's tree must deliver each clock to the block's pin so that the
-block's port registers see the chip's edge at the delays below. Each figure
-is the mean arrival at the block's port registers, from the clock pin, in
-the func mode with extracted wires (856 port registers on ``core_clk``,
-118 on ``apb_clk``). The latest port register is given beside it. The
-figures come from the sign-off report of run nikau_itp-signoff-3, and they
-rest on the partition's timing views and the macro's typical view, so they
+The block's own trees add the delays below between its clock pins and its
+port registers, and the chip must count them when it balances its tree
+against the block. Each figure is the mean arrival at the port registers
+from the clock pin, in the func mode with extracted wires (856 port
+registers on ``core_clk``, 118 on ``apb_clk``), and the latest port
+register is given beside it. The figures come from the sign-off report of
+run nikau_itp-signoff-3. They rest on the partition's timing views, so they
 are estimates.
 
 =========  ==============  ==============  ==============  ==============
