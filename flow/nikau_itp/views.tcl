@@ -12,6 +12,9 @@ set ::clock_tree_built 1
 read_spef $env(RESULTS)/eco/final.spef
 source $env(FLOW_DIR)/common/timing.tcl
 
+# The static test pins stay out of setup, as in every stage of the top.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
 file mkdir $env(RESULTS)/views
 write_timing_model -library_name nikau_itp_$corner -cell_name nikau_itp $env(RESULTS)/views/nikau_itp_$corner.lib
 if {$corner eq "SS"} {
