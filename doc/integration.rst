@@ -322,7 +322,9 @@ database, ``build/LEVEL/eco/final.odb``, and the parasitics extracted from it.
 - Each Liberty view is written in a session with one corner loaded, from
   the SDC without driving cells, so that no arc carries a driver's delay.
   ``SDC_MODE`` is left unset there, so the views time the functional clock
-  period with ``scan_en`` free.
+  period with ``scan_en`` free. The top's views keep ``scan_en`` and
+  ``test_mode`` out of setup, as every stage of the top does, so those two
+  pins have hold arcs only and must be static in function.
 - The SDC files are written after the routed clock tree is read, so each
   port budget names the register at the mean clock arrival
   (``-reference_pin``). They keep the driving cells and loads of the
