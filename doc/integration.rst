@@ -78,7 +78,8 @@ writes from the top's hand-off DEF.
      - ``test_mode``, ``scan_en``, ``scan_in[16:0]`` in,
        ``scan_out[16:0]`` out
      - M5, M7
-     - both
+     - chains 0 to 15 ``core_clk``, chain 16 and ``test_mode``
+       ``apb_clk``, ``scan_en`` both
      - 250 ps in func, 2 ns in shift
 
 =====  ======  ===============  ====================================
@@ -93,8 +94,9 @@ south  M7      124              the strip between the columns
 - On the west edge the outputs come first from the south (``pred_meta0``
   at 85.26 um), then the fetch inputs, with ``fetch_hist`` in bit order
   from 107.41 to 197.96 um.
-- On the south edge retire comes first from the west, then APB, then the
-  clocks, resets and test pins (``core_clk`` at x = 201.04 um).
+- On the south edge retire comes first from the west, then APB with
+  ``apb_clk``, then ``apb_rst_n``, ``core_clk`` (x = 201.04 um),
+  ``core_rst_n`` and the test pins.
 - The north and east edges and the notch carry no signal pins. The
   supplies are described under Power.
 
