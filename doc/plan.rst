@@ -182,19 +182,23 @@ Partition update path
   partition's own length in the next cycle, and queued with its index, tag,
   region, offset and operation. The queue holds folded entries, not
   histories.
-- Each bank has two set registers, each holding a row, the 64-bit word, a
-  valid bit and a dirty bit. That is eight set registers in a partition.
+- Each bank has three set registers, each holding a row, the 64-bit word, a
+  valid bit and a dirty bit, and the bank keeps three bits of use order.
+  That is twelve set registers in a partition. A third register a bank lets
+  a three-block loop whose rows share a busy bank stay held (design review,
+  row 16).
 - The oldest waiting update of each bank is picked a cycle ahead from
   registered state. At edge 3 only the four-way grant among those candidates
   remains, oldest first. One update leaves the queue a cycle, and updates of
   one bank apply in arrival order.
 - An update whose row is held in a set register of its bank merges there,
-  with no read. Otherwise it reads its set in a free bank cycle once both
-  set registers of the bank are clean, into the one used least recently.
+  with no read. Otherwise it reads its set in a free bank cycle once every
+  set register of the bank is clean, into an empty one or else the one used
+  least recently.
   The operation is applied when the data returns, and the register becomes
   dirty.
 - A dirty register writes its word back in a free bank cycle, ahead of any
-  read of that bank. The register stays valid and clean, so later updates
+  read of that bank. Dirty registers of a bank take turns. The register stays valid and clean, so later updates
   to that row still merge.
 - Starvation escape. A bank that has had a waiting read or write-back for 32
   consecutive cycles without an access takes the bank in the next cycle,
@@ -208,13 +212,16 @@ Training rate
 
 The target is one retired jump every two cycles with both lookup ports
 valid every cycle (at least 500 updates per 1,000 cycles). The bounds per
-bank are stated in the interface specification (Training, Rate). Two set
-registers a bank keep two-block and four-block loops, whose rows lookups
-read every cycle, above the target, because once their rows are held their
-updates merge with no read.
+bank are stated in the interface specification (Training, Rate). Three set
+registers a bank keep loops with up to three hot rows in one bank, whose
+rows lookups read every cycle, above the target, because once their rows
+are held their updates merge with no read. A fourth hot row in such a bank
+always finds its register taken by the row used least recently, so that
+loop falls to about 15 updates per 1,000 cycles. This is a known weakness.
 The testbench prints ``FIGURE train_updates_per_kcycle`` from
 ``+test=workload`` and reports the rate for a hot set (``+test=hotset``) and
-for two-block and four-block loops (``+test=loop2``, ``+test=loop4``).
+for the loops (``+test=loop``: two-block, three-block and four-block loops,
+and the four-row bound).
 
 Initialization
 --------------
@@ -358,8 +365,8 @@ asynchronous flops, stay off the chains and are bypassed by ``test_mode``.
 The kit's scan flop has only an inverted output, so the scan data inverts
 at every flop.
 
-- Each partition has four ``core_clk`` chains of about 750 flops (est., from
-  about 3,000 flops a partition).
+- Each partition has four ``core_clk`` chains of about 900 flops (3,569
+  flops a partition in the synthesis of the three-register banks).
 - The top builds 16 ``core_clk`` chains. Top chains 2n and 2n+1 each start
   with a hub segment and then run through partition n, chain 2n through its
   chains 0 and 1 and chain 2n+1 through its chains 2 and 3. Each top chain
@@ -670,6 +677,29 @@ Clock tree
   a hold margin of 10 ps inside the partition.
 - ``apb_clk`` enters on the south edge and drives a small tree inside the
   hub only.
+
+Sign-off margins
+----------------
+
+The specification's clock uncertainty (40 ps for setup and 8 ps for hold
+at ``core_clk``) covers jitter and the tree's variation. A rebuild that
+moves a few cells shifts slack by a few picoseconds, so both levels aim for
+a margin on top of the uncertainty in sign-off's own timing:
+
+=========  ==========  =========  ==============================================
+level      setup (ps)  hold (ps)  where it is aimed for
+=========  ==========  =========  ==============================================
+partition  10          5          ECO's routed repair at 12 ps setup, and hold
+                                  repair at 10 ps inside and 3 ps at the ports
+top        10          5          hold repair at 10 ps, and the ECO trims a cell
+                                  only while its path keeps 15 ps of hold
+=========  ==========  =========  ==============================================
+
+The partition's hold margin inside it is 10 ps in the flow, because flat
+timing across both levels reads hold in a partition 4 to 6 ps worse than
+the partition alone. Its port paths keep 3 ps, since the top repairs them
+with its own wires. Each run record gives the margins reached, and a level
+that signs off short of them is listed as open in the README.
 
 Port budgets
 ------------

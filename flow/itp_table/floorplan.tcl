@@ -15,10 +15,13 @@ set site_width 0.054
 set row_height 0.270
 
 # OUTLINE
-# The width is fixed by the top's M7 demand over a partition, so the
-# utilization target sets only the height.
+# The width is fixed by the top's M7 demand over a partition. The height was
+# set at RTL freeze from a starting utilization of 52% and is kept, because
+# the top's outline stacks three partitions in each arm. The third set
+# register of each bank raised the start to 53%, and the stage stops above
+# 57%.
 set width 189.0
-set utilization 0.52
+set height 35.64
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -26,8 +29,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} { lappend macros $inst }
 }
-set height [expr {ceil($cell_area / $utilization / $width / (2 * $row_height)) * 2 * $row_height}]
-puts "floorplan: cell and macro area [format %.1f $cell_area] um2, core $width x $height um"
+set utilization [expr {$cell_area / ($width * $height)}]
+puts "floorplan: cell and macro area [format %.1f $cell_area] um2, core $width x $height um,\
+  [format %.1f [expr {100 * $utilization}]]% utilization"
+if {$utilization > 0.57} { error "floorplan: cells outgrow the frozen outline" }
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0 $width $height"
 source $platform_dir/openRoad/make_tracks.tcl
 source $env(FLOW_DIR)/common/timing.tcl
