@@ -34,8 +34,9 @@ run nikau_itp-signoff-3 reports a mean ``core_clk`` arrival of 451.2 ps, which
 counts the clock port's driving cell that the views leave out.
 
 The top's views also gave ``scan_en`` setup arcs of 1.30 to 1.35 ns and
-``test_mode`` ones of 1.73 to 1.80 ns, because the session read the SDC without the
-setup false path from those static pins that every stage of the top adds.
+``test_mode`` ones of 1.73 to 1.80 ns, because the session read the SDC
+without the setup false path from those static pins that every stage of
+the top adds.
 The top's views script now adds it, and the two pins keep their hold arcs.
 
 Checks
