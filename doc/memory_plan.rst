@@ -53,8 +53,8 @@ Bank rules
 The rules are defined in the Nikau-ITP interface specification (Bank rules,
 Partition update path). In short:
 
-- Lookup 1 in lookup 0's bank of a table gets no result from it, and its
-  skip bit is set.
+- When both lookups are valid and lookup 1 falls in lookup 0's bank of a
+  table, lookup 1 gets no result from it, and its skip bit is set.
 - An update queues (24 entries) and goes to its bank only when no lookup
   uses it. Updates of one bank apply in arrival order.
 - A bank that has waited 32 cycles for a read or write-back takes the next
@@ -87,7 +87,7 @@ west or east core edge and its M4 pins face one 8.64 um channel
 - The IR analysis counts each macro at 1.5 mW
   (``signoff/itp_table.limits.toml``), 6 mW a partition and 48 mW in all.
   The partition's worst drop was 0.43% of VDD at bank 0, against its 1%
-  share (itp_table-signoff-3).
+  share (itp_table-signoff-3, with two set registers a bank).
 
 Withdrawn macro
 ---------------
