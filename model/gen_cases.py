@@ -35,6 +35,7 @@ CMD_RANDOM_WAIT = 17
 CMD_BG_APB = 18
 CMD_APB_DRIVE = 19
 CMD_DELAY = 20
+CMD_WAIT_ALT = 21
 
 BG_IDLE = 0
 BG_RANDOM = 1
@@ -792,16 +793,13 @@ def conflict(case):
     case.check_block([(pc, history) for _, pc, history, _ in jumps], variants=1)
 
 
-# One starved update takes its bank twice, for the read and for the write-back, and lookups
-# find the bank again in between.
-FORCED_MOST = 2
+# One starved update at a row that no set register holds takes its bank twice, for the read and
+# for the write-back, and lookups find the bank again in between.
+FORCED_COUNT = 2
 
 # The read's data lands in a set register one cycle after the forced read, the write-back
 # waits from the cycle after that, and it takes the bank once it has waited 32 cycles.
 FORCED_SPACING = 34
-
-# Provider updates of the hot row keep its set register dirty through the whole hold.
-HOT_UPDATES = 130
 
 
 def forced_update(case, table, bank):
@@ -820,10 +818,11 @@ def forced_update(case, table, bank):
             pc, pc_index = candidate, index
         elif index != pc_index:
             partner = candidate
+    held = case.model.held[table][bank].rows
     while True:
         starved = case.random_pc()
         other, _, _ = fold(history, starved, length)
-        if bank_of(other) == bank and other != pc_index:
+        if bank_of(other) == bank and other != pc_index and other >> 2 not in held:
             break
     case.jump(starved, case.target(), meta=meta_for(None, (1 << table) - 1), mispredict=1, taken=0)
     loop_first, loop_count = case.loop_records([(3, pc, partner, history, 0, 0)],
@@ -832,7 +831,7 @@ def forced_update(case, table, bank):
     case.play_retires(first, blocking=False)
     case.cmd(CMD_QUIET, 100, 0)
     case.cmd(CMD_BG_LOOKUP, BG_IDLE)
-    case.cmd(CMD_EXPECT_ALT, 1, FORCED_MOST, FORCED_SPACING)
+    case.cmd(CMD_EXPECT_ALT, FORCED_COUNT, FORCED_COUNT, FORCED_SPACING)
     case.settle(40)
     case.check_block([(starved, history)], variants=0, pairs=False)
 
@@ -848,69 +847,153 @@ def same_row_pc(case, table, pc, history):
             return other
 
 
+def refill_pattern(sequence, registers, rule):
+    """Forced accesses of each update after the quiet ones, for a bank that starts empty and
+    refills by rule: 2 for a read and 1 for a merge."""
+    rows = []
+    order = []  # registers by last use, or by fill under "fifo"
+    pattern = []
+    for row in sequence:
+        if row in rows:
+            pattern.append(1)
+            if rule != "fifo":
+                order.remove(rows.index(row))
+                order.append(rows.index(row))
+            continue
+        pattern.append(2)
+        if len(rows) < registers:
+            rows.append(row)
+            order.append(len(rows) - 1)
+            continue
+        victim = order[-1] if rule == "mru" else order[0]
+        rows[victim] = row
+        order.remove(victim)
+        order.append(victim)
+    return pattern[len(REFILL_QUIET):]
+
+
+# Rows A, B and C are read in quiet and A is merged into, so B is the least recently used.
+# Each later update is made while lookups hold the bank, and costs one forced access when it
+# merges and two when it reads. The pattern tells three registers refilled least recently
+# used first from two registers, from refill in fill order and from refill of the most
+# recently used.
+REFILL_QUIET = ("A", "B", "C", "A")
+REFILL_HELD = ("D", "B", "A", "C", "D")
+REFILL_WINDOW = 105
+
+# Provider updates of the hot row, alternating between two targets so that every merge
+# changes the word, keep its register dirty through three forced write-backs.
+HOT_UPDATES = 130
+
+# Lookups of the two new entries, after each forced write-back and before the next.
+VISIBLE_CYCLES = 12
+
+
 def set_registers(case, table):
-    """Fills, merges and write-backs of two held rows, seen through forced accesses and lookups."""
+    """Refills and write-back order of one table's set registers, seen through forced accesses
+    and lookups while lookups hold each bank in turn."""
     rng = case.rng
     allocate = meta_for(None, (1 << table) - 1)
     first = len(case.retires)
     case.groups(1)
     case.play_retires(first)
     history = case.model.retired_history
+    length = case.model.hist_len[table]
     upper = case.new_upper()
     used = set()
+    names = sorted(set(REFILL_QUIET + REFILL_HELD))
     rows = {}
-    for name in ("D", "A", "B", "C", "probe", "partner"):
-        rows[name] = [bank_pcs(case, table, bank, history, 1, used)[0] for bank in range(4)]
+    for name in names + ["probe", "partner"]:
+        rows[name] = [fresh_pc(case, table, bank, history, used) for bank in range(4)]
     targets = {}
 
-    # One row a wave in every bank, quiet in between. D makes sure that both set registers are
-    # in use, A and B are read, A is merged into, and C is read into the register that B left.
-    for wave in ("D", "A", "B", "A", "C"):
+    def train(name, bank, kind):
+        pc = rows[name][bank]
+        if (name, bank) in targets:
+            case.jump(pc, targets[(name, bank)], meta=meta_for(table), mispredict=0, taken=0)
+        else:
+            targets[(name, bank)] = (upper << 15) | rng.getrandbits(15)
+            case.jump(pc, targets[(name, bank)], meta=allocate, mispredict=1, taken=0)
+        table_, bank_, row, access, register = case.model.accesses[-1]
+        assert (table_, bank_) == (table, bank) and access == kind
+        return access, register
+
+    # quiet reads and a merge, one row a wave in every bank
+    for position, name in enumerate(REFILL_QUIET):
         first = len(case.retires)
         for bank in range(4):
-            pc = rows[wave][bank]
-            if (wave, bank) in targets:
-                case.jump(pc, targets[(wave, bank)], meta=meta_for(table), mispredict=0, taken=0)
-            else:
-                targets[(wave, bank)] = (upper << 15) | rng.getrandbits(15)
-                case.jump(pc, targets[(wave, bank)], meta=allocate, mispredict=1, taken=0)
+            train(name, bank, "merge" if name in REFILL_QUIET[:position] else "read")
         case.play_retires(first)
         case.settle(40)
 
-    # A is still held, so its update merges and only its write-back takes the bank.
-    for bank in range(4):
-        first = len(case.retires)
-        case.jump(rows["A"][bank], targets[("A", bank)], meta=meta_for(table), mispredict=0, taken=0)
-        loop_first, loop_count = case.loop_records([(3, rows["probe"][bank], rows["partner"][bank], history, 0, 0)],
-                                                   mode=MODE_EXACT_OR_ALT, forced=((table, bank),))
-        case.cmd(CMD_BG_LOOKUP, BG_LOOP, loop_first, loop_count)
-        case.play_retires(first, blocking=False)
-        case.cmd(CMD_QUIET, 110, 0)
-        case.cmd(CMD_BG_LOOKUP, BG_IDLE)
-        case.cmd(CMD_EXPECT_ALT, 1, 1)
-        case.settle(40)
+    expected = refill_pattern(REFILL_QUIET + REFILL_HELD, 3, "lru")
+    for registers, rule in ((2, "lru"), (3, "fifo"), (3, "mru"), (4, "lru")):
+        assert refill_pattern(REFILL_QUIET + REFILL_HELD, registers, rule) != expected
 
-    # An allocation into one held row, then a stream of provider updates of the other, while
-    # lookups hold the bank. The two dirty registers write back in turn, so the new entry is
-    # in the macro after two forced accesses, although the hot row is dirty again each time.
     for bank in range(4):
-        for stale, hot in (("A", "C"), ("C", "A")):
-            newcomer = same_row_pc(case, table, rows[stale][bank], history)
+        probe_first, probe_count = case.loop_records([(3, rows["probe"][bank], rows["partner"][bank], history, 0, 0)],
+                                                     mode=MODE_EXACT_OR_ALT, forced=((table, bank),))
+        case.cmd(CMD_BG_LOOKUP, BG_LOOP, probe_first, probe_count)
+        case.cmd(CMD_DELAY, 8)
+        case.cmd(CMD_EXPECT_ALT, 0, 0)
+
+        # refill order
+        last = None
+        for name, count in zip(REFILL_HELD, expected):
             first = len(case.retires)
-            case.jump(newcomer, (upper << 15) | rng.getrandbits(15), meta=allocate, mispredict=1, taken=0)
-            for _ in range(HOT_UPDATES):
-                case.jump(rows[hot][bank], targets[(hot, bank)], meta=meta_for(table), mispredict=0, taken=0)
-            free_first, free_count = case.loop_records([(3, newcomer, rows["partner"][bank], history, 0, 0)])
-            exact_first, exact_count = case.loop_records([(3, newcomer, rows["partner"][bank], history, 0, 0)],
-                                                         mode=MODE_EXACT_OR_ALT, forced=((table, bank),))
-            case.cmd(CMD_BG_LOOKUP, BG_LOOP, free_first, free_count)
+            access, last = train(name, bank, "read" if count == 2 else "merge")
             case.play_retires(first, blocking=False)
-            case.cmd(CMD_DELAY, 100)
-            case.cmd(CMD_BG_LOOKUP, BG_LOOP, exact_first, exact_count)
-            case.cmd(CMD_DELAY, 12)
-            case.cmd(CMD_BG_LOOKUP, BG_IDLE)
-            case.cmd(CMD_EXPECT_ALT, 0, 0)
-            case.settle(40)
+            case.cmd(CMD_DELAY, REFILL_WINDOW)
+            case.cmd(CMD_EXPECT_ALT, count, count, FORCED_SPACING if count == 2 else 0)
+
+        # Write-back order. The register after the one that wrote last takes a stream of
+        # updates, and the other two each take a new entry, so the first forced write-back
+        # writes the hot row, the second the entry in the next register and the third the
+        # entry in the register that wrote last.
+        held = case.model.held[table][bank].rows
+        hot, second, third = [(last + step) % 3 for step in (1, 2, 3)]
+        owner = {}
+        for name in names:
+            index, _, _ = fold(history, rows[name][bank], length)
+            owner[index >> 2] = name
+        hot_pc = rows[owner[held[hot]]][bank]
+        newcomers = [same_row_pc(case, table, rows[owner[held[register]]][bank], history)
+                     for register in (second, third)]
+        hot_targets = [(upper << 15) | rng.getrandbits(15) for _ in range(2)]
+
+        def visible_records():
+            return case.loop_records([(3, pc, rows["partner"][bank], history, 0, 0) for pc in newcomers],
+                                     mode=MODE_EXACT_OR_ALT, forced=((table, bank),))
+
+        stages = [visible_records()]
+        first = len(case.retires)
+        for pc in newcomers:
+            case.jump(pc, (upper << 15) | rng.getrandbits(15), meta=allocate, mispredict=1, taken=0)
+            assert case.model.accesses[-1][3] == "merge"
+            assert case.prediction(pc, history).valid
+            stages.append(visible_records())
+        for number in range(HOT_UPDATES):
+            case.jump(hot_pc, hot_targets[number % 2], meta=meta_for(table), mispredict=0, taken=0)
+        case.play_retires(first, blocking=False)
+        for number, (stage_first, stage_count) in enumerate(stages[:3]):
+            case.cmd(CMD_WAIT_ALT, number + 1, 80)
+            case.cmd(CMD_BG_LOOKUP, BG_LOOP, stage_first, stage_count)
+            case.cmd(CMD_DELAY, VISIBLE_CYCLES)
+            case.cmd(CMD_BG_LOOKUP, BG_LOOP, probe_first, probe_count)
+        case.cmd(CMD_RETIRE_WAIT)
+        case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+        case.cmd(CMD_EXPECT_ALT, 3, 0)
+        case.settle(40)
+        case.check_block([(pc, history) for pc in newcomers], variants=0, pairs=False)
+
+
+def fresh_pc(case, table, bank, history, used):
+    """A block PC in bank of table at a row that no set register holds and no other row uses."""
+    held = case.model.held[table][bank].rows
+    while True:
+        pc = bank_pcs(case, table, bank, history, 1, used)[0]
+        if fold(history, pc, case.model.hist_len[table])[0] >> 2 not in held:
+            return pc
 
 
 def bank_pcs(case, table, bank, history, count, used):
@@ -1170,6 +1253,98 @@ def queue(case):
             check_pairs(case, [(held_rows[older], history), (held_rows[younger], history)])
         check_pairs(case, fresh + [(pc, history) for pc in held_rows])
     case.check_probe(held_rows[0], history)
+
+    # a younger head stored ahead of an older one, in every bank of every table
+    for table in range(TABLES):
+        for older in range(4):
+            for filler, younger in ((21, 6), (19, 14)):
+                order_race(case, table, older, (older + 1 + filler % 3) % 4, filler, younger, used)
+
+
+# Timing of the race below, in cycles from the first retire. Three dirty registers hold the
+# older bank's read for three forced write-backs, about 33 cycles apart, and the free cycle
+# falls after the third and well before the read could be forced.
+RACE_SECOND_STAGE = 70
+RACE_SECOND_RETIRES = 93
+RACE_FREE_CYCLE = 120
+RACE_WINDOW = 80
+
+
+def order_race(case, table, older, younger_bank, filler, younger_entries, used):
+    """Heads of two banks meet in one free cycle, the younger one stored ahead of the older.
+
+    A chain of filler updates in a third bank holds the queue's first entries while a read of
+    the older bank arrives behind them, and leaves. Updates of the older bank's row then take
+    the freed entries, and a read of the younger bank arrives after them. Lookups hold both
+    banks until one cycle in which both are free. The older read must go in that cycle, so the
+    older bank sees exactly one forced access afterwards, its write-back. If the younger read
+    went first, the older read would be forced as well, and if both went, one would be lost.
+    For a queue that fills its lowest free entry, the two heads sit at entries filler and
+    younger_entries.
+    """
+    rng = case.rng
+    meta = meta_for(None, (1 << table) - 1)
+    uppers = case.regions
+    third = next(bank for bank in range(4) if bank not in (older, younger_bank))
+    history = case.model.retired_history
+
+    # quiet: three rows of the older bank held and clean
+    held = [fresh_pc(case, table, older, history, used) for _ in range(3)]
+    first = len(case.retires)
+    for pc in held:
+        case.jump(pc, case.target(rng.choice(uppers)), meta=meta, mispredict=1, taken=0)
+    case.play_retires(first)
+    case.settle(30)
+
+    rows = {bank: [fresh_pc(case, table, bank, history, used) for _ in range(2)] for bank in range(4)}
+    probe = {bank: rows[bank][1] for bank in range(4)}
+    filler_pc = rows[third][0]
+    read_pc = rows[older][0]
+    late_pc = rows[younger_bank][0]
+
+    # first stream: dirty registers, then the filler chain and the older read
+    first = len(case.retires)
+    for pc in held:
+        guess = case.prediction(pc, history)
+        case.jump(pc, case.target(rng.choice(uppers)) if guess.valid else case.target(), meta=meta_for(table),
+                  mispredict=0, taken=0)
+    case.groups(4, taken=0)
+    for number in range(filler):
+        case.jump(filler_pc, case.target(rng.choice(uppers)), meta=meta if number == 0 else meta_for(table),
+                  mispredict=number == 0, taken=0)
+    read_target = case.target(rng.choice(uppers))
+    case.jump(read_pc, read_target, meta=meta, mispredict=1, taken=0)
+    stream_one = (first, len(case.retires) - first)
+
+    # second stream: the older bank's row, then the younger read
+    first = len(case.retires)
+    for _ in range(younger_entries):
+        case.jump(read_pc, read_target, meta=meta_for(table), mispredict=0, taken=0)
+    case.jump(late_pc, case.target(rng.choice(uppers)), meta=meta, mispredict=1, taken=0)
+    stream_two = (first, len(case.retires) - first)
+
+    hold_third = case.loop_records([(3, probe[older], probe[third], history, 0, 0)])
+    hold_both = case.loop_records([(3, probe[older], probe[younger_bank], history, 0, 0)])
+    free_first = len(case.lookups)
+    case.lookup_record(3, probe[third], rows[third][0], history, 0, 0, mode=MODE_FREE)
+    for _ in range(RACE_WINDOW):
+        case.lookup_record(3, probe[older], held[0], history, 0, 0, mode=MODE_EXACT_OR_ALT,
+                           forced=((table, older),))
+    free_count = len(case.lookups) - free_first
+
+    case.cmd(CMD_BG_LOOKUP, BG_LOOP, *hold_third)
+    case.cmd(CMD_RETIRE, stream_one[0], stream_one[1], 0)
+    case.cmd(CMD_DELAY, RACE_SECOND_STAGE)
+    case.cmd(CMD_BG_LOOKUP, BG_LOOP, *hold_both)
+    case.cmd(CMD_DELAY, RACE_SECOND_RETIRES - RACE_SECOND_STAGE - 1)
+    case.cmd(CMD_RETIRE, stream_two[0], stream_two[1], 0)
+    case.cmd(CMD_DELAY, RACE_FREE_CYCLE - RACE_SECOND_RETIRES - 2)
+    case.cmd(CMD_LOOKUP, free_first, free_count)
+    case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+    case.cmd(CMD_EXPECT_ALT, 1, 1)
+    case.settle(40)
+    check_pairs(case, [(read_pc, history), (late_pc, history), (filler_pc, history)] +
+                [(pc, history) for pc in held])
 
 
 def program_lengths(case, rng):

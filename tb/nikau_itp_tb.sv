@@ -6,7 +6,7 @@ module nikau_itp_tb;
   localparam int LK_WIDTH = 864;
   localparam int RT_WIDTH = 120;
   localparam int CMD_WIDTH = 136;
-  localparam int LK_DEPTH = 4096;
+  localparam int LK_DEPTH = 8192;
   localparam int RT_DEPTH = 16384;
   localparam int CMD_DEPTH = 4096;
   localparam int LATENCY = 6;
