@@ -34,9 +34,10 @@ both simulators at commit 3687289, layout results from the runs named.
        with no read. A read or write-back that has waited 32 cycles takes
        its bank for one cycle. The bound for distinct rows in one bank is
        stated in the interface specification (Training, Rate).
-     - ``+test=hotset``, ``+test=loop2`` and ``+test=workload``, each
-       printing its rate, and the RTL's wait-bound assertion in every run
-     - pass: hotset, loop2 and workload print 1,000 updates per 1,000 cycles
+     - ``+test=hotset``, ``+test=loop`` (two-block loop) and
+       ``+test=workload``, each printing its rate, and the RTL's wait-bound
+       assertion in every run
+     - pass: hotset, loop and workload print 1,000 updates per 1,000 cycles
    * - 2
      - The east column cannot be wired. About 1,400 nets must turn east,
        and over partitions the top has only vertical M7. Two 12 um channels
@@ -156,7 +157,8 @@ both simulators at commit 3687289, layout results from the runs named.
        cycles.
      - high
      - Two set registers a bank, and an update merges into either.
-     - ``+test=loop4``, at least 500 updates per 1,000 cycles
+     - ``+test=loop``, four-block case, at least 500 updates per 1,000
+       cycles
      - pass: 1,000 updates per 1,000 cycles
 
 The floorplan sizes were recomputed after the review with the global-route
@@ -247,8 +249,8 @@ fix and result columns were filled in as each fix was applied and run.
        banks, matched on bank and row, so that one bank can hold up to
        eight hot rows. The flop count stays the same, and the match grows
        from two compares to eight, made a cycle ahead.
-     - ``+test=loop3`` with the three rows in one bank of one table, at
-       least 500 updates per 1,000 cycles
+     - ``+test=loop``, three-block case with the three rows in one bank
+       of table 4, at least 500 updates per 1,000 cycles
      - open, not run
    * - 17
      - The lookup and update pin registers are clock-gated by ``lk_valid``
@@ -276,14 +278,16 @@ fix and result columns were filled in as each fix was applied and run.
        50 ps. That leaves about 795 ps for 500 um, 1.6 ps/um against the
        1.87 ps/um that the plan allows.
      - medium
-     - Open. Capture ``fetch_*`` on the east side of the hub beside the
-       band. The input stage has 770 ps plus the capture latency for the
-       190 um from the pins, and the longest edge 2 haul drops to about
-       385 um (to the west end of ``u_table7``). Count the clock OCV in the
-       port budgets.
+     - Closed without moving the capture registers. The constraints derate
+       every cell and wire by 5% early and late, which covers OCV on the
+       clock that the two ends do not share, and the routed top meets the
+       edge 2 paths with the capture registers next to the west pins. The
+       port budgets count from the mean arrival (row 15), so they carry no
+       OCV term of their own.
      - top timing at SS after routing, edge 2 paths to ``u_table2`` and
        ``u_table7``
-     - pass: as row 15
+     - pass: top sign-off setup at SS with 5% derates (nikau_itp-signoff-3
+       +66.6 ps, the worst path elsewhere); the capture move stays unbuilt
    * - 19
      - The tag's PC term uses only PC bits 46:18, so two blocks in one
        512 KiB window with equal index terms also have equal tag terms.
@@ -311,12 +315,14 @@ fix and result columns were filled in as each fix was applied and run.
        The height formula with 2,700 um2 of cells gives 156.2 rows, which
        rounds up to 158 rows (42.66 um), not 42.12 um.
      - low
-     - Open. Give the band 87 double rows (46.98 um) and round h up. With
-       the architecture plan's cell area the outline becomes about 390 by
-       398 um and the hub 189 by 125 um (est.).
+     - Fixed as proposed. The band is 46.98 um (87 double rows) in the
+       top's floorplan script. The outline frozen at RTL freeze is an L in a
+       394.2 by 338.04 um box, and the partition keeps its 35.64 um height
+       with the three-register banks.
      - top global route, use per layer in the band and over the west
        column
-     - pass: the routed top has no router violation
+     - pass: the routed top has no router violation and detailed routing
+       has no DRC (nikau_itp-signoff-3)
    * - 21
      - The queue is 24 entries deep, but the plan's names table and credit
        text and the interface specification (Training, Dispatch) still give
