@@ -30,7 +30,7 @@ SRAM's typical-only timing view carry the 10% derate and are estimates.
 | core clock, setup at SS with 5% OCV and 40 ps uncertainty | 800 MHz | partition +2.0 ps, top +66.6 ps, flat +36.0 ps | itp_table-signoff-3, nikau_itp-signoff-3, `check-flat-timing` |
 | hold at FF (and SS), 8 ps uncertainty | met | partition +3.4 ps, top +2.5 ps, flat +9.3 ps | same |
 | scan shift mode at 100 MHz | met | top setup +145.6 ps, hold +2.5 ps; 17 chains shift on the routed netlist | nikau_itp-signoff-3, `check-scan-nikau_itp` |
-| lookup latency | 6 cycles | 6 in every bench run | bench, 12 runs |
+| lookup latency | 6 cycles | 6 in every bench run | bench, 11 runs |
 | training rate with both ports busy | at least 500 updates per 1,000 cycles | 1,000 (workload, hotset, loop) | bench |
 | SLVT share | at most 32% of cells | 0% (RVT and LVT only) | `check-slvt` |
 | partition starting utilization | 52% | 51.3%, core 189.0 by 35.64 um | itp_table-route-1 |
