@@ -367,14 +367,20 @@ at every flop.
 
 - Each partition has four ``core_clk`` chains of about 900 flops (3,569
   flops a partition in the synthesis of the three-register banks).
-- The top builds 16 ``core_clk`` chains. Top chains 2n and 2n+1 each start
-  with a hub segment and then run through partition n, chain 2n through its
-  chains 0 and 1 and chain 2n+1 through its chains 2 and 3. Each top chain
-  holds about 1,900 flops (est.).
+- The top builds 16 ``core_clk`` chains. Top chains 2n and 2n+1 each run
+  through partition n first, chain 2n through its chains 0 and 1 and chain
+  2n+1 through its chains 2 and 3, and end with a hub segment. Each top
+  chain held 2,147 to 2,161 flops in run nikau_itp-holdcells-1.
 - The ``apb_clk`` flops of the hub form chain 16 (about 150 flops, est.).
-- A lockup latch sits at every link where a chain enters or leaves a
-  partition, because the partition tree and the hub's branch differ in
-  latency over a short wire.
+- A lockup latch (open while the clock is low) sits where each chain
+  leaves its partition. It takes the clock at the partition's pin, because
+  the partition's registers see an insertion delay that the top knows only
+  from the view. Chains enter the partitions straight from the scan inputs,
+  which need no latch.
+- The hub segments are stitched by location after the first global
+  placement, and ordered again once the tree is built, one clock leaf after
+  another, so that neighbours on a chain share a leaf and need no hold
+  padding.
 - A project script shifts a pattern through every chain on the final
   netlist.
 

@@ -17,7 +17,7 @@ nikau_itp_VIEWS = $(PARTITION_VIEWS)/itp_table_SS.lib $(PARTITION_VIEWS)/itp_tab
 define top_backend_rule
 $(BUILD)/nikau_itp/stamps/$(1).hash: FORCE $(2)
 	@$(STAMP) $$@ flow/nikau_itp/$(1).tcl flow/nikau_itp/session.tcl tools/clock_tree.tcl tools/routed_repair.tcl \
-	  $$(wildcard flow/common/*.tcl) $(2) $(nikau_itp_VIEWS) $(nikau_itp_SDC) -s '$$(PNR_CMD)' -s '$$(nikau_itp_BACKEND_ENV)'
+	  $$(wildcard flow/common/*.tcl flow/scan/*.tcl) $(2) $(nikau_itp_VIEWS) $(nikau_itp_SDC) -s '$$(PNR_CMD)' -s '$$(nikau_itp_BACKEND_ENV)'
 $(3): $(BUILD)/nikau_itp/stamps/$(1).hash
 	env $$(nikau_itp_BACKEND_ENV) $$(PNR_CMD) flow/nikau_itp/$(1).tcl > $(BUILD)/nikau_itp/logs/$(1).log 2>&1 || \
 	  (tail -40 $(BUILD)/nikau_itp/logs/$(1).log; exit 1)
@@ -80,3 +80,10 @@ backend-nikau_itp: $(BUILD)/nikau_itp/eco/final.gds
 
 signoff-nikau_itp: backend-nikau_itp backend-itp_table
 	signoff run signoff/nikau_itp.toml -j $(THREADS) --out $(BUILD)/signoff/nikau_itp
+
+# HOLD CELLS BY PATH
+.PHONY: hold-cells-nikau_itp
+hold-cells-nikau_itp: $(nikau_itp_HANDOFF)/final.odb
+	$(PYTHON) scripts/hold_cells.py $(nikau_itp_HANDOFF)/final.v $(addprefix --lef ,$(nikau_itp_BOX_LEFS)) \
+	  $$(sed -n 's/^CELL_LEFS = //p' $(TECH)/tech.mk | sed 's/\([^ ]*\)/--lef \1/g') --all-buffers \
+	  | tee $(BUILD)/nikau_itp/reports/hold_cells.txt

@@ -67,6 +67,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the hub's flops join the partition chains after global placement; the RTL ties scan_out[16] low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the chains leave the partitions, open while core_clk is low, so that the hub's first flop gets half a cycle of hold in shift"
+
 # UNREAD INPUTS
 # APB ignores apb_pprot and the byte offset, and no register is wider than
 # ten bits, so the upper write bytes and their strobes are never read.

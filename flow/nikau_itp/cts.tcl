@@ -56,6 +56,19 @@ foreach index {0 1 2 3 4 5 6 7} {
   $leaf setLocation $x $y
   $leaf setPlacementStatus PLACED
 }
+
+# SCAN CHAINS ON THE TREE
+source $env(FLOW_DIR)/scan/stitch.tcl
+source $env(FLOW_DIR)/scan/leaf_order.tcl
+foreach chain [scan_chains] {
+  scan_restitch $chain {*_sync.stage\[0\]*}
+}
+foreach chain [scan_chains] {
+  set start [lindex $chain 0]
+  if {[string match *dbITerm* $start] && [string match u_table* [[$start getInst] getName]]} {
+    insert_lockup $chain DLLx1_ASAP7_75t_R
+  }
+}
 global_connect
 detailed_placement
 

@@ -133,6 +133,9 @@ foreach endpoint [get_pins -of_objects [all_registers -edge_triggered] -filter "
   if {[llength $source]} {
     lassign [location $source] x0 y0
   } else {
+    # The buffer next to an input port stays, since sign-off wants one at
+    # every port that meets logic and a register's D counts as logic.
+    set chain [lrange $chain 0 end-1]
     set box [[[ord::get_db_block] findBTerm [get_full_name [get_ports -of_objects [get_nets -of_objects $pin]]]] getBBox]
     set x0 [expr {[$box xMin] / 1000.0}]
     set y0 [expr {[$box yMin] / 1000.0}]
@@ -188,6 +191,24 @@ for {set round 0} {$round < 3} {incr round} {
 set resized [lsort -unique $resized]
 lappend new_cells {*}$resized
 puts "eco: [llength $resized] clock leaves resized"
+
+# HOLD AFTER THE CLOCK CHANGES
+# A lifted leaf launches up to 100 ps earlier, and nothing above pads the
+# paths that leave it. With the chains ordered by leaf, a scan link from a
+# lifted leaf to a clock gate's registers missed hold at FF by 18 ps. Hold
+# is repaired once more here, and its cells are placed and routed with the
+# others.
+set existing {}
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+repair_hold $env(HOLD_MARGIN)
+set padded 0
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]]} continue
+  lappend new_cells [$inst getName]
+  foreach term [$inst getITerms] { if {[$term getNet] ne "NULL"} { lappend changed [[$term getNet] getName] } }
+  incr padded
+}
+puts "eco: $padded hold cells after the clock changes"
 
 # SLEW
 # A load of a planned net within 10% of the library's slew limit of 320 ps,
