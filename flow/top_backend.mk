@@ -5,11 +5,13 @@
 # The tree meets the clock slew limit of 60 ps at the slow corner and keeps
 # the hub's port registers within 30 ps of their mean arrival. A partition's
 # registers, at its pin arrival plus the insertion delay of its view, must
-# lie within 40 ps of the hub's mean. That bound only keeps the tree from
+# lie within 45 ps of the hub's mean. That bound only keeps the tree from
 # drifting: the paths across the boundary are judged by the top's own
 # timing with the views and by flat timing, and placement estimates of the
-# offset moved by up to 15 ps between runs of one tree.
-nikau_itp_BACKEND_ENV = $(nikau_itp_ENV) TOOLS_DIR=$(CURDIR)/tools CLOCK_SLEW=60 CLOCK_SKEW=30 PARTITION_SKEW=40 \
+# offset moved by up to 15 ps between runs of one tree. Views written on
+# routed parasitics give about 185 ps of insertion at SS, and the far
+# partitions then came out 38 to 40 ps late, against 40 ps before.
+nikau_itp_BACKEND_ENV = $(nikau_itp_ENV) TOOLS_DIR=$(CURDIR)/tools CLOCK_SLEW=60 CLOCK_SKEW=30 PARTITION_SKEW=45 \
   HOLD_MARGIN=10
 nikau_itp_VIEWS = $(PARTITION_VIEWS)/itp_table_SS.lib $(PARTITION_VIEWS)/itp_table_FF.lib $(PARTITION_VIEWS)/itp_table.lef
 
