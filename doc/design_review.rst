@@ -240,18 +240,24 @@ fix and result columns were filled in as each fix was applied and run.
        rows cycle through two set registers and never merge. Each update
        waits for a forced write-back and a forced read (about 66 cycles),
        the table's queue fills and dispatch stops for every table. Training
-       falls to about 30 updates per 1,000 cycles against 500. One loop in
+       falls to about 15 updates per 1,000 cycles against 500. One loop in
        16 has its three rows in one bank of a given table. The planned
        two-block and four-block loops pair the same blocks every time and
        never train more than two rows of one bank.
      - high
-     - Open. Share the eight set registers of a partition among its four
-       banks, matched on bank and row, so that one bank can hold up to
-       eight hot rows. The flop count stays the same, and the match grows
-       from two compares to eight, made a cycle ahead.
+     - Fixed with three set registers a bank, refilled with the one used
+       least recently, instead of the proposed eight registers shared by
+       the four banks. Each bank keeps its own registers and write-back
+       order, so no bank waits for another bank's write-back to free a
+       register, and the merge check grows from two compares to three. The
+       cost is about 300 more flops a partition. The bound moves to four hot rows
+       in one busy bank (row 22), where the shared proposal would have held
+       eight.
      - ``+test=loop``, three-block case with the three rows in one bank
        of table 4, at least 500 updates per 1,000 cycles
-     - open, not run
+     - pass: 1,000 updates per 1,000 cycles at commit d617875 in both
+       simulators. The same case on the two-register RTL (02484bd) fails
+       with 15.
    * - 17
      - The lookup and update pin registers are clock-gated by ``lk_valid``
        and by the update's operation, which reach the pins at the same edge
@@ -336,3 +342,68 @@ fix and result columns were filled in as each fix was applied and run.
      - ``+test=hotset``, ``retire_ready`` compared with the reference model
        while one bank is held
      - pass: hotset run
+   * - 22
+     - Four hot rows in one bank that lookups read every cycle, for example
+       a four-block loop paired (A,B), (C,D) with all four rows in one bank
+       of the provider table (one loop in 64 for a given table). Three set
+       registers hold three of the rows, and the row needed next is always
+       the one evicted least recently used. Each update waits for a forced
+       write-back and a forced read.
+     - medium
+     - Stated as the bound in the interface specification (Partition update
+       path, Rate): about one update in 66 cycles. Listed as a weakness in
+       the README.
+     - ``+test=loop``, four-row case, which must print a rate between 12
+       and 499 (the floor from two forced accesses of at most 39 cycles)
+     - pass: ``FIGURE train_bound_updates_per_kcycle 15`` at commit
+       f08d910
+   * - 23
+     - About 6,700 of the top's placed cells were hold cells, more than half
+       on scan links between hub flops. The hub's flops were stitched by
+       location before the tree existed, so 4,438 of the 6,175 hub links
+       joined flops on different leaves, with about 15 ps of skew, 60% of
+       it from OCV on 80 to 95 ps of unshared tree. The partition links
+       were not the cause (216 ps of hold slack through the views).
+     - medium
+     - Fixed. The clock tree stage orders each chain again by leaf, and a
+       ``DLLx1`` lockup latch sits where each chain leaves a partition. The
+       ECO repairs hold after it moves clock leaves.
+     - count by class with ``make hold-cells-nikau_itp`` and the shift-mode
+       hold check
+     - pass: 3,281 hold cells against 6,701 on the same placed database
+       with the old scripts (runs/nikau_itp-holdcells-1.rst)
+   * - 24
+     - Sign-off slack was +2.0 ps setup in the partition and +2.5 ps hold at
+       the top at FF, so a rebuild that moves a few cells could fail.
+     - medium
+     - The plan states a margin of 10 ps setup and 5 ps hold at both
+       levels (Sign-off margins). The partition's ECO repairs with a 12 ps
+       setup target, and the enable cones of its input clock gates take
+       SLVT cells. The margins reached are in the run records and the
+       README.
+     - whole sign-off of each level
+     - open: the partition reaches less than the setup margin (see
+       itp_table-signoff-4)
+   * - 25
+     - Partition survivor 29 of the mutant run: ``lookup_skip_q`` without
+       its reset.
+     - low
+     - Judged equivalent. Without the reset the register loads
+       ``!init_q && ...``, and ``init_q`` is set at the first edge of reset,
+       so the register is 0 from the second edge. Its only reader,
+       ``rs_skip``, has its own reset, and the minimum reset is 32 cycles,
+       so no port can differ.
+     - argument, no case
+     - equivalent
+   * - 26
+     - Survivors 14 (partition) and 23 (top) of the mutant run change the
+       queue's age order between two banks' heads when the younger head
+       sits in a lower slot. No case placed the older and younger heads in
+       that order.
+     - low
+     - A directed case in ``+test=queue`` fills the queue's low entries
+       from a third bank, so a younger read takes a lower entry than an
+       older one, and checks that the older bank sees exactly one forced
+       access.
+     - ``+test=queue``, run at the top and through ``dut.u_table0``
+     - pass on the RTL; copies with either mutation fail the run
