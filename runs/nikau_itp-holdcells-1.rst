@@ -124,22 +124,31 @@ of hold in shift, and take their input with 98 ps of hold and their output
 with 234 ps of setup in the functional period.
 
 Sign-off groups (``signoff run signoff/nikau_itp.toml --only
-timing,structure``, out folder outside the build), on the database before
-the port buffer fix:
+timing,structure -j 1``, out folder outside the build) on the final ECO
+database. An earlier run, before the port buffer fix, failed electrical on
+six retire inputs, passed crossings, and gave setup +27.3 ps and hold
++12.2 ps.
 
 ::
 
-   PASS  structure    7 of 7 items passed
+   PASS  structure    7 of 7 items passed, 21 s
         note: latches that are listed: 16
-   PASS  slack        42 of 42 items passed
-   FAIL  electrical   12 of 13 items passed
-        fail port_buffers: 6 ports meet logic with no buffer or pad between
-   FAIL  clocks       14 of 16 items passed
-        fail port_skew/func/SS/core_clk: 0.079434 ns (at most 0.0625),
-          u_fetch_capture.lookup_hist[340]$_DFF_P_/CLK at 0.508, mean 0.4286;
-          27 of 856 port registers over
-   figures: setup_slack_ns=0.027285 hold_slack_ns=0.01217
-     setup_slack_shift_SS_ns=0.228736 hold_slack_shift_FF_ns=0.01217
+   PASS  electrical   13 of 13 items passed, 594 s
+   PASS  slack        42 of 42 items passed, 596 s
+   FAIL  clocks       14 of 16 items passed, 1366 s
+        fail port_skew/func/SS/core_clk: 0.078028 ns (at most 0.0625),
+          u_fetch_capture.lookup_hist[340]$_DFF_P_/CLK at 0.5065, mean 0.4284;
+          33 of 856 port registers over
+        fail port_skew/func/TT/core_clk: 0.064146 ns (at most 0.0625), ...
+          4 of 856 port registers over
+   figures: setup_slack_ns=0.034233 hold_slack_ns=0.008931
+
+=================  ==========  ==========  ==========  ==========
+mode               setup SS    hold SS     setup FF    hold FF
+=================  ==========  ==========  ==========  ==========
+func               +34.2 ps    +31.4 ps    +270.7 ps   +8.9 ps
+shift              +228.7 ps   +31.4 ps    +384.0 ps   +8.9 ps
+=================  ==========  ==========  ==========  ==========
 
 The scan shift check (``make check-scan-nikau_itp``) passes on the final
 netlists: 17 chains, 34,744 flops, one latch on each ``core_clk`` chain,
@@ -154,6 +163,7 @@ Not checked
   follows the new partition views, not the fix: the rebuild with the old
   scripts puts as many port registers as far off the mean in the flow's
   own count (138 against 135).
+- Hold at FF is +8.9 ps, inside the flow's repair margin of 10 ps.
 - Equivalence, the netlist's match with the RTL, gate simulation and the
   layout and deck checks were not run on this database, nor was a whole
   sign-off.
