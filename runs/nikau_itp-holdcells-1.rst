@@ -29,13 +29,14 @@ Skew is the capture's late arrival less the launch's early arrival, after
 the common path's pessimism is taken back. OCV is the part of it that the
 5% derates put on the tree below the common buffer (capture and launch
 side). A link across leaves kept about 15 ps of skew, about 60% of it from
-OCV on some 80 to 95 ps of unshared tree, which with the 8 ps uncertainty
-and the 10 ps repair margin ate the scan flop's few picoseconds of
-clock-to-QN margin. Links that share a leaf hardly ever needed a cell.
+OCV on some 80 to 95 ps of unshared tree. With the 8 ps hold uncertainty
+and the flow's 10 ps repair margin on top, that outweighed the short
+link's own delay on 2,599 of them. Links that share a leaf hardly ever
+needed a cell.
 
 The partition links were not the problem. The hold path from a partition's
 ``scan_out`` to the hub runs through its view, so the partition's insertion
-(about 82 ps at FF) and the top's branch to the pin are derated apart, and
+(about 80 ps at FF) and the top's branch to the pin are derated apart, and
 the path kept 216 ps of slack because of its long wire::
 
       0.4  166.1 ^ u_table7/core_clk (itp_table)
@@ -44,8 +45,8 @@ the path kept 216 ps of slack because of its long wire::
     -11.0  280.2   clock reconvergence pessimism
            216.1   slack (MET)
 
-A typical padded hub link (FF, after repair), where the two leaves split
-below ``clkbuf_2_2__f``::
+A hub link across two leaves that split below ``clkbuf_2_2__f`` (FF),
+where the pessimism is taken back only down to the split::
 
      16.4  247.3 ^ clkbuf_leaf_117_core_clk/Y (BUFx4f_ASAP7_75t_R)
      40.9  289.5 v u_select.offset[178]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
