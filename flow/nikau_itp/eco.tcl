@@ -64,6 +64,26 @@ proc upper_buffer {cell} {
   if {![string match BUF* [get_property $upper ref_name]]} { return "" }
   return [get_full_name $upper]
 }
+# A register behind a clock gate is lifted by its gate, whose clock pin
+# takes the input of the leaf that drives it, one buffer delay earlier.
+proc lift_gate {gate} {
+  global block dbu changed lifted
+  set gate_leaf [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $gate/CLK]] -filter "direction == output"]
+  if {![llength $gate_leaf]} return
+  set leaf [get_full_name [get_cells -of_objects $gate_leaf]]
+  if {![string match BUF* [get_property [get_cells $leaf] ref_name]]} return
+  set gain [expr {[get_property [get_pins $leaf/Y] arrival_max_rise] - [get_property [get_pins $leaf/A] arrival_max_rise]}]
+  lassign [[$block findInst $gate] getLocation] x0 y0
+  lassign [[$block findInst $leaf] getLocation] x1 y1
+  if {$gain < 30 || abs($x1 - $x0) + abs($y1 - $y0) > 100 * $dbu} return
+  set clock_input [[$block findInst $gate] findITerm CLK]
+  set upper_net [[[$block findInst $leaf] findITerm A] getNet]
+  lappend changed [[$clock_input getNet] getName] [$upper_net getName]
+  $clock_input disconnect
+  $clock_input connect $upper_net
+  lappend lifted $gate
+  puts "eco: clock gate $gate fed from the input of $leaf, [format %.0f $gain] ps earlier"
+}
 set lifted {}
 foreach cell [lsort -unique $port_cells] {
   set clock_pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_register_clock == true"]
@@ -71,7 +91,12 @@ foreach cell [lsort -unique $port_cells] {
   set leaf_driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
   if {![llength $leaf_driver]} continue
   set leaf [get_full_name [get_cells -of_objects $leaf_driver]]
-  if {$leaf in $lifted || ![string match BUF* [get_property [get_cells $leaf] ref_name]]} continue
+  if {$leaf in $lifted} continue
+  if {[string match ICG* [get_property [get_cells $leaf] ref_name]]} {
+    lift_gate $leaf
+    continue
+  }
+  if {![string match BUF* [get_property [get_cells $leaf] ref_name]]} continue
   set parent [upper_buffer $leaf]
   if {$parent eq ""} continue
   set grandparent [upper_buffer $parent]
