@@ -3,18 +3,18 @@ itp_table,bench_lookup_latency_cycles,6
 itp_table,bench_steady_end_ns,4051
 itp_table,bench_steady_start_ns,676
 itp_table,bench_train_updates_per_kcycle,1000
-itp_table,cell_area_um2,2665.41
+itp_table,cell_area_um2,2785.98
 itp_table,core_area_um2,6735.96
 itp_table,die_area_um2,6735.96
 itp_table,excepted_endpoints,0
 itp_table,exceptions,1
-itp_table,hold_slack_ns,0.003403
+itp_table,hold_slack_ns,0.004518
 itp_table,period_ns,1.25
-itp_table,power_mw,19.5994
-itp_table,setup_slack_ns,0.001996
-itp_table,synth_cells,12228
-itp_table,timed_endpoints,14038
-itp_table,wire_length_um,204739
+itp_table,power_mw,19.6317
+itp_table,setup_slack_ns,0.006286
+itp_table,synth_cells,13021
+itp_table,timed_endpoints,15348
+itp_table,wire_length_um,219031
 nikau_itp,bench_lookup_latency_cycles,6
 nikau_itp,bench_steady_end_ns,4051
 nikau_itp,bench_steady_start_ns,676
