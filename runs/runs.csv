@@ -45,3 +45,4 @@ nikau_itp-signoff-2,nikau_itp,signoff,47.8,0.0,7.5,,0,6307,whole sign-off FAIL o
 nikau_itp-signoff-3,nikau_itp,signoff,66.6,0.0,2.5,,0,6289,whole sign-off PASS; 179.9 mW; drop 1.96%; 42310 placed cells
 nikau_itp-holdcells-1,nikau_itp,eco,-21.9,-21.9,-21.3,,0,6239,old scripts from the placed database on the rebuilt partition's views; 6701 hold cells
 nikau_itp-holdcells-1,nikau_itp,eco,21.4,0.0,9.7,,0,6071,chains ordered by clock leaf with lockup latches; 3281 hold cells; 38854 placed cells
+itp_table-signoff-4,itp_table,signoff,6.3,0.0,4.5,,0,2786,whole sign-off PASS with three set registers a bank; 19.6 mW; drop 0.43%; mutants 30 of 30
