@@ -45,8 +45,8 @@ foreach term [$block getBTerms] {
 # PORT REGISTERS BEHIND THE MEAN
 # Sign-off holds the registers on port paths to 62.5 ps of the mean clock
 # arrival at SS. Nine retire registers came 80 ps behind, on a leaf fed
-# through a BUFx2 and a BUFx4f over 85 um of wire. The leaf of a port
-# register over 50 ps behind takes its input from the buffer above those
+# through a BUFx2 and a BUFx4f over 85 um of wire. The leaf of a late port
+# register takes its input from the buffer above those
 # two, when that buffer is nearer the mean by at least 40 ps and lies
 # within 100 um.
 set mean [mean_clock_arrival core_clk SS]
@@ -84,10 +84,24 @@ proc lift_gate {gate} {
   lappend lifted $gate
   puts "eco: clock gate $gate fed from the input of $leaf, [format %.0f $gain] ps earlier"
 }
-set lifted {}
+# Leaves that move load the buffer above them, which delays their
+# neighbours: a port register on a leaf beside three lifted ones ended
+# 91 ps behind the mean after the ECO's routing. Every leaf of a port
+# register under the same buffer therefore moves with the first, and a
+# second pass looks again. A register over 40 ps behind counts as late.
+set port_leaves {}
 foreach cell [lsort -unique $port_cells] {
   set clock_pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_register_clock == true"]
-  if {[llength $clock_pin] != 1 || [get_property $clock_pin arrival_max_rise] <= $mean + 50} continue
+  if {[llength $clock_pin] != 1} continue
+  set leaf_driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  if {[llength $leaf_driver]} { lappend port_leaves [get_full_name [get_cells -of_objects $leaf_driver]] }
+}
+set port_leaves [lsort -unique $port_leaves]
+set lifted {}
+foreach pass {1 2} {
+foreach cell [lsort -unique $port_cells] {
+  set clock_pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_register_clock == true"]
+  if {[llength $clock_pin] != 1 || [get_property $clock_pin arrival_max_rise] <= $mean + 40} continue
   set leaf_driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
   if {![llength $leaf_driver]} continue
   set leaf [get_full_name [get_cells -of_objects $leaf_driver]]
@@ -105,13 +119,19 @@ foreach cell [lsort -unique $port_cells] {
   lassign [[$block findInst $leaf] getLocation] x0 y0
   lassign [[$block findInst $grandparent] getLocation] x1 y1
   if {$gain < 40 || abs($x1 - $x0) + abs($y1 - $y0) > 100 * $dbu} continue
-  set input [[$block findInst $leaf] findITerm A]
   set upper_net [[[$block findInst $grandparent] findITerm A] getNet]
-  lappend changed [[$input getNet] getName] [$upper_net getName]
-  $input disconnect
-  $input connect $upper_net
-  lappend lifted $leaf
-  puts "eco: leaf $leaf fed from the input of $grandparent, [format %.0f $gain] ps earlier"
+  set parent_net [get_nets -of_objects [get_pins $parent/Y]]
+  foreach load [get_pins -quiet -of_objects $parent_net -filter "direction == input"] {
+    set sibling [get_full_name [get_cells -of_objects $load]]
+    if {$sibling ne $leaf && ($sibling ni $port_leaves || $sibling in $lifted)} continue
+    set input [[$block findInst $sibling] findITerm A]
+    lappend changed [[$input getNet] getName] [$upper_net getName]
+    $input disconnect
+    $input connect $upper_net
+    lappend lifted $sibling
+    puts "eco: pass $pass, leaf $sibling fed from the input of $grandparent, [format %.0f $gain] ps earlier"
+  }
+}
 }
 
 # BUFFERS ON SHORT SETUP PATHS
