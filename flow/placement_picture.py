@@ -128,6 +128,7 @@ def main():
         if key:
             top.shapes(layers[key]).insert(box)
             counts[key] += 1
+    counts["partition"] = len(partitions)
     polygon = kdb.Polygon([kdb.Point(x, y) for x, y in die])
     top.shapes(outline).insert(kdb.Path(list(polygon.each_point_hull()) + [polygon.point_hull(0)], units // 2))
 

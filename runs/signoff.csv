@@ -18,17 +18,18 @@ itp_table,wire_length_um,219031
 nikau_itp,bench_lookup_latency_cycles,6
 nikau_itp,bench_steady_end_ns,4051
 nikau_itp,bench_steady_start_ns,676
+nikau_itp,bench_train_bound_updates_per_kcycle,15
 nikau_itp,bench_train_updates_per_kcycle,1000
-nikau_itp,cell_area_um2,6288.69
+nikau_itp,cell_area_um2,6056.44
 nikau_itp,core_area_um2,133255
 nikau_itp,die_area_um2,133255
 nikau_itp,excepted_endpoints,560
 nikau_itp,exceptions,10
-nikau_itp,hold_slack_ns,0.002491
+nikau_itp,hold_slack_ns,0.00743
 nikau_itp,max_delays_ns,11.25
 nikau_itp,period_ns,1.25
-nikau_itp,power_mw,179.919
-nikau_itp,setup_slack_ns,0.066646
-nikau_itp,synth_cells,17761
-nikau_itp,timed_endpoints,43295
-nikau_itp,wire_length_um,1.15262e+06
+nikau_itp,power_mw,180.68
+nikau_itp,setup_slack_ns,0.053868
+nikau_itp,synth_cells,17959
+nikau_itp,timed_endpoints,43445
+nikau_itp,wire_length_um,1.11974e+06
