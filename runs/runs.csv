@@ -46,3 +46,4 @@ nikau_itp-signoff-3,nikau_itp,signoff,66.6,0.0,2.5,,0,6289,whole sign-off PASS; 
 nikau_itp-holdcells-1,nikau_itp,eco,-21.9,-21.9,-21.3,,0,6239,old scripts from the placed database on the rebuilt partition's views; 6701 hold cells
 nikau_itp-holdcells-1,nikau_itp,eco,21.4,0.0,9.7,,0,6071,chains ordered by clock leaf with lockup latches; 3281 hold cells; 38854 placed cells
 itp_table-signoff-4,itp_table,signoff,6.3,0.0,4.5,,0,2786,whole sign-off PASS with three set registers a bank; 19.6 mW; drop 0.43%; mutants 30 of 30
+nikau_itp-signoff-4,nikau_itp,signoff,53.9,0.0,7.4,,0,6056,whole sign-off PASS on the three-register partitions; 180.7 mW; drop 1.97%; 5565 hold cells; 16 lockup latches
