@@ -371,7 +371,9 @@ fix and result columns were filled in as each fix was applied and run.
      - count by class with ``make hold-cells-nikau_itp`` and the shift-mode
        hold check
      - pass: 3,281 hold cells against 6,701 on the same placed database
-       with the old scripts (runs/nikau_itp-holdcells-1.rst)
+       with the old scripts (runs/nikau_itp-holdcells-1.rst). The signed-off
+       top of nikau_itp-signoff-4, built on the partition's views on routed
+       parasitics, has 5,565, of which 1,150 on scan links
    * - 24
      - Sign-off slack was +2.0 ps setup in the partition and +2.5 ps hold at
        the top at FF, so a rebuild that moves a few cells could fail.
@@ -382,8 +384,9 @@ fix and result columns were filled in as each fix was applied and run.
        SLVT cells. The margins reached are in the run records and the
        README.
      - whole sign-off of each level
-     - open: the partition reaches less than the setup margin (see
-       itp_table-signoff-4)
+     - open: the partition reaches +6.3 ps setup and +4.5 ps hold
+       (itp_table-signoff-4); the top meets both with +53.9 ps and +7.4 ps
+       (nikau_itp-signoff-4)
    * - 25
      - Partition survivor 29 of the mutant run: ``lookup_skip_q`` without
        its reset.
