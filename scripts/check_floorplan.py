@@ -36,6 +36,7 @@ TOP_PIN_SIDES = [
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+LOCKUP = re.compile(r"^DLL")                # lockup latches where a chain leaves a partition
 
 
 class Report:
@@ -350,6 +351,10 @@ def check_chains(report, level, settings, layout, macros):
                     found.append((instance, pin))
                 elif PASS_THROUGH.match(master):
                     out = net_of.get((instance, "Y"))
+                    if out:
+                        queue.append(out)
+                elif LOCKUP.match(master) and pin == "D":
+                    out = net_of.get((instance, "Q"))
                     if out:
                         queue.append(out)
         return found
