@@ -10,43 +10,50 @@ select and the APB4 registers. The block is implemented on ASAP7 at 800 MHz.
 
 ![routed nikau_itp top](runs/nikau_itp-layout.png)
 
-The routed top (run nikau_itp-signoff-3): the west column holds T0, T1, the
+The routed top (run nikau_itp-signoff-4): the west column holds T0, T1, the
 hub and T5 to T7, the east column T2 to T4 under the band, and the M7
 broadcast wiring runs north and south over the partitions. The routed
-partition is in `runs/itp_table-layout.png`.
-The top's placement by cell class (partitions, hub, band and channel cells, broadcast repeaters, hold cells) is in `runs/nikau_itp-placement.png`, drawn by `make placement-picture-nikau_itp` from the ECO DEF of run nikau_itp-signoff-3 (built at commit 916cf35).
+partition is in `runs/itp_table-layout.png`. The top's placement by cell
+class (partitions, hub, band and channel cells, broadcast repeaters, hold
+cells) is in `runs/nikau_itp-placement.png`, drawn by `make
+placement-picture-nikau_itp` from the ECO database of run
+nikau_itp-signoff-4 (built at commit e6223f5).
 
 ## Targets and results
 
-Both levels are signed off. Figures come from the runs named in the last
-column: the partition's whole sign-off itp_table-signoff-3 and the top's
-nikau_itp-signoff-3, both built with `THREADS=8` at commit 916cf35, where
-the partition's database is that of commit b804af5. Each run's record in
-`runs/` gives its commands and report lines. Figures that rest on the
-SRAM's typical-only timing view carry the 10% derate and are estimates.
+Both levels are signed off on the RTL with three set registers a bank.
+Figures come from the runs named in the last column: the partition's whole
+sign-off itp_table-signoff-4 and the top's nikau_itp-signoff-4, both built
+with `THREADS=8` at commit e6223f5 and byte for byte equal to the build of
+`make signoff` in a clean clone (runs/make-signoff-1.rst, commit 98ce6d2),
+which also gives the own checks' figures. Figures that rest on the SRAM's typical-only
+timing view carry the 10% derate and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 40 ps uncertainty | 800 MHz | partition +2.0 ps, top +66.6 ps, flat +36.0 ps | itp_table-signoff-3, nikau_itp-signoff-3, `check-flat-timing` |
-| hold at FF (and SS), 8 ps uncertainty | met | partition +3.4 ps, top +2.5 ps, flat +9.3 ps | same |
-| scan shift mode at 100 MHz | met | top setup +145.6 ps, hold +2.5 ps; 17 chains shift on the routed netlist | nikau_itp-signoff-3, `check-scan-nikau_itp` |
-| lookup latency | 6 cycles | 6 in every bench run | bench, 11 runs |
-| training rate with both ports busy | at least 500 updates per 1,000 cycles | 1,000 (workload, hotset, loop) | bench |
-| SLVT share | at most 32% of cells | 0% (RVT and LVT only) | `check-slvt` |
-| partition starting utilization | 52% | 51.3%, core 189.0 by 35.64 um | itp_table-route-1 |
+| core clock, setup at SS with 5% OCV and 40 ps uncertainty | 800 MHz | partition +6.3 ps, top +53.9 ps, flat +31.3 ps | itp_table-signoff-4, nikau_itp-signoff-4, `check-flat-timing` |
+| hold at FF (and SS), 8 ps uncertainty | met | partition +4.5 ps, top +7.4 ps, flat +9.0 ps | same |
+| sign-off margins of the plan, 10 ps setup and 5 ps hold | none stated | partition short on both (+6.3, +4.5 ps), top met (+53.9, +7.4 ps) | same |
+| scan shift mode at 100 MHz | met | 17 chains shift on the routed netlist, with a lockup latch where each chain leaves a partition | nikau_itp-signoff-4, `check-scan-nikau_itp` |
+| lookup latency | 6 cycles | 6 in every bench run that looks up | bench, 11 runs |
+| training rate with both ports busy | at least 500 updates per 1,000 cycles | 1,000 (workload, hotset, the loop run's three-block loop with its rows in one busy bank) | bench |
+| training with four hot rows in one busy bank | stated bound | 15 per 1,000 cycles, as the interface specification states | bench, loop run |
+| SLVT share | at most 32% of cells | partition 1.2% (9 logic cells and their fillers), top 0% | `check-slvt` |
+| partition starting utilization | 52% | 53.4% on the outline frozen at RTL freeze, core 189.0 by 35.64 um | itp_table floorplan log, `check-floorplan-itp_table` |
+| die area of the top | at most 133,256 um2 (outline goal) | 394.2 by 338.04 um box, 133,256 um2 | nikau_itp-signoff-4 |
 | top channels between partitions | at most 12 um | 10.8 um facing, 11.99 um strip | `check-floorplan-nikau_itp` |
 | routing layers | partition M1-M6, top M1-M7, M8 and M9 power | as specified, router violations 0 at both levels | signoff routing check |
-| static IR drop per rail | 3%, split 1% partition and 2% top | partition 0.43%, top 1.96% with every partition at 19.6 mW | itp_table-signoff-3, nikau_itp-signoff-3 |
-| power at the bench workload | none stated | 179.9 mW, of which the partitions 156.8 mW | nikau_itp-signoff-3 |
+| static IR drop per rail | 3%, split 1% partition and 2% top | partition 0.43%, top 1.97% with every partition at 19.6 mW | itp_table-signoff-4, nikau_itp-signoff-4 |
+| power at the bench workload | none stated | 180.7 mW at TT | nikau_itp-signoff-4 |
 | withdrawn `fakeram_256x64` | zero instances | 0 in every netlist, DEF and database | `check-withdrawn` |
-| cells | about 170,000 placed, 32 macros | 42,310 placed at the top and 16,761 in each partition's netlist (176,400 in all), 32 macros | nikau_itp-signoff-3, `check-slvt` |
-| cells per partition | about 19,000 (ceiling 38,000) | 12,228 synthesized | itp_table-signoff-3 |
-| top's own cells | about 18,000 (ceiling 36,000) | 17,761 synthesized | nikau_itp-signoff-3 |
+| cells | about 170,000 placed, 32 macros | 39,113 at the top and 16,901 in each partition's netlist (174,321 in all), 32 macros | nikau_itp-signoff-4, `check-slvt` |
+| cells per partition | about 19,000 (ceiling 38,000) | 13,021 synthesized | itp_table-signoff-4 |
+| top's own cells | about 18,000 (ceiling 36,000) | 17,959 synthesized | nikau_itp-signoff-4 |
 
 Lookups and training were measured in Verilator and in the simulator by
-`tests/run_bench.sh`. The partition is smaller than planned because its
-update queue holds folded entries; the plan records the measured size and
-the queue depth of 24 that came nearest to it.
+`tests/run_bench.sh` (22 runs, 11 in each). The partition is smaller than
+planned because its update queue holds folded entries; the plan records the
+measured size and the queue depth of 24 that came nearest to it.
 
 The top's drop assumes a bump map, since the chip's is not yet known: each
 rail is fed from staggered 16 um pads 50 um apart (the `[power]` table of
@@ -58,50 +65,47 @@ every 5.4 um to carry the partitions' current.
 Closed:
 
 - RTL of both levels, the reference model and the self-checking testbench
-  (12 runs), with mutants (partition 28 of 30 and 20 of 20 in control
-  logic, top 29 of 30 and 20 of 20, in runs of the mutant check after the
-  last bench changes) and coverage passing under the sign-off command.
+  (11 runs), with mutants (partition 30 of 30 and 20 of 20 in control
+  logic, top 30 of 30 and 19 of 20, control survivor 103 judged equivalent in runs/nikau_itp-signoff-4.rst) and coverage passing under the sign-off command.
+- Review row 16: a three-block loop whose rows share a bank that lookup 0
+  reads every cycle trained at 15 updates per 1,000 cycles with two set
+  registers a bank. With three a bank (commit d617875) it trains at 1,000.
 - Both levels routed on their designed floorplans, with ECO stages on the
-  routed databases, GDS, the partition's LEF and Liberty views, and whole
-  sign-off runs that pass (`SIGNOFF PASS itp_table`, `SIGNOFF PASS
+  routed databases, GDS, hand-off views (`make handoff`, checked by
+  `check-views`, committed under `views/` and compared by sign-off), and
+  whole sign-off runs that pass (`SIGNOFF PASS itp_table`, `SIGNOFF PASS
   nikau_itp`). `signoff/pending` is empty.
-- The project's own checks pass on the final netlists: scan shift through
-  all 4 and 17 chains, flat timing in both modes at SS and FF, the unknown
-  check, floorplan and channel checks, the withdrawn macro and the SLVT
-  share. The drop split holds (0.43% against 1%, 1.96% against 2%).
-- RTL freeze at commit 821b27a. Two later changes carry their reason from a
-  report in the commit message: the retire PC fold moved behind its input
-  register (7b4e3c2, flat timing) and the fetch PC fold behind the capture
-  registers (ffa0d32, the routed top's timing). The outline is unchanged:
-  an L of 394.2 by 338.04 um with the northeast quarter notched above
-  169.02 um and east of 197.04 um, derived in the plan's Floorplan section.
+- The top's scan chains are ordered by clock leaf after the tree, with a
+  `DLLx1` lockup latch where each chain leaves a partition. Hold cells fell
+  from 6,701 to 3,281 on one placed database (runs/nikau_itp-holdcells-1.rst).
+- `make signoff` from a clean clone: at commit 98ce6d2, after `make handoff
+  THREADS=8` in the same clone (6 min 28 s), `make signoff THREADS=8` ran
+  in 43 min 55 s. Both levels printed `SIGNOFF PASS` (28 and 30 checks,
+  the record included) and every own check passed except the top's
+  floorplan check, whose chain trace stopped at the new lockup latches.
+  Commit 6086e76 fixes the trace, and the check alone then passes on the
+  same build (47 of 47); `make signoff` has not been rerun since
+  (runs/make-signoff-1.rst).
+- RTL freeze at commit 821b27a. Three later changes carry their reason in
+  the commit message: the retire PC fold behind its input register
+  (7b4e3c2), the fetch PC fold behind the capture registers (ffa0d32) and
+  the third set register a bank (d617875, review row 16). The outline is
+  unchanged: an L of 394.2 by 338.04 um with the northeast quarter notched
+  above 169.02 um and east of 197.04 um.
 
 Open:
 
-- `make signoff` ran from a clean clone of commit b444a16 in 33 minutes,
-  after that clone had built both levels with `make backend-itp_table
-  backend-nikau_itp THREADS=8` at commit 916cf35 (its DEFs equal the ones
-  signed off, byte for byte). Both sign-off steps printed `SIGNOFF PASS`
-  (27 and 29 checks) and every own check passed, yet make counted the two
-  sign-off steps as misses, because they matched the verdict line exactly
-  and the command appends the level and its counts. Commit 497ab66 matches
-  the line's start instead; `make signoff` has not been run again since.
-- Hold margins are thin: +3.4 ps in the partition and +2.5 ps at the top
-  at FF, +9.3 ps in flat timing.
-- About 10,000 of the top's cells are hold delay cells, most of them on
-  scan shift paths, and 477 were trimmed again by the top's ECO.
-- Mutants that survive: partition 14 and top 23 (same-bank queue order when
-  a younger head sits in a lower slot), with no directed case yet; the
-  partition's 29 (`lookup_skip_q` not reset) is judged equivalent, since the
-  partition's reset always lasts two edges.
-- The scan chains have no lockup latch at the partition links, unlike the
-  plan; shift-mode hold passes.
-- Three hot rows in one bank of a table that lookups use every cycle still
-  limit training to about one update in 64 cycles (plan review, row 16);
-  the specification states the bound.
-- The bench's own weaknesses: `tests/run_bench.sh` counts the simulator's
-  twelve runs as one line, and the `tables` and `queue` runs measure no
-  lookup latency.
+- The plan's sign-off margins (10 ps setup, 5 ps hold) are not reached in
+  the partition: +6.3 ps setup on history inputs behind hold cells, and
+  +4.5 ps hold. The top meets both (+53.9 ps, +7.4 ps).
+- Four hot rows in one bank that lookups read every cycle train at about
+  15 updates per 1,000 cycles (review row 22). The interface specification
+  states this bound, and the bench tests it.
+- The partition's ECO puts 9 SLVT cells on the input clock gates' enables;
+  the rest of the design is RVT and LVT.
+- The top's drop rests on an assumed bump map.
+- Release 1.0 (`signoff run --release` at each level from a clean clone,
+  doc/release.rst and its tag) has not been run.
 
 ## Building and testing
 
