@@ -66,7 +66,9 @@ Closed:
 
 - RTL of both levels, the reference model and the self-checking testbench
   (11 runs), with mutants (partition 30 of 30 and 20 of 20 in control
-  logic, top 30 of 30 and 19 of 20, control survivor 103 judged equivalent in runs/nikau_itp-signoff-4.rst) and coverage passing under the sign-off command.
+  logic, top 30 of 30 and 19 of 20, with control survivor 103 judged
+  equivalent in runs/nikau_itp-signoff-4.rst) and coverage passing under
+  the sign-off command.
 - Review row 16: a three-block loop whose rows share a bank that lookup 0
   reads every cycle trained at 15 updates per 1,000 cycles with two set
   registers a bank. With three a bank (commit d617875) it trains at 1,000.
@@ -77,7 +79,8 @@ Closed:
   nikau_itp`). `signoff/pending` is empty.
 - The top's scan chains are ordered by clock leaf after the tree, with a
   `DLLx1` lockup latch where each chain leaves a partition. Hold cells fell
-  from 6,701 to 3,281 on one placed database (runs/nikau_itp-holdcells-1.rst).
+  from 6,701 to 3,281 on one placed database (runs/nikau_itp-holdcells-1.rst);
+  the signed-off top has 5,565.
 - `make signoff` from a clean clone: at commit 98ce6d2, after `make handoff
   THREADS=8` in the same clone (6 min 28 s), `make signoff THREADS=8` ran
   in 43 min 55 s. Both levels printed `SIGNOFF PASS` (28 and 30 checks,
@@ -104,6 +107,14 @@ Open:
 - The partition's ECO puts 9 SLVT cells on the input clock gates' enables;
   the rest of the design is RVT and LVT.
 - The top's drop rests on an assumed bump map.
+- `make signoff` has not been run whole again after the floorplan check's
+  fix (6086e76); that check alone passes on the clean clone's build.
+- The clock insertion delays and scan chain lengths in
+  doc/integration.rst come from nikau_itp-signoff-3, before the
+  three-register partition and the leaf-ordered chains.
+- The partition's starting utilization is 53.4% on the frozen outline,
+  against the specification's 52% (the floorplan check allows 1.5 points).
+- CI (`.ci/run`) has not been run on this state.
 - Release 1.0 (`signoff run --release` at each level from a clean clone,
   doc/release.rst and its tag) has not been run.
 
