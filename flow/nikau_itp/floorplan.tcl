@@ -47,11 +47,15 @@ set notch_x [expr {$east_x - $strip / 2}]
 puts "floorplan: die $width x $height um, notch above $half um east of $notch_x um, hub $partition_width x [format %.2f $hub] um"
 
 # The rows stop two rows short of the notch, whose edge rail the grid
-# can't reach.
+# can't reach. They also stop two rows short of the south and north edges,
+# because a rail centred on the die's edge puts half its width, and the
+# grid's vias onto it, outside the die.
 set core_half [expr {$half - 2 * $row_height}]
+set core_low [expr {2 * $row_height}]
+set core_high [expr {$height - 2 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area "0 0 $width 0 $width $half $notch_x $half $notch_x $height 0 $height" \
-  -core_area "0 0 $width 0 $width $core_half $notch_x $core_half $notch_x $height 0 $height"
+  -core_area "0 $core_low $width $core_low $width $core_half $notch_x $core_half $notch_x $core_high 0 $core_high"
 source $platform_dir/openRoad/make_tracks.tcl
 source $env(FLOW_DIR)/common/timing.tcl
 
@@ -180,11 +184,14 @@ if {$placed != $all_ports} { error "floorplan: pin plan holds $placed of $all_po
 # repeat every 10.8 um, reach the die's edge and would short the pins there.
 # The bands are the strap pairs of the grid stage, whose offsets are strap
 # centres, widened by the wide-metal spacing of 0.072 um and half a pin.
+# The grid counts its offsets from the core's corner, so the M6 bands start
+# at the core's lowest row.
 set strap_bands {M5 {5.556 6.036} M6 {0.28 1.13} M7 {0.84 2.30}}
+set strap_origin [dict create M5 0 M6 $core_low M7 0]
 set track_grid {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
 set used_tracks {}
 proc free_track {layer want} {
-  global strap_bands track_grid used_tracks
+  global strap_bands strap_origin track_grid used_tracks
   lassign [dict get $track_grid $layer] offset pitch
   set first [expr {round(($want - $offset) / $pitch)}]
   for {set step 0} {$step < 1000} {incr step} {
@@ -193,7 +200,7 @@ proc free_track {layer want} {
       if {[dict exists $used_tracks "$layer $index"]} continue
       if {[dict exists $strap_bands $layer]} {
         lassign [dict get $strap_bands $layer] low high
-        set phase [expr {fmod($position, 10.8)}]
+        set phase [expr {fmod($position - [dict get $strap_origin $layer], 10.8)}]
         if {$phase >= $low && $phase <= $high} continue
       }
       dict set used_tracks "$layer $index" 1
