@@ -9,7 +9,7 @@ CHECKS = $(BUILD)/checks
 SIGNOFF_LEVELS = itp_table nikau_itp
 SIGNOFF_BUILDS = backend-itp_table backend-nikau_itp handoff-files
 OWN_CHECKS = scan-itp_table scan-nikau_itp unknowns flat-timing ir-split floorplan-itp_table floorplan-nikau_itp \
-  withdrawn slvt views
+  outline-itp_table outline-nikau_itp withdrawn slvt views
 
 .PHONY: signoff
 signoff:
@@ -22,11 +22,13 @@ signoff:
 	echo "make signoff: every level and check passed"
 
 # SIGN-OFF OF EACH LEVEL
+# SIGNOFF_FLAGS=--release makes the same runs the release runs.
+SIGNOFF_FLAGS ?=
 define verdict_rule
 .PHONY: verdict-$(1)
 verdict-$(1):
 	@mkdir -p $(BUILD)/logs
-	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) > $(BUILD)/logs/signoff_$(1).log 2>&1; \
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(1) > $(BUILD)/logs/signoff_$(1).log 2>&1; \
 	  tail -n 1 $(BUILD)/logs/signoff_$(1).log; \
 	  tail -n 1 $(BUILD)/logs/signoff_$(1).log | grep -q '^SIGNOFF PASS '
 endef
@@ -68,6 +70,14 @@ check-floorplan-itp_table:
 check-floorplan-nikau_itp:
 	$(PYTHON) scripts/check_floorplan.py nikau_itp $(nikau_itp_HANDOFF)/final.def --synth $(BUILD)/nikau_itp/synth.v \
 	  --lef $(PARTITION_VIEWS)/itp_table.lef --legal
+
+# Nothing of a level's GDS may reach past its die.
+.PHONY: check-outline-itp_table check-outline-nikau_itp
+check-outline-itp_table:
+	$(PYTHON_EXE) scripts/check_outline.py itp_table $(HANDOFF)/itp_table/itp_table.gds $(itp_table_HANDOFF)/final.def
+
+check-outline-nikau_itp:
+	$(PYTHON_EXE) scripts/check_outline.py nikau_itp $(HANDOFF)/nikau_itp/nikau_itp.gds $(nikau_itp_HANDOFF)/final.def
 
 check-withdrawn:
 	$(PYTHON) scripts/check_withdrawn.py --reader "$(PNR_CMD)" $(BUILD)/itp_table $(BUILD)/nikau_itp

@@ -14,12 +14,13 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_files  # noqa: E402
+import open_items  # noqa: E402
 
 # TARGETS
 PARTITION = "itp_table"
 TOP = "nikau_itp"
 UTILIZATION_PCT = 52.0             # partition starting utilization
-UTILIZATION_TOLERANCE_PCT = 1.5    # rounding of the outline to whole row pairs
+ROW_PAIR_UM = 0.54                 # the outline's height step
 CHANNEL_MAX_UM = 12.0
 REGION_MIN_UM = 30.0               # a wider gap between partitions is the hub or the band, not a channel
 KEEPOUT_UM = {PARTITION: 2.0,      # no standard cell this close to an SRAM, whose pins need repair room
@@ -37,19 +38,6 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 LOCKUP = re.compile(r"^DLL")                # lockup latches where a chain leaves a partition
-
-
-class Report:
-    def __init__(self):
-        self.failed = 0
-        self.passed = 0
-
-    def item(self, good, name, text):
-        print(f"{'ok  ' if good else 'FAIL'} {name}: {text}")
-        if good:
-            self.passed += 1
-        else:
-            self.failed += 1
 
 
 def make_variable(name):
@@ -134,11 +122,14 @@ def check_utilization(report, layout, macros, synth):
     if missing:
         report.item(False, "utilization", f"no LEF size for {', '.join(sorted(missing)[:5])}")
         return
+    # The outline grows in whole row pairs, so the nearest one lands within one
+    # pair's share of the target.
     share = 100.0 * area / core_area
-    good = abs(share - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+    tolerance = UTILIZATION_PCT * ROW_PAIR_UM * units / (core[3] - core[1])
+    good = abs(share - UTILIZATION_PCT) <= tolerance
     report.item(good, "utilization",
                 f"synthesized cells and macros {area:.0f} um2 fill {share:.1f}% of the {core_area:.0f} um2 core "
-                f"(target {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g})")
+                f"(target {UTILIZATION_PCT:g} +- {tolerance:.2f}, one row pair)")
     placed = 0.0
     for component in layout.components:
         if component["master"] in macros and not PHYSICAL_ONLY.match(component["master"]):
@@ -434,14 +425,14 @@ def main():
     parser.add_argument("--legal", action="store_true", help="placement is legalized, so every cell is held too")
     args = parser.parse_args()
 
-    report = Report()
+    report = open_items.Report(args.level, "floorplan")
     try:
         settings = level_settings(args.level)
         macros = layout_files.lef_macros(tech_lefs(args.tech) + args.lef)
         layout = layout_files.Def(args.def_file, nets=True)
     except (OSError, ValueError) as error:
         report.item(False, "inputs", str(error))
-        print(f"{report.passed} passed, {report.failed} failed")
+        report.summary()
         return 1
     unknown = sorted({c["master"] for c in layout.components} - set(macros))
     report.item(not unknown, "views", f"masters without a LEF: {', '.join(unknown[:5]) or 'none'}")
@@ -461,8 +452,7 @@ def main():
     check_layers(report, args.level, settings, layout)
     check_chains(report, args.level, settings, layout, macros)
 
-    print(f"{report.passed} passed, {report.failed} failed")
-    return 1 if report.failed else 0
+    return report.summary()
 
 
 if __name__ == "__main__":
