@@ -369,8 +369,8 @@ at every flop.
   flops a partition in the synthesis of the three-register banks).
 - The top builds 16 ``core_clk`` chains. Top chains 2n and 2n+1 each run
   through partition n first, chain 2n through its chains 0 and 1 and chain
-  2n+1 through its chains 2 and 3, and end with a hub segment. Each top
-  chain held 2,147 to 2,161 flops in run nikau_itp-holdcells-1.
+  2n+1 through its chains 2 and 3, and end with a hub segment. The
+  integration notes (Scan) give each chain's length on the final build.
 - The ``apb_clk`` flops of the hub form chain 16 (about 150 flops, est.).
 - A lockup latch (open while the clock is low) sits where each chain
   leaves its partition. It takes the clock at the partition's pin, because
@@ -480,7 +480,7 @@ fills the outline::
 
 - A_cells is the standard-cell area of the first synthesis at a queue
   depth of 24, 2,010 um2 (12,427 cells), so the core's cell and macro area
-  is 3,454.7 um2 (run itp_table-route-1).
+  is 3,454.7 um2 (synthesis at commit f0e46ec).
 - 361.15 um2 is one macro (16.72 by 21.6 um).
 - The tap cells come later and add about 50 um2 (est.).
 
@@ -490,6 +490,40 @@ architecture plan's own figures (145 by 55 um at 52%) had implied about
 holds folded entries, as the architecture plan foresaw, and no logic was
 added to reach a size. An even row count keeps the same rail at both edges,
 so the MX copies match the R0 copies at their boundaries.
+
+The outline grows only in row pairs of 0.54 um, each 1.5% of the height.
+Rounded up, the outline therefore lands between the target and one pair's
+share (0.79 points) below it, and ``scripts/check_floorplan.py`` holds the
+partition to 52% within that share. The outline came out at 51.3%.
+
+Starting utilization on the final RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third set register of each bank came after RTL freeze, and the
+synthesized cells and macros now take 3,599 um2, 53.4% of the frozen
+outline (``check-floorplan-itp_table``). The check lists this as open in
+``scripts/open_items.txt``. Reaching 52% again takes 185 um2 more core:
+
+=========================  =========  ======================================
+change a partition         result     where the top finds it
+=========================  =========  ======================================
+four more rows (1.08 um)   51.9%      west column: 5.4 um of the hub's
+                                      131.76 um; east column: 3.24 um of the
+                                      channel between T2 and T3, which keeps
+                                      7.56 um, two halos and 13 rows
+5.4 um more width (one     51.9%      the strip would go from 12 to 1.2 um,
+strap pitch)                          far under the 248 south nets' need, so
+                                      the die must widen by 10.8 um
+=========================  =========  ======================================
+
+The band cannot give the east column's 3.24 um, because its eastward turn
+needs 46.4 um and it has 46.98. The height is therefore the way, and the
+next outline change should take the four rows together with the two rows at
+each edge, as the top's core leaves at its south and north edges (see Hub
+and outline), so that a partition's edge rails stay inside its outline. That is eight
+rows (2.16 um) a partition, 10.8 um of the hub in the west column and
+6.48 um in the east, where the channel would fall below its halos and the
+notch must move up instead.
 
 Channels
 ~~~~~~~~
@@ -538,6 +572,14 @@ and T5. Every micrometre added to the band adds two to the west column, and
 the hub takes them. The band lies within the hub's height, so the two form one
 region. The outline is fixed at RTL freeze from these formulas with the
 measured h.
+
+The top's rows stop two rows (0.54 um) short of the south and north edges
+and of the notch. A rail that lies on the die's edge puts half its width,
+and the grid's vias onto it, outside the die, which only the strip's rows
+did. Inside the partition the rows still run from edge to edge, so its edge
+rails reach 9 nm past its outline, and cell layers and vias up to 23 nm.
+Those shapes lie in the top's 2.16 um margins and gaps, and
+``check-outline-itp_table`` lists them as open.
 
 .. list-table::
    :header-rows: 1
