@@ -20,7 +20,8 @@ The congestion map showed the logic packed between the two macro pairs and
 under the pins, with the south-west and south-east corners left empty. The
 placer's density target was above the 56% that the design reaches after
 repair, so it had room to cluster. We lowered the target to 0.57, just above
-the placed utilization, so that the cells spread over the whole core.
+the placed utilization, so that the cells spread over the whole core. The two
+runs are itp_table-place-1 and itp_table-place-2 in runs/runs.csv.
 
 ========================  =============  =============
 figure                    density 0.62   density 0.57

@@ -21,7 +21,8 @@ The map showed the worst cells over the R0 macro of each pair, where only M5
 and M6 are free, crossed by wires between the logic above the macros and the
 logic between the pairs. We moved the two mirrored pairs from the quarter
 points to the west and east core edges, so that the logic forms one block in
-the middle and fewer wires cross a macro.
+the middle and fewer wires cross a macro. The two layouts are runs
+itp_table-place-3 and itp_table-place-4 in runs/runs.csv.
 
 ==========================  ===============  ===============
 figure                      pairs at 1/4     pairs at edges

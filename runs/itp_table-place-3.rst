@@ -7,7 +7,8 @@ kit's hold buffers (``HB1xp67``), one of them with a 240 ps slew. The layout
 sessions had no dont-use list, so repair took every cell of the libraries,
 including the small ``*xp*`` and ``*x1p*`` cells that synthesis bars to ease
 congestion. We gave the layout the same list as synthesis, from the floorplan
-on.
+on. The run with the list is itp_table-place-5 in runs/runs.csv. The run
+before it has no row there.
 
 ::
 

@@ -46,6 +46,11 @@ die over 100%                   65.7%           7.1%           1.7%
 utilization after placement     57%             57%            58%
 ==============================  ==============  =============  ===========
 
+The density 0.62 column is the placement of itp_table-place-5 in
+runs/runs.csv, whose first trial route gave -10.4 ps and 541 tracks. The
+figures above come from the same placement routed again by a later make of
+the flow, which runs/runs.csv keeps as itp_table-place-6.
+
 The rest of the overflow sits over the inner macro of each pair, where
 the outer macro's read data must cross on M6. In a scratch run the inner
 macros turned to face the core centre (both west macros MY, both east

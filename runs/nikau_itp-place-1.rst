@@ -12,6 +12,8 @@ die is 403.92 by 325.08 um and the hub 189 by 118.8 um.
 Runs that decided something
 ---------------------------
 
+Run n below is nikau_itp-place-n in runs/runs.csv, which has no run 5.
+
 * Run 1 used the first partition (145 um wide) and no dont-use list in the
   layout. Placed WNS was -541 ps on the scan_en tree and -492 ps on
   ``pred_*`` outputs, whose registers sat 120 um from their pins behind
@@ -20,6 +22,11 @@ Runs that decided something
   -37.7 ps. Its trial route crowded the strip between the columns and M7
   over the east end of T0 and T1, where half of the south pins had to climb
   over the partitions.
+* Runs 3 and 4 changed the strip and the south pins. Run 3 widened the
+  strip to 21.6 um with every south pin inside it, and run 4 kept the
+  10.8 um strip with the south pins 0.096 um apart. Their trial routes
+  overflowed by 46,304 and 45,423 tracks against 20,590 in run 2. Only
+  their rows in runs/runs.csv were kept, and they give no diagnosis.
 * Run 6 showed the repair buffers of the broadcast wires were strings of the
   kit's hold buffers (``HB1xp67``, slews to 240 ps), because the layout had no
   dont-use list. The kit's list of synthesis now holds in layout too.

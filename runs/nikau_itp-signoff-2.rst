@@ -7,7 +7,9 @@ each time after ``make backend-nikau_itp THREADS=8`` and with the
 partition's passing run itp_table-signoff-3 in ``build/signoff/itp_table``.
 The second run was at commit 7692648, the third at commit 916cf35. The
 third run took 25 minutes and wrote the top's figures to runs/signoff.csv.
-The pending list was empty for both.
+The pending list was empty for both. The third run also has a short record
+of its own, nikau_itp-signoff-3, with its remaining figures and what later
+work took from it.
 
 .. image:: nikau_itp-layout.png
 

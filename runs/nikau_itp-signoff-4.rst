@@ -59,19 +59,19 @@ Report lines
    goals die_area_um2 1.3326e+05 (at most 1.3326e+05)
    mutants all 30 of 30 caught; control 19 of 20 caught, survivor 103
 
-==================  ==================  ==================
-figure              run 3               run 4
-==================  ==================  ==================
-setup, func SS      +66.6 ps            +53.9 ps
-hold, FF            +2.5 ps             +7.4 ps
-port skew, SS       within 62.5 ps      53.7 ps
-power               179.9 mW            180.7 mW
-drop, VSS           1.96%               1.97%
-top cells in netlist  42,310            39,113
-hold cells          6,741               5,565
-lockup latches      none                16
-synthesized cells   17,761              17,959
-==================  ==================  ==================
+======================  ==================  ==================
+figure                  run 3               run 4
+======================  ==================  ==================
+setup, func SS          +66.6 ps            +53.9 ps
+hold, FF                +2.5 ps             +7.4 ps
+port skew, SS           within 62.5 ps      53.7 ps
+power                   179.9 mW            180.7 mW
+drop, VSS               1.96%               1.97%
+top cells in netlist    42,310              39,113
+hold cells              6,741               5,565
+lockup latches          none                16
+synthesized cells       17,761              17,959
+======================  ==================  ==================
 
 The hold cells are counted by ``make hold-cells-nikau_itp``: 1,150 on scan
 links (1,123 between hub flops), 4,347 on functional paths and 68 shared.

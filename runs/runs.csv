@@ -25,6 +25,7 @@ nikau_itp-place-8,nikau_itp,place,5.8,0.0,-7.0,,,61141,repair_design -max_wire_l
 nikau_itp-place-8,nikau_itp,global_route,-26.9,-65.6,-7.0,9721,,61141,trial global route; 3.8% of the die over 100%; tightest 139%
 nikau_itp-place-9,nikau_itp,place,26.3,0.0,-7.0,,,61060,repair_design -max_wire_length 500; 53778 instances of which 28551 repair buffers
 nikau_itp-place-9,nikau_itp,global_route,-25.2,-37.4,-7.1,7476,,61060,trial global route; 3.8% of the die over 100%; tightest 133%
+itp_table-eqcheck-1,itp_table,equivalence,,,,,,,24-entry queue; inconclusive until the reference x was treated as don't care; then equivalent in 5 s on the synthesis netlist
 itp_table-route-1,itp_table,place,38.9,0.0,-10.3,,,3881,port registers seated in the pin rows before placement; density 0.62
 itp_table-route-1,itp_table,global_route,3.3,0.0,-10.2,683,,3881,trial global route; 1.7% of the die over 100%
 itp_table-route-1,itp_table,cts,1.4,0.0,6.0,,,4064,input clock gates copied down the tree; 1315 hold cells
@@ -43,7 +44,11 @@ itp_table-signoff-2,itp_table,signoff,-0.9,-1.4,5.8,,0,2643,whole sign-off after
 itp_table-signoff-3,itp_table,signoff,2.0,0.0,3.4,,0,2665,whole sign-off PASS on the ECO database; 19.6 mW; drop 0.43%
 nikau_itp-signoff-2,nikau_itp,signoff,47.8,0.0,7.5,,0,6307,whole sign-off FAIL on port skew alone (80.7 ps against 62.5); drop 1.96% with the partitions counted
 nikau_itp-signoff-3,nikau_itp,signoff,66.6,0.0,2.5,,0,6289,whole sign-off PASS; 179.9 mW; drop 1.96%; 42310 placed cells
+handoff-1,itp_table,views,,,,,,,first make handoff; mean clock arrival at SS 116.6 ps on estimated wires and 166.5 ps with the ECO SPEF
+handoff-1,nikau_itp,views,,,,,,,first make handoff; mean core_clk arrival at SS 217.4 ps on estimated wires and 429.3 ps with the ECO SPEF; check-views passed
 nikau_itp-holdcells-1,nikau_itp,eco,-21.9,-21.9,-21.3,,0,6239,old scripts from the placed database on the rebuilt partition's views; 6701 hold cells
 nikau_itp-holdcells-1,nikau_itp,eco,21.4,0.0,9.7,,0,6071,chains ordered by clock leaf with lockup latches; 3281 hold cells; 38854 placed cells
 itp_table-signoff-4,itp_table,signoff,6.3,0.0,4.5,,0,2786,whole sign-off PASS with three set registers a bank; 19.6 mW; drop 0.43%; mutants 30 of 30
 nikau_itp-signoff-4,nikau_itp,signoff,53.9,0.0,7.4,,0,6056,whole sign-off PASS on the three-register partitions; 180.7 mW; drop 1.97%; 5565 hold cells; 16 lockup latches
+make-signoff-1,itp_table,signoff,,,,,,,make signoff in a clean clone at 98ce6d2; SIGNOFF PASS with 28 checks; DEF equal to itp_table-signoff-4
+make-signoff-1,nikau_itp,signoff,,,,,,,make signoff in a clean clone at 98ce6d2; SIGNOFF PASS with 30 checks; DEF equal to nikau_itp-signoff-4; check-floorplan-nikau_itp failed at the lockup latches
