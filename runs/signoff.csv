@@ -25,11 +25,11 @@ nikau_itp,core_area_um2,133255
 nikau_itp,die_area_um2,133255
 nikau_itp,excepted_endpoints,560
 nikau_itp,exceptions,10
-nikau_itp,hold_slack_ns,0.00743
+nikau_itp,hold_slack_ns,0.012538
 nikau_itp,max_delays_ns,11.25
 nikau_itp,period_ns,1.25
 nikau_itp,power_mw,180.68
-nikau_itp,setup_slack_ns,0.053868
+nikau_itp,setup_slack_ns,0.140176
 nikau_itp,synth_cells,17959
 nikau_itp,timed_endpoints,43445
-nikau_itp,wire_length_um,1.11974e+06
+nikau_itp,wire_length_um,1.09561e+06
