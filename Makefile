@@ -139,6 +139,17 @@ pin-map: $(BUILD)/nikau_itp/eco/final.odb $(BUILD)/itp_table/eco/final.odb
 	$(PYTHON) scripts/pin_map.py $(BUILD)/nikau_itp/eco/final.def doc/pins_nikau_itp.csv --target pin-map
 	$(PYTHON) scripts/pin_map.py $(BUILD)/itp_table/eco/final.def doc/pins_itp_table.csv --target pin-map
 
+# INTEGRATION FIGURES
+# The tables of doc/integration.rst that a build gives, written to
+# doc/generated/ under the name of the run and the commit it was built from.
+RUN ?= local
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
+FIGURES_WORK ?= $(BUILD)/checks/integration_figures
+.PHONY: integration-figures
+integration-figures:
+	$(PYTHON) scripts/integration_figures.py --build $(BUILD) --run $(RUN) --commit "$(RUN_COMMIT)" --tech-tcl $(TECH)/tech.tcl \
+	  --sdc $(nikau_itp_SDC) --pnr "$(PNR_CMD)" --threads $(THREADS) --work $(FIGURES_WORK) --out doc/generated
+
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to its constraints, macros and
 # supplies, then the stitched netlist proved against the RTL.

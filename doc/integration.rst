@@ -11,9 +11,15 @@ micro-op cache, which shares no signals with it. The port behaviour is
 defined in the Nikau-ITP interface specification, and the floorplan in the
 Nikau-ITP implementation plan.
 
-The notch holds no cell, pin, wire or supply strap of the block. A scan of
-the top's ECO DEF (run nikau_itp-signoff-3) found no component origin and no
-wire or strap point inside it.
+The notch holds no cell, pin, wire or supply strap of the block. We scan the
+top's ECO DEF for component origins, pin shapes, and wire, strap and via
+points inside it:
+
+.. include:: generated/notch.rst
+
+The tables that name a run are written by ``make integration-figures``
+(``scripts/integration_figures.py``) from that run's build, and the same
+command refreshes them from a later build.
 
 Ports by edge
 -------------
@@ -21,8 +27,8 @@ Ports by edge
 Every input is captured by a register near its pin, and every output
 leaves a register. Each budget below is the external delay that
 ``constraints/nikau_itp.sdc`` sets, referenced to the mean arrival of its
-clock at the block's port registers (see Clock insertion delay), with a
-minimum of 0. The pins alternate between the two layers of their edge.
+clock at the block's registers (see Clock insertion delay), with a minimum
+of 0. The pins alternate between the two layers of their edge.
 Their positions are in ``doc/pins_nikau_itp.csv``, which ``make pin-map``
 writes from the top's hand-off DEF.
 
@@ -132,21 +138,24 @@ Clock insertion delay
 
 The block's own trees add the delays below between its clock pins and its
 port registers, and the chip must count them when it balances its tree
-against the block. Each figure is the mean arrival at the port registers
-from the clock pin, in the func mode with extracted wires (856 port
-registers on ``core_clk``, 118 on ``apb_clk``), and the latest port
-register is given beside it. The figures come from the sign-off report of
-run nikau_itp-signoff-3. They rest on the partition's timing views, so they
-are estimates.
+against the block. A port register is one that a port with a budget
+reaches, or that reaches such a port, through logic alone. The clock pins,
+the resets, whose paths are bounded by a max delay, and the test pins that
+the func mode holds constant have no port registers. The partition copies
+are left out, because their own port registers lie inside their views.
 
-=========  ==============  ==============  ==============  ==============
-corner     ``core_clk``    latest          ``apb_clk``     latest
-           mean (ps)       (ps)            mean (ps)       (ps)
-=========  ==============  ==============  ==============  ==============
-SS         451.2           496.3           276.1           356.7
-TT         335.2           369.3           187.8           245.0
-FF         267.2           294.3           139.4           183.8
-=========  ==============  ==============  ==============  ==============
+- The mean and the latest arrival from the clock pin are given for the port
+  registers of each clock.
+- The mean over every flop of the clock in the top, from which the port
+  budgets count, is given beside them.
+- Each arrival is taken midway between the early and late arrival, as the
+  constraints take it, so the 5% derates cancel.
+
+The figures come from the router's static timing on the top's final netlist
+and parasitics with the partition's timing views, in the func mode, one
+corner a session. They rest on those views, so they are estimates.
+
+.. include:: generated/clock_insertion.rst
 
 The shift mode has the same tree and the same figures.
 
@@ -196,24 +205,21 @@ capture        ``test_mode`` = 1, ``scan_en`` = 0
 Sign-off times the function and shift modes. Capture is not timed at
 speed.
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths were traced
-on the top's final netlist of run nikau_itp-signoff-3 with the partition
-netlist it was built on, which has four chains of 816 flops.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 2t and 2t+1
+enter partition t (``u_table0`` to ``u_table7``) straight from their scan
+inputs, chain 2t through its chains 0 and 1 and chain 2t+1 through its
+chains 2 and 3. Each leaves the partition through a lockup latch
+(``scan_lockup_*``) and ends in hub flops ordered by clock leaf. Chain 16
+holds the hub's ``apb_clk`` flops. The table is traced from the scan inputs
+through the final netlists of both levels.
 
-=========  ============  =======  ==========================================
-chains     clock         flops    path
-=========  ============  =======  ==========================================
-0 to 14    ``core_clk``  2,007    two chains of one partition (chains 0
-                                  and 1 through ``u_table0``, 2 and 3
-                                  through ``u_table1``, and so on) and 375
-                                  hub flops
-15         ``core_clk``  1,996    two chains of ``u_table7`` and 364 hub
-                                  flops
-16         ``apb_clk``   203      hub flops of the APB domain
-=========  ============  =======  ==========================================
+.. include:: generated/scan_chains.rst
 
-- A shift pattern needs 2,007 ``core_clk`` cycles to fill the longest
-  chain. Both clocks shift at 10 ns.
+- A shift pattern needs as many cycles as the longest chain has flops. The
+  lockup latches add none. Both clocks shift at 10 ns.
+- A lockup latch is open while the clock is low. It takes the clock at the
+  partition's pin, because the partition's registers see an insertion delay
+  that the top knows only from the view.
 - With ``test_mode`` at 1 the reset pins drive the resets directly. The
   reset synchronizers are on no chain.
 - ``scan_en`` is also the test enable of every clock gate, so shift clocks
@@ -245,13 +251,7 @@ The static drop limit of 3% a rail is split into 1% inside a partition,
 from its M6 pins, and 2% in the top, from the bumps to the partitions' pins
 and the hub's rails. The chip's own drop comes on top of these.
 
-==========  =================  ====================================
-level       worst drop         run
-==========  =================  ====================================
-partition   0.43% (3.02 mV)    itp_table-signoff-3
-top         1.96% (13.7 mV)    nikau_itp-signoff-3, every partition
-                               counted at its own 19.6 mW
-==========  =================  ====================================
+.. include:: generated/ir_drop.rst
 
 The top's figure rests on an assumed bump map, because the chip's is not
 known. Each rail is fed from staggered 16 um pads 50 um apart, ``VDD`` at
@@ -261,16 +261,11 @@ net. The ``[power]`` table of ``signoff/nikau_itp.toml`` holds the 200
 ``VDD`` and 150 ``VSS`` points. The chip's bump map must replace it, and the
 top's drop must then be analysed again.
 
-Power at the bench workload (``+test=workload``, 5,337 ns at 800 MHz, TT,
-run nikau_itp-signoff-3) is 179.9 mW:
+Power is analysed with the activity of the bench workload
+(``+test=workload``) at 800 MHz. Each partition counts with the power of its
+own sign-off run.
 
-==========================  ========
-part                        mW
-==========================  ========
-eight partitions            156.8
-top's own logic             23.1
-of which clock              2.1
-==========================  ========
+.. include:: generated/power.rst
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The macros' power rests on their Liberty view, so the figure
