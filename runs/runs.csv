@@ -50,5 +50,6 @@ nikau_itp-holdcells-1,nikau_itp,eco,-21.9,-21.9,-21.3,,0,6239,old scripts from t
 nikau_itp-holdcells-1,nikau_itp,eco,21.4,0.0,9.7,,0,6071,chains ordered by clock leaf with lockup latches; 3281 hold cells; 38854 placed cells
 itp_table-signoff-4,itp_table,signoff,6.3,0.0,4.5,,0,2786,whole sign-off PASS with three set registers a bank; 19.6 mW; drop 0.43%; mutants 30 of 30
 nikau_itp-signoff-4,nikau_itp,signoff,53.9,0.0,7.4,,0,6056,whole sign-off PASS on the three-register partitions; 180.7 mW; drop 1.97%; 5565 hold cells; 16 lockup latches
+nikau_itp-signoff-5,nikau_itp,signoff,140.2,0.0,12.5,,0,5939,whole sign-off with the core two rows in from the south and north edges; only record failed (slack and wire length moved); 179.9 mW; drop 1.98%; port skew 13.5 ps
 make-signoff-1,itp_table,signoff,,,,,,,make signoff in a clean clone at 98ce6d2; SIGNOFF PASS with 28 checks; DEF equal to itp_table-signoff-4
 make-signoff-1,nikau_itp,signoff,,,,,,,make signoff in a clean clone at 98ce6d2; SIGNOFF PASS with 30 checks; DEF equal to nikau_itp-signoff-4; check-floorplan-nikau_itp failed at the lockup latches
