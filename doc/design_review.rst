@@ -231,7 +231,7 @@ fix and result columns were filled in as each fix was applied and run.
        that mean is, and sign-off bounds it to 30 ps.
      - top timing at SS after routing, output paths of ``pred_*`` and
        ``retire_ready``
-     - pass: top sign-off setup +66.6 ps at SS (nikau_itp-signoff-3)
+     - pass: top sign-off setup +140.2 ps at SS (release-1)
    * - 16
      - A three-block loop of correctly predicted jumps whose three rows in
        their provider table fall in one bank. The blocks pair as (A,B),
@@ -273,8 +273,8 @@ fix and result columns were filled in as each fix was applied and run.
        of the repeaters that repair had put between them.
      - partition timing at SS after placement, paths from ``lk_valid`` and
        ``up_op`` to the gate enables
-     - pass: partition sign-off setup +2.0 ps at SS (itp_table-signoff-3),
-       after -0.9 ps in itp_table-signoff-2
+     - pass: partition sign-off setup +6.3 ps at SS (release-1), after
+       -0.9 ps in itp_table-signoff-2
    * - 18
      - The edge 2 budget covers up to 450 um of wire. Lookups are captured
        next to the west pins, and the farthest lookup pin is at the east end
@@ -292,8 +292,8 @@ fix and result columns were filled in as each fix was applied and run.
        OCV term of their own.
      - top timing at SS after routing, edge 2 paths to ``u_table2`` and
        ``u_table7``
-     - pass: top sign-off setup at SS with 5% derates (nikau_itp-signoff-3
-       +66.6 ps, the worst path elsewhere); the capture move stays unbuilt
+     - pass: top sign-off setup at SS with 5% derates (release-1,
+       +140.2 ps, the worst path elsewhere); the capture move stays unbuilt
    * - 19
      - The tag's PC term uses only PC bits 46:18, so two blocks in one
        512 KiB window with equal index terms also have equal tag terms.
@@ -327,8 +327,8 @@ fix and result columns were filled in as each fix was applied and run.
        with the three-register banks.
      - top global route, use per layer in the band and over the west
        column
-     - pass: the routed top has no router violation and detailed routing
-       has no DRC (nikau_itp-signoff-3)
+     - pass: the routed top has no router violation and the rule deck
+       finds no marker (release-1)
    * - 21
      - The queue is 24 entries deep, but the plan's names table and credit
        text and the interface specification (Training, Dispatch) still give
@@ -371,9 +371,9 @@ fix and result columns were filled in as each fix was applied and run.
      - count by class with ``make hold-cells-nikau_itp`` and the shift-mode
        hold check
      - pass: 3,281 hold cells against 6,701 on the same placed database
-       with the old scripts (runs/nikau_itp-holdcells-1.rst). The signed-off
-       top of nikau_itp-signoff-4, built on the partition's views on routed
-       parasitics, has 5,565, of which 1,150 on scan links
+       with the old scripts (runs/nikau_itp-holdcells-1.rst). The released
+       top (release-1), built on the partition's views on routed
+       parasitics, has 3,615, of which 965 on scan links
    * - 24
      - Sign-off slack was +2.0 ps setup in the partition and +2.5 ps hold at
        the top at FF, so a rebuild that moves a few cells could fail.
@@ -384,9 +384,8 @@ fix and result columns were filled in as each fix was applied and run.
        SLVT cells. The margins reached are in the run records and the
        README.
      - whole sign-off of each level
-     - open: the partition reaches +6.3 ps setup and +4.5 ps hold
-       (itp_table-signoff-4); the top meets both with +53.9 ps and +7.4 ps
-       (nikau_itp-signoff-4)
+     - open: the partition reaches +6.3 ps setup and +4.5 ps hold; the top
+       meets both with +140.2 ps and +12.5 ps (release-1)
    * - 25
      - Partition survivor 29 of the mutant run: ``lookup_skip_q`` without
        its reset.

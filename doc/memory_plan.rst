@@ -87,7 +87,7 @@ west or east core edge and its M4 pins face one 8.64 um channel
 - The IR analysis counts each macro at 1.5 mW
   (``signoff/itp_table.limits.toml``), 6 mW a partition and 48 mW in all.
   The partition's worst drop was 0.43% of VDD at bank 0, against its 1%
-  share (itp_table-signoff-3, with two set registers a bank).
+  share (release-1).
 
 Withdrawn macro
 ---------------
@@ -98,6 +98,5 @@ and fails if its memory list still names the macro. Synthesis and layout
 read only that list. ``scripts/check_withdrawn.py`` (``make
 check-withdrawn``) counts the macro's instances in every netlist, DEF,
 database and GDS under both levels' build folders, and fails on any
-instance and on a file that it cannot read. Run on both levels' synthesis
-netlists and ECO outputs (the partition database above and the top's of
-nikau_itp-signoff-3), it read 11 files and found no instance.
+instance and on a file that it cannot read. In run release-1 it read 74
+files of both levels' build folders and found no instance.

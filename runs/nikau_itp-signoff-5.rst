@@ -63,18 +63,18 @@ Report lines
    mutants all 30 of 30 caught; control 19 of 20 caught
    drc deck ran 258 rules, 0 markers
 
-====================  ==================  ====================
+====================  ===================  ====================
 figure                nikau_itp-signoff-4  this run
-====================  ==================  ====================
-setup, func SS        +53.9 ps            +140.2 ps
-hold, FF              +7.4 ps             +12.5 ps
-port skew, SS         53.7 ps             13.5 ps
-drop, VSS             1.97%               1.98%
-power, TT             180.7 mW            179.9 mW
-placed top cells      39,113              36,983
-wire length           1.120 m             1.096 m
-shapes outside die    1,591               0
-====================  ==================  ====================
+====================  ===================  ====================
+setup, func SS        +53.9 ps             +140.2 ps
+hold, FF              +7.4 ps              +12.5 ps
+port skew, SS         53.7 ps              13.5 ps
+drop, VSS             1.97%                1.98%
+power, TT             180.7 mW             179.9 mW
+placed top cells      39,113               36,983
+wire length           1.120 m              1.096 m
+shapes outside die    1,591                0
+====================  ===================  ====================
 
 The worst setup path is now a retire input, where the earlier runs had a
 path inside the retire queue. We did not trace why the port skew fell from

@@ -25,7 +25,7 @@ nikau_itp-place-8,nikau_itp,place,5.8,0.0,-7.0,,,61141,repair_design -max_wire_l
 nikau_itp-place-8,nikau_itp,global_route,-26.9,-65.6,-7.0,9721,,61141,trial global route; 3.8% of the die over 100%; tightest 139%
 nikau_itp-place-9,nikau_itp,place,26.3,0.0,-7.0,,,61060,repair_design -max_wire_length 500; 53778 instances of which 28551 repair buffers
 nikau_itp-place-9,nikau_itp,global_route,-25.2,-37.4,-7.1,7476,,61060,trial global route; 3.8% of the die over 100%; tightest 133%
-itp_table-eqcheck-1,itp_table,equivalence,,,,,,,24-entry queue; inconclusive until the reference x was treated as don't care; then equivalent in 5 s on the synthesis netlist
+itp_table-equivalence-1,itp_table,equivalence,,,,,,,24-entry queue; inconclusive until the reference x was treated as don't care; then equivalent in 5 s on the synthesis netlist
 itp_table-route-1,itp_table,place,38.9,0.0,-10.3,,,3881,port registers seated in the pin rows before placement; density 0.62
 itp_table-route-1,itp_table,global_route,3.3,0.0,-10.2,683,,3881,trial global route; 1.7% of the die over 100%
 itp_table-route-1,itp_table,cts,1.4,0.0,6.0,,,4064,input clock gates copied down the tree; 1315 hold cells
@@ -53,3 +53,6 @@ nikau_itp-signoff-4,nikau_itp,signoff,53.9,0.0,7.4,,0,6056,whole sign-off PASS o
 nikau_itp-signoff-5,nikau_itp,signoff,140.2,0.0,12.5,,0,5939,whole sign-off with the core two rows in from the south and north edges; only record failed (slack and wire length moved); 179.9 mW; drop 1.98%; port skew 13.5 ps
 make-signoff-1,itp_table,signoff,,,,,,,make signoff in a clean clone at 98ce6d2; SIGNOFF PASS with 28 checks; DEF equal to itp_table-signoff-4
 make-signoff-1,nikau_itp,signoff,,,,,,,make signoff in a clean clone at 98ce6d2; SIGNOFF PASS with 30 checks; DEF equal to nikau_itp-signoff-4; check-floorplan-nikau_itp failed at the lockup latches
+release-1,itp_table,signoff,6.3,0.0,4.5,,0,2786,release run in a clean clone at 26c93b2 (make signoff SIGNOFF_FLAGS=--release); SIGNOFF PASS with 28 checks; 19.6 mW; drop 0.43%
+release-1,nikau_itp,signoff,140.2,0.0,12.5,,0,5939,release run in the same clone; SIGNOFF PASS with 30 checks; 179.9 mW; drop 1.98%; every own check passed (2 items open)
+ci-1,both,ci,,,,,,,.ci/run from a clean clone: 704 s in series at c6d2bd0 and 406 s in two lanes at c6ea211; 11 steps passed

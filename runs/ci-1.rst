@@ -1,0 +1,48 @@
+CI step times, in series and in two lanes
+=========================================
+
+We ran ``.ci/run`` from a clean clone with an empty ``HOME`` on this
+machine (15 cores, no other build running) twice: at commit c6d2bd0, whose
+``scripts/ci.sh`` runs every step in series at ``THREADS=8``, and at commit
+c6ea211, which runs the mutants in a lane of their own beside the rest.
+Both passed every step. The last landing's CI, in series, took 766 s.
+
+The mutant run had been the long pole inside the bench step. It now has
+its own sign-off run (``--only mutants``, its own ``--out``) on 10 threads,
+while the other lane runs the bench and coverage, the partition to global
+placement, its equivalence, early sign-off of both levels, the top's
+synthesis and the floorplan, SLVT and view checks on 4. The withdrawn-macro
+check reads every build folder, so it runs after both lanes. A first lane
+split of 12 and 2 threads, timed under a whole sign-off's load, ended with
+the mutants at 445 s and the other lane at 631 s, which set the split of a
+third of the cores (up to four) for the second lane.
+
+=================  ===============  ==================
+step               series (s)       two lanes (s)
+=================  ===============  ==================
+bench              434              92
+mutants            (in bench)       390
+flow               13               13
+equivalence        0                0
+early-itp_table    53               78
+synth-nikau_itp    143              159
+early-nikau_itp    43               47
+floorplan          1                1
+withdrawn-macro    11               13
+slvt               1                0
+views-check        4                3
+total              704              406
+=================  ===============  ==================
+
+::
+
+   LANE mutants              390 s  10 threads
+   LANE bench-flow           393 s  4 threads
+   LANE last                  13 s  14 threads
+   TOTAL                     406 s
+   11 passed, 0 failed
+
+No step, mutant or check was dropped: the mutant run caught 30 of 30 and
+19 of 20 control mutants in both. The two lanes now end within 3 s of each
+other, so a shorter CI needs a faster mutant run or a faster top
+synthesis.
