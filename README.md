@@ -23,10 +23,11 @@ shape of the top's GDS inside its die.
 
 ## Targets and results
 
-Release 1.0 is commit 26c93b2 (doc/release.rst). Its figures come from run
-release-1 (runs/release-1.rst): in a clean clone at that commit, `make
-handoff THREADS=8` and then `make signoff THREADS=8 SIGNOFF_FLAGS=--release`,
-which made the sign-off command's release run of each level. Figures that
+Release 1.0 is commit 26c93b2, tagged `v1.0` (doc/release.rst). Its
+figures come from run release-1 (runs/release-1.rst): in a clean clone at
+that commit, `make handoff THREADS=8` and then `make signoff THREADS=8
+SIGNOFF_FLAGS=--release`, which made the sign-off command's release run of
+each level. Figures that
 rest on the SRAM's typical-only timing view carry the 10% derate and are
 estimates.
 
