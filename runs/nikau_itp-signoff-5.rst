@@ -12,9 +12,12 @@ Cause
 -----
 
 The routed top of nikau_itp-signoff-4 was drawn with a shape below the south
-edge at the strip between the columns. That shape is the viewer's marker of
-the 249 south pins, which lie inside the die on M5 and M7 between x = 191.7
-and 202.7 um, and is not in the GDS. Reading the GDS itself
+edge at the strip between the columns. That shape is not in the GDS. It
+sits at the 249 south pins, which lie inside the die on M5 and M7 between
+x = 191.7 and 202.7 um, and it is still drawn for the new top, whose GDS
+has nothing outside the die, so we take it for the viewer's pin markers
+(we did not find the display control that hides them). Reading the GDS
+itself
 (``scripts/check_outline.py`` on the hand-off GDS of make-signoff-1) found
 real shapes outside the die, however:
 

@@ -17,9 +17,10 @@ cells, the broadcast repeaters of the column nets and the hold cells are
 drawn apart from the hub's logic. The routed top is in
 `runs/nikau_itp-layout.png` and the routed partition in
 `runs/itp_table-layout.png`. In the routed picture, the shapes drawn below
-the south edge at the strip and beside the west edge are the viewer's
-markers of the I/O pins, not layout: `check-outline-nikau_itp` finds every
-shape of the top's GDS inside its die.
+the south edge at the strip and beside the west edge are not in the GDS,
+whose every shape `check-outline-nikau_itp` finds inside the die. They sit
+where the south and west pins are, so we take them for the viewer's pin
+markers.
 
 ## Targets and results
 
