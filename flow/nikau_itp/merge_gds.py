@@ -32,6 +32,10 @@ if merged.is_empty():
 if [cell.name for cell in layout.top_cells()] != top_cells:
     sys.exit(f"merge: top cells changed from {top_cells} to {[cell.name for cell in layout.top_cells()]}")
 instances = sum(1 for _ in layout.cell(top_cells[0]).each_inst() if _.cell.name == arguments.partition)
-layout.write(arguments.output)
+# The GDS headers carry no write time, so that a rebuild gives the same bytes
+# and the hand-off sums repeat.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(arguments.output, save_options)
 print(f"merge: {instances} instances of {arguments.partition} in {top_cells[0]}, "
       f"{merged.bbox().width() * layout.dbu:.2f} x {merged.bbox().height() * layout.dbu:.2f} um, written to {arguments.output}")
