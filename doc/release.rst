@@ -42,6 +42,16 @@ partitions' layout in its GDS. The sums of run release-1 are:
    4c6a3bd58945bd9553041161b480416b1ac10b0e3a646b9011d205e43d651ad9     570713  itp_table_func.sdc
    ddf7ca2bc147f8261155e87a868fe60769cab62c83aa15097ee3d5a70bcab781     570714  itp_table_shift.sdc
 
+The merge that wrote ``nikau_itp.gds`` put the time of writing into its
+headers, so that file's sum above belongs to the release-1 build alone.
+Built again on another machine, every other file of both levels repeated
+byte for byte (run rebuild-1, runs/rebuild-1.rst). From commit 1f0e825 the
+merge writes no time, and every build of this layout gives the top's GDS
+
+::
+
+   303dc12c13dab721985aaf060787fb69aed45ce6dc05452f23170faa321ad779  118293098  nikau_itp.gds
+
 The LEF and Liberty views are also committed under ``views/``, and the
 sign-off command found them equal to the ones it rebuilt. The integration
 notes (doc/integration.rst) describe the ports, budgets, clocks, scan,
@@ -50,7 +60,8 @@ supplies and pin positions.
 Figures
 -------
 
-All figures are from run release-1. Figures that rest on the SRAM's
+All figures are from run release-1. Run rebuild-1, with the sign-off
+command 1.6d, gave the same figures and verdicts. Figures that rest on the SRAM's
 typical-only timing view are estimates.
 
 ======================================  =================  =================

@@ -46,3 +46,34 @@ No step, mutant or check was dropped: the mutant run caught 30 of 30 and
 19 of 20 control mutants in both. The two lanes now end within 3 s of each
 other, so a shorter CI needs a faster mutant run or a faster top
 synthesis.
+
+A third run, at commit 7180677
+------------------------------
+
+On a new machine of the same kind, ``.ci/run`` ran again from a clean clone
+with an empty ``HOME`` at commit 7180677, whose build inputs equal
+c6ea211's. For its first six and a half minutes ``make handoff
+THREADS=8`` ran beside it in the working checkout, so the 15 cores carried
+22 threads and the lanes ran slower than in the table above:
+
+::
+
+   PASS bench                102 s
+   PASS mutants              440 s
+   PASS flow                  15 s
+   PASS equivalence            0 s
+   PASS early-itp_table       86 s
+   PASS synth-nikau_itp      181 s
+   PASS early-nikau_itp       47 s
+   PASS floorplan              1 s
+   PASS withdrawn-macro       10 s
+   PASS slvt                   1 s
+   PASS views-check            5 s
+   LANE mutants              440 s  10 threads
+   LANE bench-flow           438 s  4 threads
+   LANE last                  10 s  14 threads
+   TOTAL                     450 s
+   11 passed, 0 failed
+
+The equivalence step reads the verdict that the flow step's proof wrote
+(``EQUIVALENT``, exit 0), so its own time is nil.

@@ -65,7 +65,10 @@ every 5.4 um to carry the partitions' current.
 
 ## Status
 
-Status at commit 26c93b2, from run release-1.
+Status at commit 26c93b2, from run release-1, and at commit 1f0e825, from
+run rebuild-1 (runs/rebuild-1.rst), which built the design again on a new
+machine and passed the same release runs with the sign-off command 1.6d,
+with every figure equal to release-1's.
 
 Closed:
 
@@ -98,9 +101,13 @@ Closed:
   the release build.
 - CI (`.ci/run`) passed at the last landing in 766 s with its steps in
   series. It now runs the mutants beside the bench and the partition flow.
-  From a clean clone on this machine, all steps passed in 704 s in series
-  (commit c6d2bd0) and in 406 s in two lanes (commit c6ea211), with every
-  step's time in runs/ci-1.rst.
+  From a clean clone, all steps passed in 704 s in series (commit c6d2bd0)
+  and in 406 s in two lanes (commit c6ea211), and in 450 s at commit
+  7180677 with a build running beside it, with every step's time in
+  runs/ci-1.rst.
+- Every file of the hand-off set repeats byte for byte from build to build.
+  The top's GDS carried the time of its merge in its headers until commit
+  1f0e825, so its sum in doc/release.rst is of the release-1 build alone.
 - RTL freeze at commit 821b27a. Three later changes carry their reason in
   the commit message: the retire PC fold behind its input register
   (7b4e3c2), the fetch PC fold behind the capture registers (ffa0d32) and
