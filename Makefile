@@ -169,6 +169,25 @@ $(BUILD)/itp_table/equivalence/result.txt: $(BUILD)/itp_table/4_global_place.odb
 	  --clock core_clk --constant scan_en=0 --remove-port scan_out --threads $(THREADS) --wall 600 \
 	  > $(BUILD)/itp_table/logs/equivalence.log 2>&1 || (tail -20 $(BUILD)/itp_table/logs/equivalence.log; exit 1)
 	$(EQUIVALENCE_VERDICT) $(BUILD)/itp_table/logs/equivalence.log | tee $@
+
+# PROPERTY PROOFS
+# The refill victim's check of an empty register 2 is redundant in every
+# state that reset reaches (control mutant 103 of the top's mutant run): a
+# bank job under the table's merge grant, and a table job that proves that
+# grant. The test runs each job on an RTL copy with one line changed, where
+# it must fail.
+PROOFS = $(BUILD)/proofs
+.PHONY: prove-victim test-prove-victim
+prove-victim:
+	$(PYTHON) scripts/prove_victim.py bank --work $(PROOFS)/bank
+	$(PYTHON) scripts/prove_victim.py table --work $(PROOFS)/table
+
+test-prove-victim:
+	$(PYTHON) scripts/prove_victim.py bank --work $(PROOFS)/bank_order --expect fail \
+	  --substitute tests/cases/victim_proof/bank_order.txt
+	$(PYTHON) scripts/prove_victim.py table --work $(PROOFS)/table_grant --expect fail \
+	  --substitute tests/cases/victim_proof/table_grant.txt
+
 include flow/backend.mk
 include flow/signoff.mk
 include flow/top_backend.mk

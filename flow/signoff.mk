@@ -9,7 +9,7 @@ CHECKS = $(BUILD)/checks
 SIGNOFF_LEVELS = itp_table nikau_itp
 SIGNOFF_BUILDS = backend-itp_table backend-nikau_itp handoff-files
 OWN_CHECKS = scan-itp_table scan-nikau_itp unknowns flat-timing ir-split floorplan-itp_table floorplan-nikau_itp \
-  outline-itp_table outline-nikau_itp withdrawn slvt views
+  outline-itp_table outline-nikau_itp withdrawn slvt views victim-proof
 
 .PHONY: signoff
 signoff:
@@ -84,3 +84,7 @@ check-withdrawn:
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(itp_table_HANDOFF)/final.v $(nikau_itp_HANDOFF)/final.v
+
+# PROPERTY PROOF OF THE REFILL VICTIM
+.PHONY: check-victim-proof
+check-victim-proof: prove-victim

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Continuous integration of Nikau-ITP: the bench, the partition to global placement, its equivalence,
-# early sign-off of both levels, the project's floorplan, scan, macro and SLVT checks, and the view check's test.
+# early sign-off of both levels, the project's floorplan, scan, macro and SLVT checks, the view check's test,
+# and the refill victim's property proofs with their failure cases.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -92,6 +93,8 @@ bench-flow_lane() {
   step synth-nikau_itp --after flow make synth-nikau_itp THREADS="$threads"
   step early-nikau_itp --after synth-nikau_itp signoff run signoff/nikau_itp.toml -j "$threads" --early build/nikau_itp/synth.v
   step slvt --after synth-nikau_itp python3 scripts/check_slvt.py build/itp_table/synth.v "$PARTITION_DEF" build/nikau_itp/synth.v
+  step victim-proof make check-victim-proof
+  step victim-proof-test make test-prove-victim
 }
 
 # The withdrawn-macro check reads every netlist and layout under build, so it
@@ -130,7 +133,7 @@ run_lane last
 
 # REPORT
 STEPS=(bench mutants flow equivalence early-itp_table synth-nikau_itp early-nikau_itp floorplan withdrawn-macro slvt
-  views-check)
+  views-check victim-proof victim-proof-test)
 passed=0
 failed=0
 for name in "${STEPS[@]}"; do
