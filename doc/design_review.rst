@@ -409,3 +409,15 @@ fix and result columns were filled in as each fix was applied and run.
        access.
      - ``+test=queue``, run at the top and through ``dut.u_table0``
      - pass on the RTL; copies with either mutation fail the run
+   * - 27
+     - Top control survivor 103 of the mutant run: ``valid_q[2]`` stuck at
+       1 in the refill victim's check of an empty register 2.
+     - low
+     - Proved equivalent on the RTL. A checker bound into ``itp_bank``
+       computes the mutant's victim beside the bank's own; the bank job
+       proves the two agree in every reachable state when a merge is
+       granted only with a match, and the table job proves that
+       ``itp_table`` grants merges only so.
+     - ``make check-victim-proof``, with failure cases in
+       ``make test-prove-victim`` (runs/victim-proof-1.rst)
+     - equivalent, proved

@@ -106,6 +106,9 @@ Known weaknesses
 - Control mutant 103 of the top (``valid_q[2]`` stuck at 1 as the
   condition of refilling set register 2) survives and is judged
   equivalent, without a directed case (runs/nikau_itp-signoff-4.rst).
+  After the release, commit 097ae0e proves it equivalent on the RTL by a
+  property proof (runs/victim-proof-1.rst); the released design is
+  unchanged by it.
 - The partition's ECO puts 9 SLVT cells on its input clock gates' enables.
 - The equivalence proof in CI treats the reference's unknowns as don't-care
   where the update queue's index can pass its 24th entry

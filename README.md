@@ -80,9 +80,9 @@ Closed:
   outline items print OPEN from the open list (below).
 - RTL of both levels, the reference model and the self-checking testbench
   (11 runs), with mutants (partition 30 of 30 and 20 of 20 in control
-  logic, top 30 of 30 and 19 of 20, with control survivor 103 judged
-  equivalent in runs/nikau_itp-signoff-4.rst) and coverage passing under
-  the sign-off command.
+  logic, top 30 of 30 and 19 of 20, with control survivor 103 proved
+  equivalent at commit 097ae0e, runs/victim-proof-1.rst) and coverage
+  passing under the sign-off command.
 - Review row 16: a three-block loop whose rows share a bank that lookup 0
   reads every cycle trained at 15 updates per 1,000 cycles with two set
   registers a bank. With three a bank (commit d617875) it trains at 1,000.
@@ -142,7 +142,8 @@ Open:
 Required tools: the sign-off command `signoff` (only its SIGNOFF PASS counts
 as signed off), the synthesis, place-and-route, simulation and equivalence
 tools listed with their versions in [tools/README.rst](tools/README.rst),
-OpenROAD (layout pictures), Verilator, Python 3 and the ASAP7 platform of
+OpenROAD (layout pictures), Verilator, SymbiYosys with Yosys, ABC and
+Yices (property proofs), Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 The test command, which `.ci/run` calls on a clean checkout, is
@@ -154,8 +155,9 @@ signoff/nikau_itp.toml --only mutants`. The other runs the testbench and
 coverage (`--only lock,design,bench,coverage`), the partition through global
 placement with its constraint, macro and supply checks, the equivalence of
 that netlist with the RTL, early sign-off of both levels, the top's
-synthesis, and the project's floorplan, SLVT and view checks. The
-withdrawn-macro check follows both. Each step prints its time.
+synthesis, the project's floorplan, SLVT and view checks, and the refill
+victim's property proofs with their failure cases. The withdrawn-macro check
+follows both. Each step prints its time.
 
 Other targets:
 
@@ -188,6 +190,7 @@ do. Each was seen to fail once on a bad input.
 | zero instances of the withdrawn `fakeram_256x64` | `scripts/check_withdrawn.py` | `check-withdrawn` |
 | SLVT share at most 32% of cells | `scripts/check_slvt.py` | `check-slvt` |
 | hand-off views read back, with equal ports in LEF, Liberty and netlist and every loaded net annotated | `scripts/check_views.py` | `check-views`, and `test-check-views` on bad inputs in CI |
+| property proof that the refill victim's check of an empty register 2 is redundant (top control mutant 103) | `scripts/prove_victim.py` | `check-victim-proof`, and `test-prove-victim` on bad inputs in CI |
 
 An item that fails and stays open is listed with its reason in
 `scripts/open_items.txt`. The floorplan and outline checks print it as
