@@ -77,3 +77,35 @@ THREADS=8`` ran beside it in the working checkout, so the 15 cores carried
 
 The equivalence step reads the verdict that the flow step's proof wrote
 (``EQUIVALENT``, exit 0), so its own time is nil.
+
+A fourth run, at commit 362a195
+-------------------------------
+
+Commit 097ae0e added two steps to the bench-flow lane: the refill victim's
+property proofs (``make check-victim-proof``) and their failure cases
+(``make test-prove-victim``). ``.ci/run`` from a clean clone with an empty
+``HOME`` at commit 362a195 passed all 13 steps. A sequential equivalence
+job on four threads ran beside it for its first ten minutes:
+
+::
+
+   PASS bench                 91 s
+   PASS mutants              399 s
+   PASS flow                  13 s
+   PASS equivalence            0 s
+   PASS early-itp_table       88 s
+   PASS synth-nikau_itp      179 s
+   PASS early-nikau_itp       43 s
+   PASS floorplan              1 s
+   PASS withdrawn-macro       11 s
+   PASS slvt                   1 s
+   PASS views-check            4 s
+   PASS victim-proof          10 s
+   PASS victim-proof-test     15 s
+   LANE mutants              399 s  10 threads
+   LANE bench-flow           445 s  4 threads
+   LANE last                  11 s  14 threads
+   TOTAL                     456 s
+   13 passed, 0 failed
+
+The bench-flow lane is now the longer one, by 46 s.

@@ -102,8 +102,9 @@ Closed:
 - CI (`.ci/run`) passed at the last landing in 766 s with its steps in
   series. It now runs the mutants beside the bench and the partition flow.
   From a clean clone, all steps passed in 704 s in series (commit c6d2bd0)
-  and in 406 s in two lanes (commit c6ea211), and in 450 s at commit
-  7180677 with a build running beside it, with every step's time in
+  and in 406 s in two lanes (commit c6ea211), in 450 s at commit 7180677
+  with a build running beside it, and in 456 s at commit 362a195 with the
+  two property-proof steps added (13 steps), with every step's time in
   runs/ci-1.rst.
 - Every file of the hand-off set repeats byte for byte from build to build.
   The top's GDS carried the time of its merge in its headers until commit
