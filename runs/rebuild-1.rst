@@ -79,6 +79,18 @@ layout is that of release-1; only the time stamps differ.
 ``make integration-figures RUN=release-1 RUN_COMMIT=26c93b2`` on the
 working checkout's build left every file of ``doc/generated/`` unchanged.
 
+Third run, with the thirteenth own check
+----------------------------------------
+
+At commit 862060e, whose build inputs differ from 1f0e825 only by the
+victim proof (``make check-victim-proof``, the thirteenth own check), the
+working checkout ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on
+its existing build (2,693 s, from 01:07:55 UTC). It printed ``SIGNOFF PASS
+itp_table: 29 passed`` and ``SIGNOFF PASS nikau_itp: 31 passed``, then
+passed all 13 own checks, with the same two items open, and ended ``make
+signoff: every level and check passed``. The figures above held, and the
+top's GDS kept the sum 303dc12c....
+
 What was not run
 ----------------
 

@@ -57,5 +57,5 @@ release-1,itp_table,signoff,6.3,0.0,4.5,,0,2786,release run in a clean clone at 
 release-1,nikau_itp,signoff,140.2,0.0,12.5,,0,5939,release run in the same clone; SIGNOFF PASS with 30 checks; 179.9 mW; drop 1.98%; every own check passed (2 items open)
 ci-1,both,ci,,,,,,,.ci/run from a clean clone: 704 s in series at c6d2bd0, 406 s in two lanes at c6ea211, 450 s at 7180677 beside make handoff (11 steps) and 456 s at 362a195 with the victim proofs (13 steps); every step passed each time
 rebuild-1,itp_table,signoff,6.3,0.0,4.5,,0,2786,rebuild on a new machine with the sign-off command 1.6d: working checkout at 7180677 and clean clone at 1f0e825; SIGNOFF PASS (29 and 28 checks); figures equal release-1's
-rebuild-1,nikau_itp,signoff,140.2,0.0,12.5,,0,5939,same runs; SIGNOFF PASS (31 and 30 checks); every own check passed (2 items open); hand-off sums equal release-1's but the top GDS's time stamps
+rebuild-1,nikau_itp,signoff,140.2,0.0,12.5,,0,5939,same runs; SIGNOFF PASS (31 and 30 checks); every own check passed (2 items open); hand-off sums equal release-1's but the top GDS's time stamps; make signoff again at 862060e passed both levels and all 13 own checks
 victim-proof-1,itp_table,proof,,,,,,,property proof that the refill victim needs no check of an empty register 2 (top control mutant 103) at 097ae0e: bank and table jobs PASS in 10 s; both failure cases fail as they should

@@ -68,7 +68,9 @@ every 5.4 um to carry the partitions' current.
 Status at commit 26c93b2, from run release-1, and at commit 1f0e825, from
 run rebuild-1 (runs/rebuild-1.rst), which built the design again on a new
 machine and passed the same release runs with the sign-off command 1.6d,
-with every figure equal to release-1's.
+with every figure equal to release-1's. At commit 862060e `make signoff`
+with `SIGNOFF_FLAGS=--release` passed both levels again and all 13 own
+checks, the property proof of the refill victim among them.
 
 Closed:
 
