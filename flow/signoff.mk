@@ -67,6 +67,13 @@ check-ir-split:
 check-floorplan-itp_table:
 	$(PYTHON) scripts/check_floorplan.py itp_table $(itp_table_HANDOFF)/final.def --synth $(BUILD)/itp_table/synth.v --legal
 
+# The utilization item on copies of the partition's DEF whose core is one row
+# pair short or two pairs tall, each of which must fail.
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	$(PYTHON) tests/check_floorplan_test.py $(itp_table_HANDOFF)/final.def --synth $(BUILD)/itp_table/synth.v \
+	  --work $(BUILD)/checks/floorplan_test
+
 check-floorplan-nikau_itp:
 	$(PYTHON) scripts/check_floorplan.py nikau_itp $(nikau_itp_HANDOFF)/final.def --synth $(BUILD)/nikau_itp/synth.v \
 	  --lef $(PARTITION_VIEWS)/itp_table.lef --legal

@@ -22,6 +22,7 @@ TOP = "nikau_itp"
 UTILIZATION_PCT = 52.0             # partition starting utilization
 ROW_PAIR_UM = 0.54                 # the outline's height step
 CHANNEL_MAX_UM = 12.0
+MACRO_TRACK_UM = 0.048             # the M4 pitch: a macro on its pin tracks stands this close to the core edge
 REGION_MIN_UM = 30.0               # a wider gap between partitions is the hub or the band, not a channel
 KEEPOUT_UM = {PARTITION: 2.0,      # no standard cell this close to an SRAM, whose pins need repair room
               TOP: 1.0}            # nor this close to a partition at the top
@@ -122,14 +123,15 @@ def check_utilization(report, layout, macros, synth):
     if missing:
         report.item(False, "utilization", f"no LEF size for {', '.join(sorted(missing)[:5])}")
         return
-    # The outline grows in whole row pairs, so the nearest one lands within one
-    # pair's share of the target.
+    # The core's height is rounded up to whole row pairs, so the start lands at
+    # the target or below it, by at most one pair's share; above the target the
+    # core is a pair short.
     share = 100.0 * area / core_area
     tolerance = UTILIZATION_PCT * ROW_PAIR_UM * units / (core[3] - core[1])
-    good = abs(share - UTILIZATION_PCT) <= tolerance
+    good = UTILIZATION_PCT - tolerance <= share <= UTILIZATION_PCT
     report.item(good, "utilization",
-                f"synthesized cells and macros {area:.0f} um2 fill {share:.1f}% of the {core_area:.0f} um2 core "
-                f"(target {UTILIZATION_PCT:g} +- {tolerance:.2f}, one row pair)")
+                f"synthesized cells and macros {area:.0f} um2 fill {share:.2f}% of the {core_area:.0f} um2 core "
+                f"(target {UTILIZATION_PCT - tolerance:.2f} to {UTILIZATION_PCT:g}: {UTILIZATION_PCT:g} less one row pair)")
     placed = 0.0
     for component in layout.components:
         if component["master"] in macros and not PHYSICAL_ONLY.match(component["master"]):
@@ -201,8 +203,10 @@ def check_partition_macros(report, layout, macros, pin_side):
         box = box_of(component, macros, units)
         edge = {"south": box[1] - core[1], "north": core[3] - box[3], "west": box[0] - core[0],
                 "east": core[2] - box[2]}[opposite]
-        report.item(abs(edge) < 1e-3, f"macros/flush/{component['name']}",
-                    f"{edge:.3f} um from the {opposite} core edge, away from the pins")
+        # The placer puts a macro's M4 pins on their tracks, so a macro stands
+        # on the core edge or up to one M4 pitch above it, where no row fits.
+        report.item(-1e-3 < edge < MACRO_TRACK_UM, f"macros/flush/{component['name']}",
+                    f"{edge:.3f} um from the {opposite} core edge, away from the pins (less than {MACRO_TRACK_UM} um)")
     for first, second in zip(blocks[0::2], blocks[1::2]):
         faces = (pin_edge_after(macros[first["master"]], first["orient"]),
                  pin_edge_after(macros[second["master"]], second["orient"]))

@@ -15,13 +15,20 @@ set site_width 0.054
 set row_height 0.270
 
 # OUTLINE
-# The width is fixed by the top's M7 demand over a partition. The height was
-# set at RTL freeze from a starting utilization of 52% and is kept, because
-# the top's outline stacks three partitions in each arm. The third set
-# register of each bank raised the start to 53%, and the stage stops above
-# 57%.
+# The width is fixed by the top's M7 demand over a partition. The core's
+# height follows from a starting utilization of 52% on the final RTL
+# (cells and macros 3,599 um2): 36.62 um, rounded up to 136 rows, an even
+# count so that both core edges carry the same rail and the MX copies match
+# the R0 copies. The rows stop one row short of the north and south edges
+# of the outline: an edge rail, its vias and the cells' edge layers reach
+# up to 23 nm past the rows, and would else lie outside the outline that the
+# abstract gives to the top. The stage stops above 57%.
 set width 189.0
-set height 35.64
+set core_rows 136
+set edge_rows 1
+set core_low [expr {$edge_rows * $row_height}]
+set core_high [expr {$core_low + $core_rows * $row_height}]
+set height [expr {$core_high + $edge_rows * $row_height}]
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -29,16 +36,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} { lappend macros $inst }
 }
-set utilization [expr {$cell_area / ($width * $height)}]
-puts "floorplan: cell and macro area [format %.1f $cell_area] um2, core $width x $height um,\
-  [format %.1f [expr {100 * $utilization}]]% utilization"
+set utilization [expr {$cell_area / ($width * ($core_high - $core_low))}]
+puts "floorplan: cell and macro area [format %.1f $cell_area] um2, outline $width x [format %.2f $height] um,\
+  core [format %.2f $core_low] to [format %.2f $core_high] um, [format %.1f [expr {100 * $utilization}]]% utilization"
 if {$utilization > 0.57} { error "floorplan: cells outgrow the frozen outline" }
-initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 $core_low $width $core_high"
 source $platform_dir/openRoad/make_tracks.tcl
 source $env(FLOW_DIR)/common/timing.tcl
 
 # MACROS
-# Four macros sit on the south edge, away from the pins on the north edge.
+# Four macros sit on the south core edge, away from the pins on the north edge.
 # Each pair is mirrored so that both pin edges face one shared channel.
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
 if {[llength $macros] != 4} { error "floorplan: expected four macros, found [llength $macros]" }
@@ -50,11 +57,11 @@ set pair_width [expr {2 * $macro_width + $pin_channel}]
 foreach {first second} $macros centre [list [expr {$pair_width / 2}] [expr {$width - $pair_width / 2}]] {
   set left [expr {floor(($centre - $pair_width / 2) / $site_width) * $site_width}]
   set right [expr {$left + $macro_width + $pin_channel}]
-  place_macro -macro_name [$first getName] -location "$left 0" -orientation MY
-  place_macro -macro_name [$second getName] -location "$right 0" -orientation R0
+  place_macro -macro_name [$first getName] -location "$left $core_low" -orientation MY
+  place_macro -macro_name [$second getName] -location "$right $core_low" -orientation R0
   # Logic stays out of the pin channel, so that it is left to the buffers
   # that drive the macro pins.
-  create_blockage -region "[expr {$left + $macro_width}] 0 $right $macro_height" -soft
+  create_blockage -region "[expr {$left + $macro_width}] $core_low $right [expr {$core_low + $macro_height}]" -soft
 }
 foreach inst $macros { $inst setPlacementStatus FIRM }
 
