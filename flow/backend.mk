@@ -7,13 +7,14 @@
 itp_table_DENSITY = 0.62
 
 # The tree meets the typical corner's clock slew limit of 60 ps at the slow
-# corner and keeps the port registers within 30 ps of the mean arrival. Hold
-# keeps 10 ps for flat timing at the top, and 3 ps on port paths, which the
-# top repairs itself.
-# The ECO aims for the plan's setup margin of 10 ps at sign-off, and the
-# flow's slack reads a few ps below sign-off's there.
+# corner and keeps the port registers within 30 ps of the mean arrival; the
+# leaves that drive the input clock gates are sized for edges of at most
+# 45 ps there. Hold keeps 10 ps for flat timing at the top, and 6 ps on port
+# paths, which reads about 5.5 ps at sign-off. The ECO aims for 15 ps of
+# setup, since the flow's slack reads a few ps below sign-off's on the port
+# paths and above it on the outputs (runs/itp_table-margins-1.rst).
 itp_table_BACKEND_ENV = $(itp_table_ENV) TOOLS_DIR=$(CURDIR)/tools CLOCK_SLEW=60 CLOCK_SKEW=30 HOLD_MARGIN=10 \
-  PORT_HOLD_MARGIN=3 ECO_SETUP_MARGIN=12
+  PORT_HOLD_MARGIN=6 ECO_SETUP_MARGIN=15 INPUT_GATE_SLEW=45
 
 # $(1) stage, $(2) the previous stage's database, $(3) this stage's database
 define backend_rule

@@ -42,6 +42,64 @@ set_wire_rc -clock -layer M5
 source $env(TOOLS_DIR)/clock_tree.tcl
 build_clock_tree $env(CLOCK_SLEW) $env(CLOCK_SKEW)
 
+# INPUT CLOCK GATE EDGES
+# An input clock gate takes its enable from a port, and its setup time
+# grows with the slew at its clock pin: 68 ps at the 69 ps edge of a leaf
+# with 17 loads, which left an enable 1 ps short at sign-off. Each leaf
+# that drives an input clock gate is sized up until the gate's edge at SS
+# is at most INPUT_GATE_SLEW.
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc sharpen_input_gates {limit} {
+  set block [ord::get_db_block]
+  set sizes {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+  estimate_parasitics -placement
+  set sized 0
+  foreach round {1 2} {
+    set leaves {}
+    foreach clock_pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"] {
+      if {![string match *input_gate* [get_full_name $clock_pin]]} continue
+      if {[pin_slew $clock_pin] <= $limit} continue
+      set net [[$block findITerm [get_full_name $clock_pin]] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend leaves [[$iterm getInst] getName] }
+      }
+    }
+    foreach leaf [lsort -unique $leaves] {
+      set inst [$block findInst $leaf]
+      set master [[$inst getMaster] getName]
+      set next [lsearch -exact $sizes $master]
+      if {$next < 0 || $next == [llength $sizes] - 1} continue
+      replace_cell $leaf [lindex $sizes [expr {$next + 1}]]
+      puts "cts: leaf $leaf $master -> [lindex $sizes [expr {$next + 1}]] for an input clock gate's edge"
+      incr sized
+    }
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  puts "cts: $sized leaves sized up for the input clock gates"
+}
+sharpen_input_gates $env(INPUT_GATE_SLEW)
+
+# The input clock gates' enables come from ports through a port buffer, an
+# OR gate and often a repair buffer, and the gate's own setup time (50 to
+# 68 ps at SS) is the largest part of what is left. The gates take the
+# ECO's SLVT flavour now, before hold repair, so that the port paths' hold
+# cells are chosen against the gates' faster edges.
+set fast_gates 0
+foreach inst [get_cells -filter "ref_name =~ ICG*"] {
+  set name [get_full_name $inst]
+  if {![string match *input_gate* $name]} continue
+  set master [get_property $inst ref_name]
+  set fast [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_[lindex $env(ECO_FLAVOURS) 0]]
+  if {$fast eq $master} continue
+  replace_cell $name $fast
+  incr fast_gates
+}
+detailed_placement
+puts "cts: $fast_gates input clock gates moved to SLVT"
+
 # PORT BUDGETS BEHIND THE TREE
 # The SDC counts port delays from the registers' mean clock arrival once the
 # tree exists, so it is read again.

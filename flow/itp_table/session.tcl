@@ -26,9 +26,17 @@ foreach flavour $env(ECO_FLAVOURS) { set_dont_use [get_lib_cells *_ASAP7_75t_$fl
 # with hold still failing.
 proc repair_hold {margin port_margin} {
   set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-  unset_dont_use $delay_cells
+  set long_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
-  set_input_delay -min [expr {$margin - $port_margin}] {*}[at_mean_arrival core_clk] $inputs
+  set reference [at_mean_arrival core_clk]
+  unset_dont_use $delay_cells
+  # Inside paths first, with every delay cell, while the ports' minimum
+  # delay holds their paths out of the repair.
+  set_input_delay -min 500 {*}$reference $inputs
+  repair_timing -hold -hold_margin $margin
+  # Then the port paths, with the two short delay cells alone.
+  set_dont_use $long_cells
+  set_input_delay -min [expr {$margin - $port_margin}] {*}$reference $inputs
   repair_timing -hold -hold_margin $margin
   set_dont_use $delay_cells
   read_sdc $::env(SDC_FILE)
