@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Continuous integration of Nikau-ITP: the bench, the partition to global placement, its equivalence,
-# early sign-off of both levels, the project's floorplan, scan, macro and SLVT checks, the view check's test,
+# early sign-off of both levels, the project's floorplan, scan, macro and SLVT checks, the floorplan and view
+# checks' tests,
 # and the refill victim's property proofs with their failure cases.
 set -u
 cd "$(dirname "$0")/.."
@@ -88,6 +89,8 @@ bench-flow_lane() {
   step flow make ci-flow THREADS="$threads"
   step equivalence proved
   step floorplan --after flow python3 scripts/check_floorplan.py itp_table "$PARTITION_DEF" --synth build/itp_table/synth.v
+  step floorplan-test --after flow python3 tests/check_floorplan_test.py "$PARTITION_DEF" --synth build/itp_table/synth.v \
+    --work build/checks/floorplan_test
   step views-check --after flow make test-check-views THREADS="$threads"
   step early-itp_table --after flow signoff run signoff/itp_table.toml -j "$threads" --early "$PARTITION_DEF"
   step synth-nikau_itp --after flow make synth-nikau_itp THREADS="$threads"
@@ -132,8 +135,8 @@ trap - INT TERM
 run_lane last
 
 # REPORT
-STEPS=(bench mutants flow equivalence early-itp_table synth-nikau_itp early-nikau_itp floorplan withdrawn-macro slvt
-  views-check victim-proof victim-proof-test)
+STEPS=(bench mutants flow equivalence early-itp_table synth-nikau_itp early-nikau_itp floorplan floorplan-test
+  withdrawn-macro slvt views-check victim-proof victim-proof-test)
 passed=0
 failed=0
 for name in "${STEPS[@]}"; do
