@@ -14,21 +14,43 @@ set row_height 0.270
 proc snap {value step} { return [expr {round($value / $step) * $step}] }
 
 # SIZES
-# All eight partitions share one abstract. Facing pairs keep a 10.8 um
-# channel, backs meet with a 2.16 um gap, and a 12 um strip between the
-# columns takes the south pins and carries their nets up to the hub, so that
-# none of them has to climb over a partition on M7. The strip is a channel
-# between partitions, so the specification's 12 um bounds it.
+# The die is frozen at 394.2 by 338.04 um. All eight partitions share one
+# abstract. A 12 um strip between the columns takes the south pins and
+# carries their nets up to the hub, so that none of them has to climb over a
+# partition on M7; the strip is a channel between partitions, so the
+# specification's 12 um bounds it. Each partition keeps one empty row inside
+# its own outline at its north and south edges, so partitions may stand at
+# the top's core edge, two rows inside the die. In the west column facing
+# partitions keep 9.18 um and T5 and T6 meet back to back with one row pair
+# between them, and the hub takes the rest. In the east column the backs of
+# T3 and T4 keep 2.16 um, because their corner at the strip is where the
+# strip's nets climb to M7: with one row pair there the router was left
+# with 101 violations in that corner alone. The T2-T3 channel takes what the
+# east column leaves beside its three partitions, that gap and the band. The
+# implementation plan (Hub and outline) derives each figure.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { set partition [$inst getMaster] }
 }
 set partition_width [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
+set width_goal 394.2
+set height 338.04
 set edge 2.16
-set channel 10.8
-set back 2.16
+set edge_y [expr {2 * $row_height}]
+set back_west [expr {2 * $row_height}]
+set back_east 2.16
+set channel_west 9.18
 set strip 12.0
 set band 46.98
+set half [expr {$height / 2}]
+set channel_east [snap [expr {$half - $edge_y - 3 * $partition_height - $back_east - $band}] $row_height]
+# A channel holds two 2 um halos and at least 13 rows for the column nets'
+# repeaters and the scan links' hold cells, and stays within 12 um.
+foreach channel [list $channel_west $channel_east] {
+  if {$channel < 4.0 + 13 * $row_height - 1e-6 || $channel > 12.0} {
+    error "floorplan: a channel of [format %.2f $channel] um beside partitions [format %.2f $partition_height] um high"
+  }
+}
 
 # The notch is an exact quarter, so the east column (three partitions and the
 # band) is half the die's height, and the hub takes what the west column has
@@ -40,19 +62,19 @@ set west_x $edge
 # ones at 2.16 um do. Off the M5 grid the router can't reach them.
 set east_x [expr {floor(($edge + $partition_width + $strip) / 0.432 + 1e-6) * 0.432}]
 set width [snap [expr {$east_x + $partition_width + $edge}] $site_width]
-set half [snap [expr {$edge + 3 * $partition_height + $channel + $back + $band}] [expr {2 * $row_height}]]
-set height [expr {2 * $half}]
-set hub [expr {$height - 2 * $edge - 5 * $partition_height - 2 * $channel - $back}]
+if {abs($width - $width_goal) > 1e-6} { error "floorplan: die width $width um, frozen at $width_goal" }
+set hub [expr {$height - 2 * $edge_y - 5 * $partition_height - 2 * $channel_west - $back_west}]
 set notch_x [expr {$east_x - $strip / 2}]
-puts "floorplan: die $width x $height um, notch above $half um east of $notch_x um, hub $partition_width x [format %.2f $hub] um"
+puts "floorplan: die $width x $height um, notch above $half um east of $notch_x um, hub $partition_width x [format %.2f $hub] um,\
+  channels [format %.2f $channel_west] um west and [format %.2f $channel_east] um east"
 
 # The rows stop two rows short of the notch, whose edge rail the grid
 # can't reach. They also stop two rows short of the south and north edges,
 # because a rail centred on the die's edge puts half its width, and the
 # grid's vias onto it, outside the die.
 set core_half [expr {$half - 2 * $row_height}]
-set core_low [expr {2 * $row_height}]
-set core_high [expr {$height - 2 * $row_height}]
+set core_low $edge_y
+set core_high [expr {$height - $edge_y}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area "0 0 $width 0 $width $half $notch_x $half $notch_x $height 0 $height" \
   -core_area "0 $core_low $width $core_low $width $core_half $notch_x $core_half $notch_x $core_high 0 $core_high"
@@ -64,13 +86,13 @@ source $env(FLOW_DIR)/common/timing.tcl
 # T4, band. R0 puts the pins on the north edge and MX on the south edge, so
 # T0/T1, T2/T3 and T6/T7 face across their channels, T5 faces the hub and T4
 # the band.
-set y0 $edge
-set y1 [expr {$y0 + $partition_height + $channel}]
+set y0 $edge_y
+set y1 [expr {$y0 + $partition_height + $channel_west}]
 set y5 [expr {$y1 + $partition_height + $hub}]
-set y6 [expr {$y5 + $partition_height + $back}]
-set y7 [expr {$y6 + $partition_height + $channel}]
-set y3 $y1
-set y4 [expr {$y3 + $partition_height + $back}]
+set y6 [expr {$y5 + $partition_height + $back_west}]
+set y7 [expr {$y6 + $partition_height + $channel_west}]
+set y3 [expr {$y0 + $partition_height + $channel_east}]
+set y4 [expr {$y3 + $partition_height + $back_east}]
 set slots [list \
   u_table0 $west_x $y0 R0  u_table1 $west_x $y1 MX \
   u_table2 $east_x $y0 R0  u_table3 $east_x $y3 MX  u_table4 $east_x $y4 R0 \
@@ -94,8 +116,8 @@ set partition_top [expr {$partition_width + $west_x}]
 foreach region [list \
   [list $partition_top 0 $east_x $y0] \
   [list 0 [expr {$y0 + $partition_height}] $width $y1] \
-  [list $notch_x [expr {$y4 - $back}] $east_x $y4] \
-  [list $partition_top [expr {$y6 - $back}] $notch_x $y6] \
+  [list $notch_x [expr {$y4 - $back_east}] $east_x $y4] \
+  [list $partition_top [expr {$y6 - $back_west}] $notch_x $y6] \
   [list 0 [expr {$y6 + $partition_height}] $notch_x $y7] \
   [list $partition_top [expr {$y7 + $partition_height}] $notch_x $height] \
   [list $partition_top 0 $east_x [lindex $hub_box 1]] \
@@ -105,8 +127,9 @@ foreach region [list \
   create_blockage -region $region -soft
 }
 
-# The rows in the 2.16 um gaps between a partition and the die's edge or
-# another partition's back lie inside the partitions' grid halo, so no strap
+# The rows in the gaps between a partition's back and another's, and
+# between a partition and the die's east or west edge, lie inside the
+# partitions' grid halo, so no strap
 # reaches them and their rails are fed from the ends alone. A few buffers
 # there dropped 9% of the supply, so those rows are cut away.
 proc cut_rows {x0 y0 x1 y1} {
@@ -137,8 +160,8 @@ proc cut_rows {x0 y0 x1 y1} {
 foreach region [list \
   [list 0 0 $partition_top $y0] \
   [list $east_x 0 $width $y0] \
-  [list $east_x [expr {$y4 - $back}] $width $y4] \
-  [list 0 [expr {$y6 - $back}] $partition_top $y6] \
+  [list $east_x [expr {$y4 - $back_east}] $width $y4] \
+  [list 0 [expr {$y6 - $back_west}] $partition_top $y6] \
   [list 0 [expr {$y7 + $partition_height}] $partition_top $height]] {
   cut_rows {*}$region
 }
