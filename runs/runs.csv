@@ -59,3 +59,6 @@ ci-1,both,ci,,,,,,,.ci/run from a clean clone: 704 s in series at c6d2bd0, 406 s
 rebuild-1,itp_table,signoff,6.3,0.0,4.5,,0,2786,rebuild on a new machine with the sign-off command 1.6d: working checkout at 7180677 and clean clone at 1f0e825; SIGNOFF PASS (29 and 28 checks); figures equal release-1's
 rebuild-1,nikau_itp,signoff,140.2,0.0,12.5,,0,5939,same runs; SIGNOFF PASS (31 and 30 checks); every own check passed (2 items open); hand-off sums equal release-1's but the top GDS's time stamps; make signoff again at 862060e passed both levels and all 13 own checks
 victim-proof-1,itp_table,proof,,,,,,,property proof that the refill victim needs no check of an empty register 2 (top control mutant 103) at 097ae0e: bank and table jobs PASS in 10 s; both failure cases fail as they should
+itp_table-margins-1,itp_table,signoff,9.3,0.0,5.5,,0,2900,port-margin attempts on the 37.26 um outline judged by sign-off's slack check; p7 kept (commit 9f8bfe6); splitting the input gates' copies and a 40 ps tree slew aim were dropped
+itp_table-signoff-5,itp_table,signoff,9.3,0.0,5.5,,0,2900,whole run with --record at b5acebd; SIGNOFF PASS with 28 checks; 51.85% starting utilization; 19.81 mW; drop 0.44%; 18938 placed cells
+nikau_itp-signoff-6,nikau_itp,signoff,67.8,0.0,15.2,,0,5967,whole run with --record at bcbaf22; SIGNOFF PASS with 30 checks; 181.6 mW; drop 1.39% VDD and 1.64% VSS after M7 straps over T0 and T2 (the first run at b5acebd failed VSS at 2.07%)
