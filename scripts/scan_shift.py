@@ -73,10 +73,15 @@ class Level:
         return found
 
     def clock_port(self, net):
-        """The port that a clock net comes from, through the tree's buffers and gates."""
+        """The port that a clock net comes from, through the tree's buffers, inverters and gates.
+
+        The tree builder may use inverter pairs. A clock pin reached through an odd number of inverters takes the
+        port's falling edge, and is named as the port with '(inverted)', so that it never equals the plan's clock.
+        """
+        inversions = 0
         for _ in range(200):
             if net in self.module.direction or re.sub(r"\[\d+\]$", "", net) in self.module.direction:
-                return net
+                return net if inversions % 2 == 0 else f"{net} (inverted)"
             driver = self.driver.get(net)
             if driver is None:
                 return None
@@ -86,6 +91,9 @@ class Level:
             elif CLOCK_CELL.match(cell):
                 pins = self.pins[name]
                 net = pins.get("CLK", pins.get("A"))
+            elif INVERTER.match(cell):
+                inversions += 1
+                net = self.pins[name].get("A")
             else:
                 return None
         return None
