@@ -109,3 +109,34 @@ job on four threads ran beside it for its first ten minutes:
    13 passed, 0 failed
 
 The bench-flow lane is now the longer one, by 46 s.
+
+A fifth run, at commit b2be49e
+------------------------------
+
+Commit 27c9612 added the floorplan check's test (``floorplan-test``,
+``tests/check_floorplan_test.py``) to the bench-flow lane. ``.ci/run`` from
+a clean clone with an empty ``HOME`` at commit b2be49e passed all 14 steps.
+It ran with ``THREADS=3`` beside the release runs of run release-2, so its
+lanes had three threads each and the mutants lane set the time:
+
+::
+
+   PASS bench                 96 s
+   PASS mutants              626 s
+   PASS flow                  13 s
+   PASS equivalence            0 s
+   PASS early-itp_table      102 s
+   PASS synth-nikau_itp       83 s
+   PASS early-nikau_itp       56 s
+   PASS floorplan              1 s
+   PASS floorplan-test         2 s
+   PASS withdrawn-macro        8 s
+   PASS slvt                   1 s
+   PASS views-check            3 s
+   PASS victim-proof           9 s
+   PASS victim-proof-test     14 s
+   LANE mutants              626 s  3 threads
+   LANE bench-flow           380 s  3 threads
+   LANE last                   8 s  3 threads
+   TOTAL                     634 s
+   14 passed, 0 failed

@@ -55,10 +55,12 @@ make-signoff-1,itp_table,signoff,,,,,,,make signoff in a clean clone at 98ce6d2;
 make-signoff-1,nikau_itp,signoff,,,,,,,make signoff in a clean clone at 98ce6d2; SIGNOFF PASS with 30 checks; DEF equal to nikau_itp-signoff-4; check-floorplan-nikau_itp failed at the lockup latches
 release-1,itp_table,signoff,6.3,0.0,4.5,,0,2786,release run in a clean clone at 26c93b2 (make signoff SIGNOFF_FLAGS=--release); SIGNOFF PASS with 28 checks; 19.6 mW; drop 0.43%
 release-1,nikau_itp,signoff,140.2,0.0,12.5,,0,5939,release run in the same clone; SIGNOFF PASS with 30 checks; 179.9 mW; drop 1.98%; every own check passed (2 items open)
-ci-1,both,ci,,,,,,,.ci/run from a clean clone: 704 s in series at c6d2bd0, 406 s in two lanes at c6ea211, 450 s at 7180677 beside make handoff (11 steps) and 456 s at 362a195 with the victim proofs (13 steps); every step passed each time
+ci-1,both,ci,,,,,,,.ci/run from a clean clone: 704 s in series at c6d2bd0, 406 s in two lanes at c6ea211, 450 s at 7180677 beside make handoff (11 steps), 456 s at 362a195 with the victim proofs (13 steps) and 634 s at b2be49e on three threads a lane beside the release runs (14 steps); every step passed each time
 rebuild-1,itp_table,signoff,6.3,0.0,4.5,,0,2786,rebuild on a new machine with the sign-off command 1.6d: working checkout at 7180677 and clean clone at 1f0e825; SIGNOFF PASS (29 and 28 checks); figures equal release-1's
 rebuild-1,nikau_itp,signoff,140.2,0.0,12.5,,0,5939,same runs; SIGNOFF PASS (31 and 30 checks); every own check passed (2 items open); hand-off sums equal release-1's but the top GDS's time stamps; make signoff again at 862060e passed both levels and all 13 own checks
 victim-proof-1,itp_table,proof,,,,,,,property proof that the refill victim needs no check of an empty register 2 (top control mutant 103) at 097ae0e: bank and table jobs PASS in 10 s; both failure cases fail as they should
 itp_table-margins-1,itp_table,signoff,9.3,0.0,5.5,,0,2900,port-margin attempts on the 37.26 um outline judged by sign-off's slack check; p7 kept (commit 9f8bfe6); splitting the input gates' copies and a 40 ps tree slew aim were dropped
 itp_table-signoff-5,itp_table,signoff,9.3,0.0,5.5,,0,2900,whole run with --record at b5acebd; SIGNOFF PASS with 28 checks; 51.85% starting utilization; 19.81 mW; drop 0.44%; 18938 placed cells
 nikau_itp-signoff-6,nikau_itp,signoff,67.8,0.0,15.2,,0,5967,whole run with --record at bcbaf22; SIGNOFF PASS with 30 checks; 181.6 mW; drop 1.39% VDD and 1.64% VSS after M7 straps over T0 and T2 (the first run at b5acebd failed VSS at 2.07%)
+release-2,itp_table,signoff,9.3,0.0,5.5,,0,2900,release run in a clean clone at 209360b (make signoff SIGNOFF_FLAGS=--release); SIGNOFF PASS with 28 checks; 19.81 mW; drop 0.44%; 51.85% starting utilization; a first clone at b2be49e passed both levels but failed the scan check's clock trace
+release-2,nikau_itp,signoff,67.8,0.0,15.2,,0,5967,release run in the same clone; SIGNOFF PASS with 30 checks; 181.6 mW; drop 1.39% VDD and 1.64% VSS; every own check passed (none open)
