@@ -323,8 +323,8 @@ fix and result columns were filled in as each fix was applied and run.
      - low
      - Fixed as proposed. The band is 46.98 um (87 double rows) in the
        top's floorplan script. The outline frozen at RTL freeze is an L in a
-       394.2 by 338.04 um box, and the partition keeps its 35.64 um height
-       with the three-register banks.
+       394.2 by 338.04 um box, and the partition kept its 35.64 um height
+       with the three-register banks until release 1.1 (row 28).
      - top global route, use per layer in the band and over the west
        column
      - pass: the routed top has no router violation and the rule deck
@@ -384,8 +384,9 @@ fix and result columns were filled in as each fix was applied and run.
        SLVT cells. The margins reached are in the run records and the
        README.
      - whole sign-off of each level
-     - open: the partition reaches +6.3 ps setup and +4.5 ps hold; the top
-       meets both with +140.2 ps and +12.5 ps (release-1)
+     - open at release 1.0: the partition reached +6.3 ps setup and +4.5 ps
+       hold, the top met both with +140.2 ps and +12.5 ps (release-1); at
+       release 1.1 see row 30
    * - 25
      - Partition survivor 29 of the mutant run: ``lookup_skip_q`` without
        its reset.
@@ -421,3 +422,48 @@ fix and result columns were filled in as each fix was applied and run.
      - ``make check-victim-proof``, with failure cases in
        ``make test-prove-victim`` (runs/victim-proof-1.rst)
      - equivalent, proved
+   * - 28
+     - The partition's starting utilization was 53.4% on the outline frozen
+       at RTL freeze, against the specification's 52%: the third set
+       register of each bank came after the freeze. The floorplan check
+       allowed one row pair either side, so 52.7% would have passed,
+       although the plan derives the tolerance as one-sided.
+     - medium
+     - The core is 136 rows (36.72 um), from the plan's formula on the
+       final RTL (3,599 um2 of cells and macros): 51.85%. The top finds the
+       1.62 um a partition in its edge margins, the west gap between backs
+       and the facing channels, so the hub and the band keep their boxes in
+       the frozen die (implementation plan, Hub and outline). The check
+       holds the start between 52% and one pair's share below it.
+     - ``check-floorplan-itp_table``; ``make test-check-floorplan`` (a
+       copy one pair short at 52.63% and one two pairs tall at 51.10% fail)
+     - closed: 51.85% (itp_table-signoff-5, release-2)
+   * - 29
+     - The partition's rows ran from edge to edge of its outline, so its
+       edge rails, their vias and the cells' edge layers reached up to
+       23 nm past it: its GDS did not lie inside the boundary that its LEF
+       gives to the chip.
+     - medium
+     - The rows stop one row short of the outline's north and south edges
+       (outline 37.26 um, SIZE 189 BY 37.26 in the LEF). A whole row keeps
+       the outline on the top's row grid and the MX and R0 copies equal at
+       their boundaries.
+     - ``check-outline-itp_table`` on the hand-off GDS
+     - closed: every shape inside the outline (itp_table-signoff-5,
+       release-2)
+   * - 30
+     - The partition signed off at +6.3 ps setup and +4.5 ps hold against
+       the plan's 10 ps and 5 ps, on history inputs whose hold cells at FF
+       cost about three times as much at SS.
+     - medium
+     - The port paths' hold is repaired after the inside paths, with HB1
+       and HB2 alone; the leaves of the input clock gates are sized for
+       edges of 45 ps or less; the input clock gates are SLVT from the tree
+       stage on; port hold target 6 ps, ECO setup target 15 ps. Splitting
+       the gates' copies and a tighter tree slew were tried and dropped
+       (runs/itp_table-margins-1.rst).
+     - whole sign-off of the partition
+     - hold closed at +5.5 ps; setup open at +9.3 ps, 0.7 ps short,
+       bounded by the clock spread between the reference and the capture
+       registers and by the enables of the input clock gates, which share
+       the port budget (itp_table-signoff-5)

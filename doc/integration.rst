@@ -241,7 +241,8 @@ M9     N-S    1.6 um     5.4 um     supply pins, ``VSS`` from x = 2.0 um
                                     straps, up to 338.04 um in the west
                                     column and 168.0 um in the east
 M8     E-W    1.6 um     5.4 um     mesh under M9, 1.0 um inside a pair
-M7     N-S    0.544 um   10.8 um    joined to the partitions' M6 pins
+M7     N-S    0.544 um   10.8 um    joined to the partitions' M6 pins;
+                                    over T0 and T2 every 2.7 um
 =====  =====  =========  =========  ======================================
 
 The pitch is that of one net, so a ``VDD`` and ``VSS`` pair repeats every

@@ -73,21 +73,24 @@ Placement
 ---------
 
 In the partition's R0 frame the four macros sit on the south core edge, away
-from the pins, flush with it. Banks 0 and 2 are placed MY and banks 1 and 3
-R0, at x = 0, 25.36, 146.88 and 172.24 um, so each pair is flush with the
+from the pins, 18 nm above it on their M4 pin tracks (the core starts one
+row, 0.27 um, above the outline's south edge). Banks 0 and 2 are placed MY
+and banks 1 and 3 R0, at x = 0, 25.36, 146.88 and 172.24 um and
+y = 0.288 um, so each pair is flush with the
 west or east core edge and its M4 pins face one 8.64 um channel
 (``flow/itp_table/floorplan.tcl``).
 
 - A soft blockage keeps logic out of each channel, and rows stop 2 um short
   of every macro.
 - The macros' 50 ps hold is met by delay cells on register-driven inputs.
-  In the database above, 114 of the 292 address, data and control pins
-  are driven straight from a delay cell.
+  In release 1.0's routed partition, 114 of the 292 address, data and
+  control pins were driven straight from a delay cell; this count was not
+  taken again for release 1.1.
 - The M5 straps cross the macros and join their M4 supply stripes.
 - The IR analysis counts each macro at 1.5 mW
   (``signoff/itp_table.limits.toml``), 6 mW a partition and 48 mW in all.
-  The partition's worst drop was 0.43% of VDD at bank 0, against its 1%
-  share (release-1).
+  The partition's worst drop was 0.44% of VDD at bank 0, against its 1%
+  share (release-2; 0.43% at release-1).
 
 Withdrawn macro
 ---------------
@@ -98,5 +101,5 @@ and fails if its memory list still names the macro. Synthesis and layout
 read only that list. ``scripts/check_withdrawn.py`` (``make
 check-withdrawn``) counts the macro's instances in every netlist, DEF,
 database and GDS under both levels' build folders, and fails on any
-instance and on a file that it cannot read. In run release-1 it read 74
+instance and on a file that it cannot read. In run release-2 it read 74
 files of both levels' build folders and found no instance.

@@ -472,72 +472,73 @@ With full PCs the demand would be 1,336 nets and the width 199.8 um.
 Partition height
 ~~~~~~~~~~~~~~~~
 
-The height follows from 52% utilization at the first synthesis. The core
-fills the outline::
+The core's height follows from 52% utilization of the synthesized cells and
+macros::
 
-    h = (A_cells + 4 x 361.15 um2) / (0.52 x 189.0 um),
-        rounded up to an even number of 0.27 um rows
+    h_core = (A_cells + 4 x 361.15 um2) / (0.52 x 189.0 um),
+             rounded up to an even number of 0.27 um rows
 
-- A_cells is the standard-cell area of the first synthesis at a queue
-  depth of 24, 2,010 um2 (12,427 cells), so the core's cell and macro area
-  is 3,454.7 um2 (synthesis at commit f0e46ec).
+- On the final RTL (three set registers a bank) the cells and macros take
+  3,598.6 um2 (``check-floorplan-itp_table``, from the synthesized netlist).
 - 361.15 um2 is one macro (16.72 by 21.6 um).
 - The tap cells come later and add about 50 um2 (est.).
 
-This gives 35.15 um, rounded up to 132 rows, so h = 35.64 um. The
-architecture plan's own figures (145 by 55 um at 52%) had implied about
-2,700 um2 of cells. The partition is smaller than planned because its queue
-holds folded entries, as the architecture plan foresaw, and no logic was
-added to reach a size. An even row count keeps the same rail at both edges,
-so the MX copies match the R0 copies at their boundaries.
+This gives 36.62 um, rounded up to 136 rows, so the core is 36.72 um high
+and starts at 51.85%. An even row count keeps the same rail at both core
+edges, so the MX copies match the R0 copies at their boundaries.
 
-The outline grows only in row pairs of 0.54 um, each 1.5% of the height.
-Rounded up, the outline therefore lands between the target and one pair's
-share (0.79 points) below it, and ``scripts/check_floorplan.py`` holds the
-partition to 52% within that share. The outline came out at 51.3%.
+The outline adds one empty row at its north and south edges, so it is
+37.26 um (138 rows) by 189.0 um. An edge rail is centred on the row's edge,
+and half its width, the vias onto it and the cells' edge layers reach up to
+23 nm past the rows; with the rows stopped one row short, every shape of
+the partition lies inside the outline that its abstract (SIZE 189.0 by
+37.26) gives to the top (``check-outline-itp_table``). A margin of one whole
+row, rather than the 23 nm that the shapes need, keeps the outline a whole
+number of rows, so the top places the partitions on its own row grid and
+its channels keep whole rows. The macros stand on the south core edge, on
+their M4 pin tracks 18 nm above it, where no row fits.
 
-Starting utilization on the final RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The core grows only in row pairs of 0.54 um, each 1.5% of its height.
+Rounded up, the start therefore lands between the target and one pair's
+share (0.77 points at 136 rows) below it, and ``scripts/check_floorplan.py``
+holds the partition to that interval, 51.24% to 52%. A copy of the layout
+one pair short (52.63%) and one two pairs tall (51.10%) both fail it
+(``make test-check-floorplan``).
 
-The third set register of each bank came after RTL freeze, and the
-synthesized cells and macros now take 3,599 um2, 53.4% of the frozen
-outline (``check-floorplan-itp_table``). The check lists this as open in
-``scripts/open_items.txt``. Reaching 52% again takes 185 um2 more core:
+History of the outline
+~~~~~~~~~~~~~~~~~~~~~~
 
-=========================  =========  ======================================
-change a partition         result     where the top finds it
-=========================  =========  ======================================
-four more rows (1.08 um)   51.9%      west column: 5.4 um of the hub's
-                                      131.76 um; east column: 3.24 um of the
-                                      channel between T2 and T3, which keeps
-                                      7.56 um, two halos and 13 rows
-5.4 um more width (one     51.9%      the strip would go from 12 to 1.2 um,
-strap pitch)                          far under the 248 south nets' need, so
-                                      the die must widen by 10.8 um
-=========================  =========  ======================================
-
-The band cannot give the east column's 3.24 um, because its eastward turn
-needs 46.4 um and it has 46.98. The height is therefore the way, and the
-next outline change should take the four rows together with the two rows at
-each edge, as the top's core leaves at its south and north edges (see Hub
-and outline), so that a partition's edge rails stay inside its outline. That is eight
-rows (2.16 um) a partition, 10.8 um of the hub in the west column and
-6.48 um in the east, where the channel would fall below its halos and the
-notch must move up instead.
+At RTL freeze the height came from the first synthesis (2,010 um2 of cells,
+3,454.7 um2 with the macros, commit f0e46ec): 132 rows, 35.64 um, 51.3%, and
+the rows filled the outline from edge to edge. The third set register of
+each bank came after the freeze and raised the start to 53.4% on that
+outline, and the edge rows' shapes lay up to 23 nm outside it. Release 1.0
+was signed off so, with both items listed open. Release 1.1 takes the
+outline above from the final RTL, inside the same die (see Hub and outline).
 
 Channels
 ~~~~~~~~
 
-No channel is wider than the specification's 12 um. Facing partitions
-keep 10.8 um, backs meet with a 2.16 um gap, and the strip between the
-columns is 11.99 um (its east edge is rounded down to a site).
+No channel is wider than the specification's 12 um. In the west column
+facing partitions keep 9.18 um (34 rows) and T5 and T6 meet back to back
+with 0.54 um between them; in the east column T2 and T3 keep 7.56 um
+(28 rows) and the backs of T3 and T4 keep 2.16 um. The strip between the
+columns is 11.88 um (its east edge is rounded down to a multiple of 0.432 um, so that the east partitions' pins lie on the top's tracks).
 
-- A horizontal channel holds two 2 um halos and about 30 rows for the
-  repeaters of the column's nets and the hold cells of the scan links. One
-  buffer for each of the 1,249 nets takes about 8% of its rows (est.).
+- A horizontal channel holds two 2 um halos and 19 rows (west) or 13 rows
+  (east) for the repeaters of the column's nets and the hold cells of the
+  scan links. At release 1.0 the channels held 2% to 8% of their area in
+  cells, the T2-T3 channel 4.3% (88 um2), which is 13% of its 13 rows now.
 - The channel between the columns carries the 248 south-edge nets north to
   the hub on M3, M5 and M7, which is 44% of its capacity after the derate.
   It runs from the south edge up to the band.
+- Between backs the top keeps no rows, since no strap reaches them. In the
+  west, each partition's own empty edge row and the top's two rows between
+  them leave 1.08 um from core to core. In the east, the corner of T3 and T4
+  at the strip is where the strip's nets climb to M7 and turn into the band;
+  with 0.54 um there the router was left with 101 violations, all within
+  that corner (trial route of this outline), so the gap keeps release 1.0's
+  2.16 um.
 
 Band
 ~~~~
@@ -555,31 +556,102 @@ the router's capacity (57% before the derate).
 Hub and outline
 ~~~~~~~~~~~~~~~
 
-The notch is an exact quarter, so the east column below it is half the
-outline's height. That fixes the hub, which takes whatever the west column
-has left::
+The die is frozen at 394.2 by 338.04 um with the notch above 169.02 um and
+east of 197.04 um (133,256 um2, the die-area goal). The notch is an exact
+quarter, so the east column below it is half the die's height. That fixes
+the east channel, and the hub takes whatever the west column has left::
 
-    W    = 2e + 2w + s             = 394.2 um
-    H    = 2 (e + 3h + c + g + b)  = 338.04 um
-    hub  = H - 2e - 5h - 2c - g    = 189.0 by 131.76 um
+    W    = 2e + 2w + s                      = 394.2 um
+    H/2  = e_y + 3h + c_e + g_e + b         = 169.02 um
+    hub  = H - 2e_y - 5h - 2c_w - g_w       = 189.0 by 131.76 um
 
-with the edge margin e = 2.16 um, the channel between facing partitions
-c = 10.8 um, the gap between backs g = 2.16 um and the strip s = 11.99 um.
-The notch lies above 169.02 um and east of 197.04 um.
+with the east and west edge margin e = 2.16 um, the strip s = 11.88 um, the
+partition outline h = 37.26 um, the south and north edge margin
+e_y = 0.54 um, the band b = 46.98 um, in the east the gap between backs
+g_e = 2.16 um and so the T2-T3 channel c_e = 7.56 um, and in the west the
+channels c_w = 9.18 um and the gap g_w = 0.54 um. The flow computes c_e
+from the die and stops if a channel falls below two halos and 13 rows
+(7.51 um) or above 12 um.
 
 The hub's height is counted between the channels that separate it from T1
 and T5. Every micrometre added to the band adds two to the west column, and
-the hub takes them. The band lies within the hub's height, so the two form one
-region. The outline is fixed at RTL freeze from these formulas with the
-measured h.
+the hub takes them. The band lies within the hub's height, so the two form
+one region.
+
+The partition grew from 35.64 to 37.26 um: four rows (1.08 um) for 52% on
+the final RTL and one empty row at each edge (0.54 um). Each column finds
+1.62 um a partition, 4.86 um in the east and 8.1 um in the west:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - source
+     - release 1.0
+     - release 1.1
+     - east column
+     - west column
+   * - south edge margin e_y
+     - 2.16 um
+     - 0.54 um
+     - 1.62 um
+     - 1.62 um
+   * - north edge margin e_y (west only)
+     - 2.16 um
+     - 0.54 um
+     - 
+     - 1.62 um
+   * - gap between backs, T5-T6 (west) and T3-T4 (east)
+     - 2.16 um
+     - 0.54 um west, 2.16 um east
+     - 0
+     - 1.62 um
+   * - facing channels, T0-T1 and T6-T7 (west)
+     - 10.8 um
+     - 9.18 um
+     - 
+     - 3.24 um
+   * - facing channel T2-T3 (east)
+     - 10.8 um
+     - 7.56 um
+     - 3.24 um
+     - 
+   * - hub
+     - 131.76 um
+     - 131.76 um
+     - 
+     - 0
+   * - band (0.58 um over its 46.4 um need)
+     - 46.98 um
+     - 46.98 um
+     - 0
+     - 
+   * - total found
+     -
+     -
+     - 4.86 um
+     - 8.1 um
+
+- The edge margins held no cells at release 1.0: the top's rows stopped two
+  rows short of the die's edges. With each partition's own empty edge row,
+  the partitions now stand on the top's core edge, two rows inside the die.
+- The west gap between backs held no cells either (its rows were cut,
+  because no strap reached their rails), so it gives 1.62 um. The east gap
+  keeps its 2.16 um (see Channels).
+- The facing channels give the rest: six rows each in the west (two halos
+  and 19 rows left) and twelve in the east (two halos and 13 rows left).
+  They held 2% to 8% of their area in cells at release 1.0 (run release-1).
+- The hub and the band keep their boxes exactly: the hub still runs from
+  84.24 to 216.0 um and the band from 122.04 to 169.02 um, so the band keeps
+  its wiring capacity and the hub its 24,903 um2, which held cells at 17.5%
+  of its area at release 1.0.
 
 The top's rows stop two rows (0.54 um) short of the south and north edges
-and of the notch. A rail that lies on the die's edge puts half its width,
-and the grid's vias onto it, outside the die, which only the strip's rows
-did. Inside the partition the rows still run from edge to edge, so its edge
-rails reach 9 nm past its outline, and cell layers and vias up to 23 nm.
-Those shapes lie in the top's 2.16 um margins and gaps, and
-``check-outline-itp_table`` lists them as open.
+and of the notch, because a rail that lies on the die's edge puts half its
+width, and the grid's vias onto it, outside the die. The partitions' own
+rows stop one row short of their outline's north and south edges (see
+Partition height), so no shape of either level reaches past its outline
+(``check-outline-itp_table``, ``check-outline-nikau_itp``).
 
 .. list-table::
    :header-rows: 1
@@ -599,11 +671,11 @@ Those shapes lie in the top's 2.16 um margins and gaps, and
      - derate and straps counted, PC terms sent
    * - partition height
      - 55 um
-     - 35.64 um
-     - 52% at the new width
+     - 37.26 um
+     - 52% at the new width, on the final RTL, and an empty row at each edge
    * - channels
      - at most 12 um
-     - 10.8 um facing, 11.99 um strip
+     - 9.18 um west and 7.56 um east facing, 11.88 um strip
      -
    * - band
      - 40 um
@@ -657,8 +729,9 @@ Macros inside the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The four macros sit along the south core edge of the R0 frame, away from
-  the pins and flush with the core edge, so that no short rows are left
-  below them.
+  the pins and on the core edge, so that no short rows are left below
+  them. The placer puts their M4 pins on the tracks, 18 nm above the edge
+  of the 37.26 um outline's core, where no row fits.
 - They are mirrored in pairs. Macros 0 and 2 are placed MY and macros 1 and
   3 R0, so each pair's M4 pins face each other across one 8.64 um pin
   channel. The pairs are centred at a quarter and at three quarters of the
@@ -691,8 +764,9 @@ Power grid and IR drop
      - M6
    * - top
      - The hub and band as in a partition. M7 straps of 0.544 um, a pair
-       every 10.8 um over the whole die, joined to the partitions' M6 pins.
-       M8 and M9 straps of 1.6 um, a pair every 10.8 um.
+       every 10.8 um over the whole die, joined to the partitions' M6 pins,
+       and over T0 and T2 a pair every 2.7 um. M8 and M9 straps of 1.6 um,
+       a pair every 5.4 um.
      - M9
 
 - The static drop limit of 3% per rail is split, 1% inside a partition from
@@ -700,8 +774,18 @@ Power grid and IR drop
   and the hub's rails. The two add up in the chip.
 - Each macro counts at 1.5 mW, 6 mW a partition and 48 mW in all. The logic
   counts at the power of the ``+test=workload`` activity.
-- Until the chip's bump map exists, the top is fed at points on the M9
-  straps on a 50 um grid (planned).
+- Until the chip's bump map exists, the top is fed from staggered 16 um
+  pads 50 um apart on each rail (VDD rows from 25 um, VSS rows from 50 um),
+  each modelled as five points on the M9 strap of its net under it.
+- T0 and T2 stand on the south edge, 12 to 50 um from the first VSS row.
+  With the 10.8 um M7 pitch over them, T0's VSS pins dropped 2.07% in the
+  first whole top run on this outline. The top routes almost no signal over
+  those two partitions on M7, so its ECO copies each M7 strap over them 2.7, 5.4 and
+  8.1 um east, with the grid's vias to their M6 pins and to M8, and routes
+  again the few nets that crossed them (none on the released layout). In
+  the whole top sign-off with them (nikau_itp-signoff-6), T0's VSS pins
+  read 9.65 mV (1.38%), T2's 10.79 mV, and the worst, T7's, 11.45 mV
+  (1.64%).
 - M8 and M9 carry only power.
 
 Clock tree
@@ -737,17 +821,43 @@ a margin on top of the uncertainty in sign-off's own timing:
 =========  ==========  =========  ==============================================
 level      setup (ps)  hold (ps)  where it is aimed for
 =========  ==========  =========  ==============================================
-partition  10          5          ECO's routed repair at 12 ps setup, and hold
-                                  repair at 10 ps inside and 3 ps at the ports
+partition  10          5          ECO's routed repair at 15 ps setup, and hold
+                                  repair at 10 ps inside and 6 ps at the ports
 top        10          5          hold repair at 10 ps, and the ECO trims a cell
                                   only while its path keeps 15 ps of hold
 =========  ==========  =========  ==============================================
 
 The partition's hold margin inside it is 10 ps in the flow, because flat
 timing across both levels reads hold in a partition 4 to 6 ps worse than
-the partition alone. Its port paths keep 3 ps, since the top repairs them
-with its own wires. Each run record gives the margins reached, and a level
-that signs off short of them is listed as open in the README.
+the partition alone. Its port paths keep 6 ps in the flow, which sign-off
+reads as about 5.5 ps. Each run record gives the margins reached, and a
+level that signs off short of them is listed as open in the README.
+
+Partition port paths
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's margins are set at its ports. Each input is timed from the
+reference register that the port budgets count from, late at SS and early
+at FF, against the capture register's early and late arrival, with no
+common path credited between them. On the history inputs that costs 38 ps
+of the 210 ps budget at SS, and at FF the capture register comes 20 to
+27 ps after the reference, so the port path needs about 40 ps of delay for
+hold. The history inputs' capture registers hang on the input clock gates,
+whose enables come from ports through the same budget, so the registers
+can't be clocked earlier without the enables failing. The flow therefore:
+
+- repairs the port paths' hold after the inside paths, with the short delay
+  cells HB1 and HB2 alone, whose delay at SS is a smaller multiple of their
+  delay at FF than that of HB3 and HB4;
+- sizes up the leaves that drive the input clock gates until the gates'
+  clock edge is at most 45 ps at SS, since a gate's setup time grows with
+  that slew (68 ps at a 69 ps edge);
+- gives the input clock gates the SLVT flavour from the tree stage on, so
+  that the hold repair sees their faster edges.
+
+The attempts and their sign-off figures are in
+runs/itp_table-margins-1.rst: the partition reaches +9.3 ps of setup and
++5.5 ps of hold there, against +6.3 ps and +4.5 ps at release 1.0.
 
 Port budgets
 ------------

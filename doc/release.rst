@@ -1,5 +1,142 @@
-Nikau-ITP release 1.0
-=====================
+Nikau-ITP releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 of Nikau-ITP is commit 209360b, tagged ``v1.1`` (a local tag;
+nothing is pushed, so this note names the commit as well). It has the
+RTL, constraints and die of release 1.0 and a new partition outline, with
+the top laid out again around it. Both levels passed the sign-off command's
+release runs from a clean clone of that commit (run release-2,
+runs/release-2.rst), and ``make signoff`` passed every one of the project's
+own checks in the same run.
+
+What changed from 1.0, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The partition's core is 136 rows (36.72 um), from the implementation
+  plan's formula on the final RTL: 51.85% starting utilization, against
+  53.4% on the outline frozen at RTL freeze, where the specification asks
+  for 52% (review row 28).
+- The partition's rows stop one row short of its north and south edges, so
+  its outline is 189.0 by 37.26 um and every shape of its GDS lies inside
+  the boundary that its LEF gives to the chip (review row 29).
+- The top keeps its die, 394.2 by 338.04 um with the notch above 169.02 um
+  and east of 197.04 um. The partitions stand on the top's core edge, T5
+  and T6 meet back to back with 0.54 um between them, and the facing
+  channels are 9.18 um in the west and 7.56 um in the east; the hub and the
+  band keep their boxes (implementation plan, Hub and outline).
+- The partition's port paths: hold repair on them with the short delay
+  cells alone, the input clock gates SLVT with sharper clock edges, and
+  new repair targets (runs/itp_table-margins-1.rst, review row 30). Setup
+  rose from +6.3 to +9.3 ps and hold from +4.5 to +5.5 ps.
+- The top's ECO copies the M7 straps over T0 and T2, on the south edge
+  furthest from the first row of assumed VSS bumps, to a 2.7 um pitch: the
+  first whole top run on the new outline read 2.07% on VSS at T0 (limit
+  2%), and the release reads 1.64% at worst (runs/nikau_itp-signoff-6.rst).
+  The ECO also legalizes again any cells it finds overlapping.
+- The floorplan check holds the partition's start between 52% and one row
+  pair's share below it, as the plan derives, where it allowed one pair
+  either side; ``make test-check-floorplan`` shows it failing on copies one
+  pair short and two pairs tall, and CI runs that test.
+
+Hand-off set of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the views of each level into
+``build/handoff/LEVEL/`` and lists them with their SHA-256 sums and sizes
+in ``files.txt``. The chip needs the top's set, which already holds the
+partitions' layout in its GDS. The sums of run release-2 are:
+
+::
+
+   e93a9e532d6761ce222572699258100e50ea951e92fa58316e7fae5717ef408b     120652358  nikau_itp.gds
+   302ffc65f068f5d204a934c55a2e1aaf8b9483ed4d2879d94fd451244a160f9a        232342  nikau_itp.lef
+   de164f2e6ee56086ca677f97d6948018a875fa4b6f3b3aa51e7eb811af2c6011      10736863  nikau_itp.v
+   c6a73c219f0bbdb089ab0cc384a887720f7cae966fe038b96539e495d60620ad       2720903  nikau_itp_FF.lib
+   0e5cc51e387186fccc75027af7bebc33e6a57220dd955f56ccd7e8d9f6b9d377     113113220  nikau_itp_FF.spef
+   debe1f89647e10f10fb47d57c03c028c951a1185a124b2f6537da3893477cb4c       2731590  nikau_itp_SS.lib
+   2d02461c9e072f03e58bd98d6a086b0e2d32f8c53cc1deda97ccf791c0419859     113113172  nikau_itp_SS.spef
+   6ade12c518f52963cda9b66f4d8ebc6b93e4c33ee49d83b51a2b2dfa55966d78       2766539  nikau_itp_TT.lib
+   df631ebf1bacfadc73ab934e146b8a32f1d980a83fab58289c54c155ff5cd3c0        471981  nikau_itp_func.sdc
+   10a0e03b4af6a523819126b75ea6bba8deacefd36a393be05ab26fca962cbac3        472019  nikau_itp_shift.sdc
+
+   205307e8bdce9b504b3f82a748f3f7e649209160866f041038491675fafc0169      34528418  itp_table.gds
+   e2c225529ced8afb3b2f97c054bbe694f6ce9353c7b04cb960c9dcd067eaa2de        191669  itp_table.lef
+   78015683bdfdc5872894602184ba3a2a74485cf69c35e3ab60048017185460cc       3178178  itp_table.v
+   b17da92ceace7f0bfdeb5651bfd92120dacf2e34f4211a01b5be280a4fbf8686       3026977  itp_table_FF.lib
+   8a0114fcc83c0f3d371fe2d7bd540843981d682f0c3c7b67c4eac03f1e54d37d      33482297  itp_table_FF.spef
+   ad5f412de6d2b0e4a83680f04cb9609d6e720e33507b3f4cd1489d4cb6764554       3006903  itp_table_SS.lib
+   2bfa13d5e20f17a74f901e3c0577e6bd2d25b190256172f2c0dfa3bc5d251f37      33482249  itp_table_SS.spef
+   6ab24151fc7188eb242fc9ee287988b77064379de1f083db673d302fb31bce32       3030196  itp_table_TT.lib
+   8fcb285203d1df5151db5f4ed51f2a8db195ba44139de2670e0a5db2bdab4a49        554235  itp_table_func.sdc
+   b1f56d28916044641cb3498ca441ea572bc0d858f0c6875f39ced6c0c828765a        554236  itp_table_shift.sdc
+
+The working checkout's build at the same commit gave every one of these
+files byte for byte. The LEF and Liberty views are also committed under
+``views/``, and the sign-off command found them equal to the ones it
+rebuilt.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+From run release-2, beside release 1.0's from run release-1. Figures that
+rest on the SRAM's typical-only timing view are estimates.
+
+======================================  ======================  ======================
+figure                                  ``itp_table`` 1.0, 1.1  ``nikau_itp`` 1.0, 1.1
+======================================  ======================  ======================
+sign-off verdict, with ``--release``    PASS, PASS              PASS, PASS
+setup, func SS                          +6.3, +9.3 ps           +140.2, +67.8 ps
+hold, FF                                +4.5, +5.5 ps           +12.5, +15.2 ps
+flat timing across the hierarchy        \-                      setup +31.3, +37.7 ps;
+                                                                hold +10.2, +11.7 ps
+port skew, core_clk func SS             5.8, 21.1 ps            13.5, 23.5 ps
+static drop, worst rail (limit)         0.43%, 0.44% (1%)       1.98%, 1.64% (2%)
+power at the bench workload, TT         19.6, 19.8 mW           179.9, 181.6 mW
+placed cells                            16,901, 18,938          36,983, 37,350
+starting utilization                    53.4%, 51.85%           \-
+outline                                 189.0 by 35.64 um,      L in a 394.2 by
+                                        189.0 by 37.26 um       338.04 um box, both
+mutants caught, all and control         30/30, 20/20 both       30/30, 19/20 both
+======================================  ======================  ======================
+
+Lookup latency is six cycles, and training runs at 1,000 updates per
+1,000 cycles with both lookup ports busy, in every bench run that
+measures it, at both releases.
+
+Known weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The partition's setup margin is +9.3 ps against the plan's 10 ps. It is
+  bounded by the clock spread between the reference register and the
+  history inputs' capture registers and by the delay that their hold at FF
+  needs; the input clock gates' enables share the port budget
+  (runs/itp_table-margins-1.rst, review row 30).
+- The design has 188,854 placed cells, 11% over the plan's 170,000: the
+  partitions' port paths take 2,037 more short delay cells each.
+- The top's setup slack fell from +140.2 to +67.8 ps, on ``retire_pc``
+  inputs with four delay cells against a slow branch of its rebuilt tree.
+- Four hot rows in one bank that lookups read every cycle train at about
+  15 updates per 1,000 cycles (review row 22). The interface specification
+  states this bound, and the bench's loop run tests it.
+- The top's drop of 1.64% rests on an assumed bump map, staggered 16 um
+  pads 50 um apart, and on the extra M7 straps over T0 and T2. It must be
+  analysed again with the chip's.
+- The partition has 44 SLVT input clock gates and SLVT cells on their
+  enables, 0.9% of its cells.
+- The equivalence proof in CI treats the reference's unknowns as don't-care
+  where the update queue's index can pass its 24th entry
+  (runs/itp_table-equivalence-1.rst).
+- The clock insertion delays in the integration notes are timed on the
+  hand-off parasitics. Capture mode is not timed.
+- Release 1.0 was not built again for this release; run rebuild-1 built
+  commit 1f0e825, which differs from it only in the GDS merge's time
+  stamps.
+
+Release 1.0
+-----------
 
 Release 1.0 of Nikau-ITP is commit 26c93b2, tagged ``v1.0``. It is the top
 ``nikau_itp`` with eight hardened ``itp_table`` partitions on ASAP7 at
@@ -10,8 +147,8 @@ run. Later commits add the target that writes the integration notes'
 figures, the CI lanes, documents, run records and pictures, and change no
 input of the build. The tag is on the built commit.
 
-Hand-off set
-------------
+Hand-off set of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/LEVEL/`` and lists them with their SHA-256 sums and sizes
@@ -57,8 +194,8 @@ sign-off command found them equal to the ones it rebuilt. The integration
 notes (doc/integration.rst) describe the ports, budgets, clocks, scan,
 supplies and pin positions.
 
-Figures
--------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 All figures are from run release-1. Run rebuild-1, with the sign-off
 command 1.6d, gave the same figures and verdicts. Figures that rest on the SRAM's
@@ -85,8 +222,8 @@ Lookup latency is six cycles, and training runs at 1,000 updates per
 1,000 cycles with both lookup ports busy, in every bench run that
 measures it.
 
-Known weaknesses
-----------------
+Known weaknesses of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Four hot rows in one bank that lookups read every cycle train at about
   15 updates per 1,000 cycles (review row 22). The interface specification
