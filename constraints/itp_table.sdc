@@ -46,10 +46,27 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 set core_edge [at_mean_arrival core_clk]
 set boundary_budget 1000
 
+# Minimum input delays, by interface group, are what the top delivers at the group's earliest pin of any copy at FF
+# on the flat routed design, less 30 ps for a rebuilt tree at either level, rounded down to 5 ps (the plan, Partition
+# input budgets). They are an obligation of the top: the timing views carry the resulting hold arcs, and the top's
+# sign-off times each path into a partition pin against them. The configuration and the reset keep 0 ps, since the top
+# delivers 22.7 ps at its nearest copy, less than the margin. scan_en keeps 0 ps: both sign-off modes hold it by case
+# analysis, and the top delivers it later than its own maximum of 600 ps. Flow scripts raise these figures for their
+# own margins, so the table is a global variable.
+set ::min_input_delay {
+    lk_hist*                       55
+    up_hist*                       60
+    {up_pc* up_region* up_offset*} 75
+    {lk_valid* up_op*}             35
+    {lk_pc* lk_fp*}                75
+    {cfg_* rst_n}                  0
+    scan_in*                       25
+    scan_en                        0
+}
+
 # lookup, update and configuration
 set data_inputs [get_ports {lk_* up_op* up_hist* up_pc* up_region* up_offset* cfg_* rst_n}]
 set_input_delay {*}$core_edge -max $boundary_budget $data_inputs
-set_input_delay {*}$core_edge -min 0 $data_inputs
 
 # results and credits
 set data_outputs [get_ports {rs_* up_credit}]
@@ -59,7 +76,6 @@ set_output_delay {*}$core_edge -min 0 $data_outputs
 # scan chains
 # Chains pass between partitions and the hub like data, so they get the same split.
 set_input_delay {*}$core_edge -max $boundary_budget [get_ports scan_in*]
-set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max $boundary_budget [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
@@ -67,4 +83,8 @@ set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 # scan_en fans out to every flop and clock gate without a pin register. The top delivers it within 600 ps and the
 # partition spends the rest on its own tree.
 set_input_delay {*}$core_edge -max 600 [get_ports scan_en]
-set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+
+# minimum delays of every input, as tabulated above
+foreach {ports delay} $::min_input_delay {
+    set_input_delay {*}$core_edge -min $delay [get_ports $ports]
+}

@@ -28,12 +28,65 @@ built = "build/handoff/itp_table/itp_table_FF.lib"
 # PORT BUDGETS
 # The top spends 1000 ps of each boundary cycle on its register and wire, so
 # the partition keeps 210 ps after 40 ps of uncertainty. scan_en has no pin
-# register and keeps 610 ps for its own tree.
+# register and keeps 610 ps for its own tree. The minimum delays are those of
+# constraints/itp_table.sdc by interface group: what the top delivers at FF,
+# less 30 ps (the plan, Partition input budgets).
 [[timing.port]]
 name = "scan_en"
 input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 
+[[timing.port]]
+name = "lk_hist*"
+input_ns = [0.055, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "up_hist*"
+input_ns = [0.060, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "up_pc*"
+input_ns = [0.075, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "up_region*"
+input_ns = [0.075, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "up_offset*"
+input_ns = [0.075, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lk_valid*"
+input_ns = [0.035, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "up_op*"
+input_ns = [0.035, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lk_pc*"
+input_ns = [0.075, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lk_fp*"
+input_ns = [0.075, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.025, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+# The configuration, the reset and the outputs.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 1.0]

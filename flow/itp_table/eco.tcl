@@ -108,6 +108,36 @@ foreach term [$block getBTerms] {
   puts "eco: buffer at output [$term getName]"
 }
 
+# Sign-off wants a buffer at every input that switches, too. The port path
+# hold repair leaves most register inputs behind a delay cell; an input that
+# still meets anything but a buffer or a delay cell gets a small buffer a
+# micrometre inside its pin, which the repair below may not take out.
+set input_buffers 0
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getName] in {core_clk scan_en}} continue
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match {BUF*} [[[$iterm getInst] getMaster] getName]]
+        && ![string match {HB*} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x [expr {min(max($x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 1.0)}]
+  set y [expr {min(max($y, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 1.0)}]
+  set old_loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  set buffer [insert_buffer -load_pins $old_loads -buffer_cell BUFx2_ASAP7_75t_R \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
+  foreach pin {A Y} { lappend changed [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/$pin]]] }
+  lappend new_cells [get_full_name $buffer]
+  incr input_buffers
+}
+puts "eco: $input_buffers buffers at inputs that met a register or gate straight"
+
 # PLACE AND ROUTE THE CHANGE
 # Only the new cells move, and only the changed nets are routed again.
 set held {}

@@ -20,8 +20,8 @@ foreach flavour $env(ECO_FLAVOURS) { set_dont_use [get_lib_cells *_ASAP7_75t_$fl
 # HOLD REPAIR
 # The full margin is kept for flat timing of the partition's own paths. Port
 # paths get a small one, because the top times and repairs them with its own
-# tree, so their minimum input delay is raised by the difference while the
-# repair runs. The kit's delay cells, barred from other repairs, serve here:
+# tree, so their minimum input delays (the SDC's, by group) are raised by the
+# difference while the repair runs. The kit's delay cells, barred from other repairs, serve here:
 # with buffers alone the repair stopped at its limit of about 3,000 cells
 # with hold still failing.
 proc repair_hold {margin port_margin} {
@@ -34,9 +34,10 @@ proc repair_hold {margin port_margin} {
   # delay holds their paths out of the repair.
   set_input_delay -min 500 {*}$reference $inputs
   repair_timing -hold -hold_margin $margin
-  # Then the port paths, with the two short delay cells alone.
+  # Then the port paths from the SDC's minimum delays, with the two short
+  # delay cells alone.
   set_dont_use $long_cells
-  set_input_delay -min [expr {$margin - $port_margin}] {*}$reference $inputs
+  raise_min_input_delays [expr {$margin - $port_margin}]
   repair_timing -hold -hold_margin $margin
   set_dont_use $delay_cells
   read_sdc $::env(SDC_FILE)
