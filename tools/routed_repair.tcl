@@ -1,12 +1,12 @@
 # REPAIR ON THE ROUTED DESIGN
 # laypnr's routed repair extracts, repairs, routes the changed nets again and
 # takes back a round that loses. Port paths keep the smaller hold margin of
-# the flow's own hold repair, so their minimum input delay is raised by the
-# difference while the repair runs. Given a setup margin, as an ECO is, it
-# aims for that slack and routes every round that gains any.
+# the flow's own hold repair, so their minimum input delays are raised by the
+# difference while the repair runs (raise_min_input_delays). Given a setup
+# margin, as an ECO is, it aims for that slack and routes every round that
+# gains any.
 proc repair_routed {hold_margin port_margin extract_args {setup_margin ""}} {
-  set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
-  set_input_delay -min [expr {$hold_margin - $port_margin}] {*}[at_mean_arrival core_clk] $inputs
+  raise_min_input_delays [expr {$hold_margin - $port_margin}]
   set setup_args {}
   if {$setup_margin ne ""} { set setup_args [list -setup_margin $setup_margin -all_gains] }
   repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args {*}$setup_args
