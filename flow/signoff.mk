@@ -56,6 +56,22 @@ check-flat-timing:
 	  --top-spef $(nikau_itp_HANDOFF)/final.spef --partition-spef $(itp_table_HANDOFF)/final.spef --sdc $(nikau_itp_SDC) \
 	  --tech-tcl $(TECH)/tech.tcl --pnr "$(PNR_CMD)" --threads $(THREADS) --work $(CHECKS)/flat_timing
 
+# PORT ARRIVALS
+# What the top delivers at each partition input, against the partition's
+# clock reference: a measurement for the partition's minimum input delays
+# (doc/plan.rst, Partition input budgets), not a sign-off check. Its table
+# goes to doc/generated/ under the name of the run and the commit built.
+# The test reads the raw files again and fails on four bad copies of them.
+.PHONY: port-arrivals test-port-arrivals
+PORT_ARRIVALS_ARGS = $(nikau_itp_HANDOFF)/final.v $(itp_table_HANDOFF)/final.v --top-spef $(nikau_itp_HANDOFF)/final.spef \
+  --partition-spef $(itp_table_HANDOFF)/final.spef --sdc $(nikau_itp_SDC) --tech-tcl $(TECH)/tech.tcl
+port-arrivals:
+	$(PYTHON) scripts/port_arrivals.py $(PORT_ARRIVALS_ARGS) --pnr "$(PNR_CMD)" --threads $(THREADS) \
+	  --work $(CHECKS)/port_arrivals --out doc/generated/port_arrivals.rst --run $(RUN) --commit "$(RUN_COMMIT)"
+
+test-port-arrivals:
+	$(PYTHON) tests/port_arrivals_test.py $(PORT_ARRIVALS_ARGS) --raw $(CHECKS)/port_arrivals --work $(CHECKS)/port_arrivals_test
+
 # STATIC DROP SHARES
 .PHONY: check-ir-split
 check-ir-split:

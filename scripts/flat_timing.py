@@ -19,6 +19,9 @@ SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", 
 ALLOWED_WARNINGS = {"ORD-2011", "STA-3280"}
 
 
+paths = {}
+
+
 def session(args, mode, corner, partitions):
     environment = dict(os.environ, TECH_TCL=os.path.abspath(args.tech_tcl), THREADS=str(args.threads),
                        CORNER=corner, SDC_MODE=mode, SDC_FILE=os.path.abspath(args.sdc), MACROS=args.macros,
@@ -47,6 +50,16 @@ def session(args, mode, corner, partitions):
             slacks[name] = float(match.group(1))
         else:
             faults.append(f"no worst {name} slack in {log}")
+    into = os.path.join(args.work, f"{mode}_{corner}_hold_into.txt")
+    match = re.search(r"^FLAT_HOLD_INTO (\d+) pins$", text, re.M)
+    report = open(into).read() if os.path.isfile(into) else ""
+    worst = re.search(r"^Startpoint: (\S+).*?^Endpoint: (\S+).*?^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", report,
+                      re.M | re.S)
+    if not match or int(match.group(1)) == 0 or not worst:
+        faults.append(f"no hold path through the partitions' input pins in {into}")
+    else:
+        slacks["hold into partitions"] = float(worst.group(3))
+        paths[(mode, corner)] = f"{worst.group(1)} to {worst.group(2)}"
     return slacks, faults
 
 
@@ -97,6 +110,8 @@ def main():
                     print(f"     and {len(faults) - 12} more")
             else:
                 print(f"ok   {mode} {corner}: {figures}; {len(partitions)} partition copies")
+            if (mode, corner) in paths:
+                print(f"     worst hold into a partition: {paths[(mode, corner)]}")
     print(f"flat timing: {failed} faults; reports in {args.work}")
     return 1 if failed else 0
 
