@@ -88,7 +88,8 @@ proc lift_gate {gate} {
 # neighbours: a port register on a leaf beside three lifted ones ended
 # 91 ps behind the mean after the ECO's routing. Every leaf of a port
 # register under the same buffer therefore moves with the first, and a
-# second pass looks again. A register over 40 ps behind counts as late.
+# second pass looks again. A register whose arrival, midway between early
+# and late as sign-off takes it, is over 40 ps behind counts as late.
 set port_leaves {}
 foreach cell [lsort -unique $port_cells] {
   set clock_pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_register_clock == true"]
@@ -97,11 +98,21 @@ foreach cell [lsort -unique $port_cells] {
   if {[llength $leaf_driver]} { lappend port_leaves [get_full_name [get_cells -of_objects $leaf_driver]] }
 }
 set port_leaves [lsort -unique $port_leaves]
+# Sign-off takes each register's arrival midway between early and late, as
+# the mean is taken; the late arrival alone reads about 25 ps later at SS.
+proc midway_arrival {pin} {
+  with_output_to_variable report [list report_arrival -scene SS -digits 3 [get_full_name $pin]]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} { return "" }
+  return [expr {($early + $late) / 2}]
+}
 set lifted {}
 foreach pass {1 2} {
 foreach cell [lsort -unique $port_cells] {
   set clock_pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_register_clock == true"]
-  if {[llength $clock_pin] != 1 || [get_property $clock_pin arrival_max_rise] <= $mean + 40} continue
+  if {[llength $clock_pin] != 1} continue
+  # Registers of apb_clk have no core_clk arrival and stay as they are.
+  set arrival [midway_arrival $clock_pin]
+  if {$arrival eq "" || $arrival <= $mean + 40} continue
   set leaf_driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
   if {![llength $leaf_driver]} continue
   set leaf [get_full_name [get_cells -of_objects $leaf_driver]]
@@ -124,7 +135,10 @@ foreach cell [lsort -unique $port_cells] {
   foreach load [get_pins -quiet -of_objects $parent_net -filter "direction == input"] {
     set sibling [get_full_name [get_cells -of_objects $load]]
     if {$sibling ne $leaf && ($sibling ni $port_leaves || $sibling in $lifted)} continue
+    # A clock gate among them takes the upper net at its clock pin.
     set input [[$block findInst $sibling] findITerm A]
+    if {$input eq "NULL"} { set input [[$block findInst $sibling] findITerm CLK] }
+    if {$input eq "NULL"} { error "eco: leaf $sibling has neither A nor CLK" }
     lappend changed [[$input getNet] getName] [$upper_net getName]
     $input disconnect
     $input connect $upper_net
