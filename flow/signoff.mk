@@ -69,6 +69,11 @@ port-arrivals:
 	$(PYTHON) scripts/port_arrivals.py $(PORT_ARRIVALS_ARGS) --pnr "$(PNR_CMD)" --threads $(THREADS) \
 	  --work $(CHECKS)/port_arrivals --out doc/generated/port_arrivals.rst --run $(RUN) --commit "$(RUN_COMMIT)"
 
+# The partition's delay cells, on port paths by interface group and inside.
+.PHONY: port-delay-cells
+port-delay-cells:
+	$(PYTHON) scripts/port_delay_cells.py $(itp_table_HANDOFF)/final.v
+
 test-port-arrivals:
 	$(PYTHON) tests/port_arrivals_test.py $(PORT_ARRIVALS_ARGS) --raw $(CHECKS)/port_arrivals --work $(CHECKS)/port_arrivals_test
 

@@ -166,6 +166,23 @@ def main():
                     found.append((load_cell, pin))
         return found
 
+    def sinks_through_inverters(cell):
+        """The loads past buffers and inverters alike, for the count of paths into a partition."""
+        found = []
+        pending = [output_pin.get(cell)]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load_cell, pin in loads.get(net, []):
+                if load_cell != "port" and (is_buffer(cells[load_cell]) or cells[load_cell].startswith("INV")):
+                    pending.append(output_pin.get(load_cell))
+                else:
+                    found.append((load_cell, pin))
+        return found
+
     input_net = {}
     for net, sinks in loads.items():
         for cell, pin in sinks:
@@ -197,6 +214,7 @@ def main():
     # HOLD CELLS BY CLASS
     counts = Counter()
     buffers = Counter()
+    into_partitions = 0
     for cell, master in cells.items():
         if not is_buffer(master) or cell not in input_net:
             continue
@@ -218,6 +236,8 @@ def main():
                 kind = f"functional from {source_kind.replace(' functional', '')}"
         if is_hold_cell(cell, master):
             counts[kind] += 1
+            if any(end_kind(cells, *sink) == "partition functional" for sink in sinks_through_inverters(cell)):
+                into_partitions += 1
         buffers[kind] += 1
 
     width = max(len(kind) for kind in set(counts) | set(link_count) | set(buffers)) + 2
@@ -228,6 +248,8 @@ def main():
     scan_total = sum(count for kind, count in counts.items() if kind.startswith("scan"))
     print(f"{'scan shift, all links':<{width}}{scan_total:>12}")
     print(f"{'total':<{width}}{sum(counts.values()):>12}")
+    # counted apart, already among the classes above
+    print(f"{'of them on paths into a partition input':<{width}}{into_partitions:>12}")
     if not counts and not link_count:
         sys.exit("hold_cells: the netlist has no hold cell and no scan link")
 
