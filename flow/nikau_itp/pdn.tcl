@@ -45,6 +45,65 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells itp_table \
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# STRAPS OVER THE SOUTH PARTITIONS
+# T0 and T2 stand on the south edge, furthest from the assumed VSS bumps,
+# whose first row lies at 50 um. With the core grid's M7 straps alone T0's
+# VSS pins dropped 2.07% of the supply at release 1.1, and 2.04% with the
+# partitions' delay cells gone (limit 2%). The top routes almost nothing
+# over those two partitions on M7, so each M7 strap of the grid over them is
+# copied 2.7, 5.4 and 8.1 um further east, within the partition, with the
+# grid's own vias onto the partition's M6 pins and up to the M8 mesh. They
+# are drawn here, so that placement, the tree and the router work on the
+# grid that sign-off judges.
+proc copy_straps {inst_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findInst $inst_name] getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y0 [expr {[$box yMin] + round(0.27 * $dbu)}]
+  set y1 [expr {[$box yMax] - round(0.54 * $dbu)}]
+  set copies 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      set straps {}
+      set vias {}
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] vx vy
+          if {$vy > $y0 && $vy < $y1 && $vx > $x0 && $vx < $x1} { lappend vias $shape }
+        } elseif {[[$shape getTechLayer] getName] eq "M7" && [$shape yMin] < $y0 + round(2.0 * $dbu)
+                  && [$shape yMax] > $y1 && [$shape xMin] > $x0 && [$shape xMax] < $x1} {
+          lappend straps $shape
+        }
+      }
+      foreach strap $straps {
+        set centre [expr {([$strap xMin] + [$strap xMax]) / 2}]
+        set own {}
+        foreach via $vias {
+          lassign [$via getViaXY] vx vy
+          if {$vx == $centre && [$via getBlockVia] ne "NULL"} { lappend own [list [$via getBlockVia] $vy] }
+        }
+        foreach step {2.7 5.4 8.1} {
+          set shift [expr {round($step * $dbu)}]
+          if {[$strap xMax] + $shift >= $x1} continue
+          odb::dbSBox_create $swire [$strap getTechLayer] [expr {[$strap xMin] + $shift}] \
+            [expr {max($y0, [$strap yMin])}] [expr {[$strap xMax] + $shift}] $y1 STRIPE
+          foreach pair $own {
+            lassign $pair via vy
+            odb::dbSBox_create $swire $via [expr {$centre + $shift}] $vy STRIPE
+          }
+          incr copies
+        }
+      }
+    }
+  }
+  puts "pdn: $copies M7 straps added over $inst_name"
+}
+foreach name {u_table0 u_table2} { copy_straps $name }
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $env(RESULTS)/2_pdn.odb
