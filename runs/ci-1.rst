@@ -140,3 +140,34 @@ lanes had three threads each and the mutants lane set the time:
    LANE last                   8 s  3 threads
    TOTAL                     634 s
    14 passed, 0 failed
+
+A sixth run, at commit 904f7eb
+------------------------------
+
+The release 1.2 commit, with the partition's minimum input delays by group
+in its SDC and sign-off configuration. ``.ci/run`` from a clean clone with
+an empty ``HOME`` at commit 904f7eb passed all 14 steps. It ran with
+``THREADS=3`` beside the top's whole sign-off (nikau_itp-signoff-7) in the
+working checkout:
+
+::
+
+   PASS bench                118 s
+   PASS mutants              680 s
+   PASS flow                  17 s
+   PASS equivalence            0 s
+   PASS early-itp_table      119 s
+   PASS synth-nikau_itp      116 s
+   PASS early-nikau_itp       64 s
+   PASS floorplan              1 s
+   PASS floorplan-test         2 s
+   PASS withdrawn-macro       16 s
+   PASS slvt                   1 s
+   PASS views-check            4 s
+   PASS victim-proof          10 s
+   PASS victim-proof-test     16 s
+   LANE mutants              680 s  3 threads
+   LANE bench-flow           468 s  3 threads
+   LANE last                  16 s  3 threads
+   TOTAL                     696 s
+   14 passed, 0 failed

@@ -64,3 +64,5 @@ itp_table-signoff-5,itp_table,signoff,9.3,0.0,5.5,,0,2900,whole run with --recor
 nikau_itp-signoff-6,nikau_itp,signoff,67.8,0.0,15.2,,0,5967,whole run with --record at bcbaf22; SIGNOFF PASS with 30 checks; 181.6 mW; drop 1.39% VDD and 1.64% VSS after M7 straps over T0 and T2 (the first run at b5acebd failed VSS at 2.07%)
 release-2,itp_table,signoff,9.3,0.0,5.5,,0,2900,release run in a clean clone at 209360b (make signoff SIGNOFF_FLAGS=--release); SIGNOFF PASS with 28 checks; 19.81 mW; drop 0.44%; 51.85% starting utilization; a first clone at b2be49e passed both levels but failed the scan check's clock trace
 release-2,nikau_itp,signoff,67.8,0.0,15.2,,0,5967,release run in the same clone; SIGNOFF PASS with 30 checks; 181.6 mW; drop 1.39% VDD and 1.64% VSS; every own check passed (none open)
+itp_table-signoff-6,itp_table,signoff,14.8,0.0,11.0,,0,2755,whole run with --record at c18d22d (views 904f7eb); SIGNOFF PASS with 28 checks; minimum input delays by group (0 to 75 ps); 19.49 mW; drop 0.44%; 17022 placed cells; 880 delay cells on port paths (2326 before)
+nikau_itp-signoff-7,nikau_itp,signoff,91.9,0.0,12.2,,0,6037,whole run with --record at c18d22d (views 904f7eb); SIGNOFF PASS with 30 checks; 178.8 mW; drop 1.43% VDD and 1.61% VSS with the M7 straps over T0 and T2 in the grid stage (2.04% VSS without them); 39164 placed cells; 5914 hold cells (2 into partition inputs)
