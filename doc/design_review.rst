@@ -463,7 +463,27 @@ fix and result columns were filled in as each fix was applied and run.
        the gates' copies and a tighter tree slew were tried and dropped
        (runs/itp_table-margins-1.rst).
      - whole sign-off of the partition
-     - hold closed at +5.5 ps; setup open at +9.3 ps, 0.7 ps short,
-       bounded by the clock spread between the reference and the capture
-       registers and by the enables of the input clock gates, which share
-       the port budget (itp_table-signoff-5)
+     - closed at release 1.2: setup +14.8 ps and hold +11.0 ps, once the
+       minimum input delays came from what the top delivers (row 31,
+       itp_table-signoff-6, release-3); at release 1.1 setup was +9.3 ps,
+       0.7 ps short (itp_table-signoff-5)
+   * - 31
+     - Every partition input had a minimum input delay of 0 ps, which the top
+       never delivers, so each copy carried about 2,300 delay cells on its
+       port paths. With the budgets raised to what the top delivers, a
+       partition placed nearer its driver than the measured minimum, or a
+       driver clocked earlier, would miss hold at the partition's input
+       registers while the partition's own sign-off passes.
+     - medium
+     - Each interface group's minimum input delay is its least arrival at
+       FF on release 1.1's flat routed design less 30 ps, the margin that
+       the plan derives (implementation plan, Partition input budgets). The
+       partition's timing views carry the resulting hold arcs, and the
+       top's sign-off times every path into a partition pin against them;
+       the top's hold repair pads any that falls short.
+     - top sign-off hold against the views' arcs; ``check-flat-timing``
+       (worst hold path through a partition pin); ``make port-arrivals``
+     - closed: the top's hold meets every arc (+12.2 ps,
+       nikau_itp-signoff-7 and release-3); worst flat hold through a
+       partition pin +43.8 ps at FF; the top delivers at least 10.8 ps
+       over each budget (runs/budgets-1.rst)

@@ -348,3 +348,36 @@ database, ``build/LEVEL/eco/final.odb``, and the parasitics extracted from it.
   carries a 10% derate and is an estimate.
 - The netlist contains no instance of the withdrawn ``fakeram_256x64``. A
   project script checks every netlist and database for it.
+
+Partition input hold arcs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the partition's inputs carry minimum input delays by
+interface group (implementation plan, Partition input budgets): 55 ps on
+``lk_hist``, 60 ps on ``up_hist``, 75 ps on ``up_pc``, ``up_region``,
+``up_offset``, ``lk_pc0``, ``lk_pc1``, ``lk_fp`` and ``lk_fp_valid``, 35 ps
+on ``lk_valid`` and ``up_op``, 25 ps on ``scan_in``, and 0 ps on
+``cfg_hist_len``, ``rst_n`` and ``scan_en``, each counted from the mean
+clock arrival of the partition's registers. The partition meets hold only
+when its inputs arrive that late, so it no longer holds the delay cells that
+made 0 ps safe. Its Liberty views carry the result as hold arcs at those
+inputs against ``core_clk``. At FF, with the fastest slews, the hold
+constraint of ``lk_hist[0]`` rose from 54.2 ps to 92.1 ps after the clock
+at the partition's clock pin (``up_hist[100]`` from 57.1 to 85.9 ps,
+``up_pc[3]`` from 45.3 to 72.5 ps, ``lk_valid[0]`` from 41.0 to 61.3 ps),
+that is from about 38 ps before to about the mean clock arrival of the
+partition's registers (about 92 ps from its clock pin at FF).
+
+- Any use of the partition view, at this top or another, must time every
+  path into a partition input against those arcs at the fast corner and
+  meet them with its own wire, repeaters or delay cells. A driver placed
+  nearer the pin, or clocked earlier, than the top of release 1.2 does
+  fails there, not inside the partition.
+- The top's sign-off times them as part of its hold check (the partitions
+  are timed by their views), and the top's hold repair pads any path that
+  falls short in the top's own channels. Flat timing with both levels'
+  netlists and parasitics (``make check-flat-timing``) reports the worst
+  hold path through a partition pin in each mode and corner.
+- ``make port-arrivals`` measures what a built top delivers at every
+  partition input against the same reference; the budgets were set 30 ps
+  below release 1.1's least arrival of each group.

@@ -779,13 +779,22 @@ Power grid and IR drop
   each modelled as five points on the M9 strap of its net under it.
 - T0 and T2 stand on the south edge, 12 to 50 um from the first VSS row.
   With the 10.8 um M7 pitch over them, T0's VSS pins dropped 2.07% in the
-  first whole top run on this outline. The top routes almost no signal over
-  those two partitions on M7, so its ECO copies each M7 strap over them 2.7, 5.4 and
-  8.1 um east, with the grid's vias to their M6 pins and to M8, and routes
-  again the few nets that crossed them (none on the released layout). In
-  the whole top sign-off with them (nikau_itp-signoff-6), T0's VSS pins
-  read 9.65 mV (1.38%), T2's 10.79 mV, and the worst, T7's, 11.45 mV
-  (1.64%).
+  first whole top run on this outline (release 1.1), and 2.04% on release
+  1.2's lower current (sign-off's ir check on a trial ECO database without
+  the extra straps). Each M7 strap over those two partitions is therefore
+  copied 2.7, 5.4 and 8.1 um east, with the grid's vias to their M6 pins
+  and to M8. Release 1.1 drew the copies in the ECO (with them, T7's VSS
+  pins read the worst, 1.64%). Release 1.2 draws them in the grid stage,
+  after pdngen, so that placement, the tree and the router work on the
+  grid that sign-off judges. That costs hold cells: with the M7 tracks over
+  T0 and T2 taken, the hold repair on global routes found 1,757 endpoints
+  short of its 10 ps margin (total -7,922 ps, worst -29.1 ps on the hub's
+  scan links) against 207 (-423 ps) on the same netlist with the ECO's
+  straps, and the top held 5,914 hold cells against 3,487. The ECO variant
+  was dropped because its hand-off SPEF failed check-views (20,883 drivers
+  with loads lacking parasitics), whose cause was not found in the time
+  the release had; the drop with the grid-stage straps is in
+  runs/nikau_itp-signoff-7.rst.
 - M8 and M9 carry only power.
 
 Clock tree
@@ -859,6 +868,12 @@ The attempts and their sign-off figures are in
 runs/itp_table-margins-1.rst: the partition reaches +9.3 ps of setup and
 +5.5 ps of hold there, against +6.3 ps and +4.5 ps at release 1.0.
 
+Until release 1.1 every input's minimum delay was 0 ps, so those 40 ps of
+hold delay stood in each copy, about 2,300 delay cells a partition. Release
+1.2 takes the minimum delays from what the top delivers (Partition input
+budgets below); the delay cells left on port paths are those that hold at
+SS still asks for, since one figure serves both corners.
+
 Port budgets
 ------------
 
@@ -905,7 +920,7 @@ and each crossing of the L is one full cycle of top wire with no logic.
      - ``lk_*``, ``up_*`` (in), ``cfg_*``, ``rst_n``, ``scan_in``
      - both
      - 1,000
-     - min 0
+     - min by group, 0 to 75 (Partition input budgets)
    * - partition
      - ``rs_*``, ``up_credit``, ``scan_out``
      - both
@@ -924,6 +939,99 @@ then have 1,000 ps from the clock at a hub register to a partition pin, or
 from a partition pin to a hub register with its setup. After the hub's
 clock-to-output (about 110 ps) and 5% OCV that leaves about 840 ps for up
 to 450 um of repeated M7 and M6 wire (est.).
+
+Partition input budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top drives every partition input from one of its own registers through
+the column nets' repeaters, tens to hundreds of micrometres away, so a
+partition input never sees data a few picoseconds after its clock.
+``scripts/port_arrivals.py`` (``make port-arrivals``) measures what the top
+delivers: on the flat routed design (both levels' netlists and parasitics,
+the top's SDC, one corner and one mode a session) it takes the earliest
+arrival at every input pin of every copy, at SS and FF, in func and shift
+mode and in the layout setting where ``scan_en`` is free, less the copy's
+reference. The reference is the one that the partition's budgets count
+from: the mean clock arrival of the copy's registers, each taken midway
+between early and late, macros and clock gates left out
+(``at_mean_arrival``). The partition's sign-off launches from the reference
+register's early arrival, which lies a few picoseconds before that mean, so
+the measurement errs on the safe side. ``scan_en`` is timed at the driver
+of its outer net, since the timer can't name that pin, which leaves out the
+last wire. The measurement is no sign-off check; it fails on a missing pin
+or copy, a copy without a reference, a pin without an arrival and a line
+that it can't parse, and ``make test-port-arrivals`` sees it fail on one
+bad copy of each.
+
+Each group's least arrival at FF, which binds (SS delivers about twice as
+much), on four top builds: release 1.1's (commit 209360b, the basis of the
+budgets); trial A, the first top on the new partition views (its routed
+database before the ECO, whose clock leaf moves were then dropped); trial
+B, with the M7 straps over T0 and T2 drawn by the ECO (dropped, see Power
+grid and IR drop); and release 1.2's:
+
+==========================  =====================================  =====  =======  =======  =====  ======
+group                       inputs                                 1.1    trial A  trial B  1.2    budget
+==========================  =====================================  =====  =======  =======  =====  ======
+lookup history              ``lk_hist``                            87.6   79.0     78.7     88.8   55
+update history              ``up_hist``                            91.0   118.1    102.3    105.2  60
+update bus                  ``up_pc``, ``up_region``,              106.8  126.6    107.5    119.0  75
+                            ``up_offset``
+gate enables                ``lk_valid``, ``up_op``                67.5   109.4    69.4     69.2   35
+lookup fields               ``lk_pc0``, ``lk_pc1``,                109.7  97.1     110.2    120.2  75
+                            ``lk_fp_valid``, ``lk_fp``
+configuration and reset     ``cfg_hist_len``, ``rst_n``            22.7   51.0     43.7     37.6   0
+``scan_in``                 ``scan_in``                            56.2   50.9     52.7     35.8   25
+``scan_en``                 ``scan_en`` (layout setting)           650.8  494.1    578.7    578.9  0
+==========================  =====================================  =====  =======  =======  =====  ======
+
+All figures in ps. The gate enables feed the input clock gates' enables as
+well as their registers. The per-mode table of the release build, with the
+pin that sets each minimum and the spread across the eight copies, follows.
+
+.. include:: generated/port_arrivals.rst
+
+The margin is 30 ps, the bound that each level's tree builder is given on
+a register's distance from the mean clock arrival (``CLOCK_SKEW``): a
+rebuilt tree may move the top's launching register and the partition's
+reference by up to that much against each other. Each group's minimum
+input delay is its least arrival on release 1.1's build less the margin,
+rounded down to 5 ps. Across the four builds the least arrival of a group
+fell by up to 20.4 ps (``scan_in``, release 1.1 to 1.2) and rose by up to
+41.9 ps (gate enables, release 1.1 to trial A); every build delivered at
+least 10.8 ps more than each budget. The figures stand in
+``constraints/itp_table.sdc`` (``::min_input_delay``) and, equal, in the
+port table of ``signoff/itp_table.toml``. Three groups keep 0 ps:
+
+- configuration and reset: the top delivered 22.7 ps at release 1.1, less
+  than the margin (``cfg_hist_len`` comes from the APB registers, which
+  stand beside some copies);
+- ``scan_en``: both sign-off modes hold it by case analysis, so no path
+  starts there at sign-off, and the top delivers it later than its own
+  maximum budget of 600 ps, so no minimum below that maximum describes it;
+  its hold paths in layout take four delay cells;
+- the outputs, whose minimum delay is the top's to meet as before.
+
+A tighter margin was tried: 25 ps (budgets 5 ps higher) left 495 delay
+cells on the port paths against 880, but the repair buffers rose and the
+partition's placed cells with them (17,044 against 17,022), and the flow's
+setup slack fell from 10.0 to 5.4 ps, so it was dropped.
+
+The budgets are an obligation of the top. The partition's timing views are
+written from the routed partition without those delay cells, so their hold
+arcs at the inputs are larger by what the cells gave, and the top's
+sign-off times every path into a partition pin against them; where the top
+falls short, its hold repair pads the path in its channels. A partition
+placed nearer its driver than the measured minimum fails the top's hold
+check there (design review, row 31). The worst hold path through a
+partition pin in flat timing of release 1.2 is in runs/release-3.rst.
+
+Delay cells on the partition's port paths fell from 2,326 to 880 (counted
+backward from each delay cell through buffers, inverters and delay cells to
+an input port): 430 on ``lk_hist`` and 420 on ``up_hist``, which hold at
+SS still asks for (the capture registers behind the input clock gates come
+about 38 ps after the reference there, against about 29 at FF), and a few
+on the configuration, ``scan_in`` and ``scan_en``.
 
 Timing budget of edge 3
 -----------------------
