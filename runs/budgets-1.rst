@@ -133,3 +133,18 @@ missed the target: the budgets themselves (the partitions fell by 1,916
 cells a copy from release 1.1, the top rose), budgets 5 ps higher (no
 fewer cells) and a 6 ps hold margin at the top (more cells, setup missed).
 trial B came to 172,742 but could not be handed off.
+
+Own checks changed
+------------------
+
+- ``make test-port-arrivals`` on the release build's raw files: the files
+  as measured pass, and the four bad copies (a missing pin, an unparsed
+  line, a copy without a reference, an untimed pin) each fail.
+- ``scripts/flat_timing.py`` now reads a report of the worst hold path
+  through the partitions' input pins. Run with a stand-in for the router
+  that prints both worst slacks and writes no such report, it failed each
+  of the four sessions with "no hold path through the partitions' input
+  pins".
+- ``scripts/port_delay_cells.py`` and the count of hold cells into
+  partition inputs in ``scripts/hold_cells.py`` are counts for the records,
+  not checks.
