@@ -171,3 +171,33 @@ working checkout:
    LANE last                  16 s  3 threads
    TOTAL                     696 s
    14 passed, 0 failed
+
+A seventh run, at commit 3bbf589
+--------------------------------
+
+The release commit of release 1.2, which differs from 904f7eb only in run
+records and documents. ``.ci/run`` from a clean clone with an empty
+``HOME`` at commit 3bbf589 passed all 14 steps, with ``THREADS=3`` beside
+the release runs of run release-3:
+
+::
+
+   PASS bench                112 s
+   PASS mutants              687 s
+   PASS flow                  16 s
+   PASS equivalence            0 s
+   PASS early-itp_table      109 s
+   PASS synth-nikau_itp      105 s
+   PASS early-nikau_itp       81 s
+   PASS floorplan              1 s
+   PASS floorplan-test         2 s
+   PASS withdrawn-macro       14 s
+   PASS slvt                   1 s
+   PASS views-check            3 s
+   PASS victim-proof          11 s
+   PASS victim-proof-test     15 s
+   LANE mutants              687 s  3 threads
+   LANE bench-flow           456 s  3 threads
+   LANE last                  14 s  3 threads
+   TOTAL                     701 s
+   14 passed, 0 failed

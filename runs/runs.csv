@@ -66,3 +66,5 @@ release-2,itp_table,signoff,9.3,0.0,5.5,,0,2900,release run in a clean clone at 
 release-2,nikau_itp,signoff,67.8,0.0,15.2,,0,5967,release run in the same clone; SIGNOFF PASS with 30 checks; 181.6 mW; drop 1.39% VDD and 1.64% VSS; every own check passed (none open)
 itp_table-signoff-6,itp_table,signoff,14.8,0.0,11.0,,0,2755,whole run with --record at c18d22d (views 904f7eb); SIGNOFF PASS with 28 checks; minimum input delays by group (0 to 75 ps); 19.49 mW; drop 0.44%; 17022 placed cells; 880 delay cells on port paths (2326 before)
 nikau_itp-signoff-7,nikau_itp,signoff,91.9,0.0,12.2,,0,6037,whole run with --record at c18d22d (views 904f7eb); SIGNOFF PASS with 30 checks; 178.8 mW; drop 1.43% VDD and 1.61% VSS with the M7 straps over T0 and T2 in the grid stage (2.04% VSS without them); 39164 placed cells; 5914 hold cells (2 into partition inputs)
+release-3,itp_table,signoff,14.8,0.0,11.0,,0,2755,release run in a clean clone at 3bbf589 (make signoff SIGNOFF_FLAGS=--release); SIGNOFF PASS with 29 checks; 19.49 mW; drop 0.44%; 17022 placed cells; minimum input delays by group
+release-3,nikau_itp,signoff,91.9,0.0,12.2,,0,6037,release run in the same clone; SIGNOFF PASS with 31 checks; 178.8 mW; drop 1.43% VDD and 1.61% VSS; flat hold through a partition pin +43.8 ps; every own check passed (none open)
