@@ -85,12 +85,12 @@ west or east core edge and its M4 pins face one 8.64 um channel
 - The macros' 50 ps hold is met by delay cells on register-driven inputs.
   In release 1.0's routed partition, 114 of the 292 address, data and
   control pins were driven straight from a delay cell; this count was not
-  taken again for release 1.1.
+  taken again for releases 1.1 and 1.2.
 - The M5 straps cross the macros and join their M4 supply stripes.
 - The IR analysis counts each macro at 1.5 mW
   (``signoff/itp_table.limits.toml``), 6 mW a partition and 48 mW in all.
   The partition's worst drop was 0.44% of VDD at bank 0, against its 1%
-  share (release-2; 0.43% at release-1).
+  share (release-3, as at release-2; 0.43% at release-1).
 
 Withdrawn macro
 ---------------
@@ -101,5 +101,5 @@ and fails if its memory list still names the macro. Synthesis and layout
 read only that list. ``scripts/check_withdrawn.py`` (``make
 check-withdrawn``) counts the macro's instances in every netlist, DEF,
 database and GDS under both levels' build folders, and fails on any
-instance and on a file that it cannot read. In run release-2 it read 74
+instance and on a file that it cannot read. In run release-3 it read 74
 files of both levels' build folders and found no instance.

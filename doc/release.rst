@@ -1,6 +1,142 @@
 Nikau-ITP releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 of Nikau-ITP is commit 3bbf589, tagged ``v1.2`` (a local tag;
+nothing is pushed, so this note names the commit as well). It has the RTL,
+die and outlines of release 1.1, with the partition's minimum input delays
+taken from what the top delivers. Both levels passed the sign-off
+command's release runs from a clean clone of that commit (run release-3,
+runs/release-3.rst), and ``make signoff`` passed every one of the
+project's own checks in the same run.
+
+What changed from 1.1, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every partition input had a minimum input delay of 0 ps from the mean
+  register clock, which the top never delivers, so each copy carried about
+  2,300 delay cells on its port paths, and their delay at SS set the
+  partition's setup margin. ``make port-arrivals`` now measures what the
+  top delivers at every partition input on the flat routed design, and each
+  interface group's minimum input delay is its least arrival at FF on
+  release 1.1's build less 30 ps (implementation plan, Partition input
+  budgets; review row 31): 55 ps on ``lk_hist``, 60 ps on ``up_hist``,
+  75 ps on the update bus and the lookup fields, 35 ps on the gate enables,
+  25 ps on ``scan_in``, and 0 ps on the configuration, the reset and
+  ``scan_en``. The same figures stand in ``constraints/itp_table.sdc`` and
+  in the port table of ``signoff/itp_table.toml``.
+- The partition's timing views carry the resulting hold arcs, which the
+  top's sign-off times on every path into a partition pin; doc/integration.rst
+  gives them for any other use of the view. The top delivers at least
+  10.8 ps more than each budget, and holds two hold cells on paths into a
+  partition input.
+- The partition's ECO gives a buffer to each input that meets a register
+  straight, since sign-off wants one at every input that switches.
+- The top's ECO judges a late port register by its arrival midway between
+  early and late, as sign-off does; judged by the late arrival alone it
+  lifted clock leaves by up to 185 ps on the new build and took thousands
+  of hold cells.
+- The top's M7 straps over T0 and T2 are drawn in the grid stage instead
+  of the ECO, so that placement, the tree and the router work on the grid
+  that sign-off judges. Without them T0's VSS pins read 2.04% (limit 2%).
+  The cost is hold cells (runs/budgets-1.rst).
+- Flat timing also reports the worst hold path through a partition input.
+
+Hand-off set of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the views of each level into
+``build/handoff/LEVEL/`` and lists them with their SHA-256 sums and sizes
+in ``files.txt``. The chip needs the top's set, which already holds the
+partitions' layout in its GDS. The sums of run release-3 are:
+
+::
+
+   9f57283e6a8bcd86f9eb88202e44ca6a5b26baaf9cd7a6267f3f5ecec3cccf52     121191098  nikau_itp.gds
+   302ffc65f068f5d204a934c55a2e1aaf8b9483ed4d2879d94fd451244a160f9a        232342  nikau_itp.lef
+   f3f088de9459d57157f26e87b140edcd0ff31ea7554fa80c45758cfc7782615d      10899198  nikau_itp.v
+   dc5f30cd1e2131dc1004e19c8618fd5b390347b5bc666ada411ad0135e416385       2793614  nikau_itp_FF.lib
+   0e163d802c299bcaea6d0a611614a15fe9a8f4ffec71d34c4c7444faac190a7f     112590496  nikau_itp_FF.spef
+   e9781cfe1246890a06552dac97b7764760bc3c382abd4829a37bad697084b5a5       2777841  nikau_itp_SS.lib
+   bec8d40f305e6408304a9176aa6f9c272076285598521519ff0e977026ba0de4     112590448  nikau_itp_SS.spef
+   e9626809daea43126263de6e9a67598e06cf8a53bb25481bd5918bf3b32dcf6f       2815243  nikau_itp_TT.lib
+   68f076b3e800084a204b81c26def8afea5e3eef05d76512cb5e20dfbbda4695e        470207  nikau_itp_func.sdc
+   61a5f64aeea07773f9ab2612ea643946d40a2d6204d7bb7dc3caf617d2c2a773        470245  nikau_itp_shift.sdc
+
+   b9e33618ef567f9015dfc217b60121d4ebfbdb7e0f22b4bcdbe4b35f3692c71e      33960782  itp_table.gds
+   e2c225529ced8afb3b2f97c054bbe694f6ce9353c7b04cb960c9dcd067eaa2de        191669  itp_table.lef
+   a38e19a8363c84fe48cc10aaea4882ed7656d71cdc2c26b70b6436094f32ce81       3087014  itp_table.v
+   a4104b31eb8427e0b080909b4808f7e60b2cd7b02be2f194ccfaca98adc75514       3112242  itp_table_FF.lib
+   0a87bfc372768b9a091ed905825a86b852767f431b16cad6918af4ee1203de0b      33288752  itp_table_FF.spef
+   7dbdd0bdc0a3205ea43ccf3fde5ab6243bbb30464493d2a221bab1cc172bcfb9       3230496  itp_table_SS.lib
+   47a143dda276929fc63e4207ce8dcbea7845b06db59db182b2d2065e987e1aee      33288751  itp_table_SS.spef
+   3161cee389084b110036b698e9fb6c431da044d55327191371894c8f0c8bdc02       3177509  itp_table_TT.lib
+   14989659f13e8be6536d4ad613dd0bb40ff4e8bee78a8ff2a37fe60be85a1a35        571824  itp_table_func.sdc
+   a2ae374e0126145460c2842e54ae8130e314e234ee046addc383796b5a842890        571825  itp_table_shift.sdc
+
+The working checkout's build at the same commit
+gave every one of these files byte for byte. The LEF views equal release
+1.1's. The LEF and Liberty views are also committed under ``views/``, and
+the sign-off command found them equal to the ones it rebuilt.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+From run release-3, beside release 1.1's from run release-2. Figures that
+rest on the SRAM's typical-only timing view are estimates.
+
+======================================  ======================  ======================
+figure                                  ``itp_table`` 1.1, 1.2  ``nikau_itp`` 1.1, 1.2
+======================================  ======================  ======================
+sign-off verdict, with ``--release``    PASS, PASS              PASS, PASS
+setup, func SS                          +9.3, +14.8 ps          +67.8, +91.9 ps
+hold, FF                                +5.5, +11.0 ps          +15.2, +12.2 ps
+flat timing across the hierarchy        \-                      setup +37.7, +44.6 ps;
+                                                                hold +11.7, +11.0 ps
+worst flat hold into a partition pin    \-                      \-, +43.8 ps
+port skew, core_clk func SS             21.1, 20.8 ps           23.5, 34.7 ps
+static drop, worst rail (limit)         0.44%, 0.44% (1%)       1.64%, 1.61% (2%)
+power at the bench workload, TT         19.81, 19.49 mW         181.6, 178.8 mW
+placed cells                            18,938, 17,022          37,350, 39,164
+delay cells on partition port paths     2,326, 880              \-
+top hold cells (into partitions)        \-                      3,917 (0), 5,914 (2)
+minimum input delays                    0, 0 to 75 ps           \-
+mutants caught, all and control         30/30, 20/20 both       30/30, 19/20 both
+======================================  ======================  ======================
+
+Lookup latency is six cycles, and training runs at 1,000 updates per
+1,000 cycles with both lookup ports busy, in every bench run that
+measures it, at both releases.
+
+Known weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The design has 175,340 placed cells, above release 1.0's 172,191 and
+  3.1% over the plan's 170,000: the partitions are 121 cells a copy over
+  release 1.0, and the top's hold cells rose from 3,487 to 5,914 with the
+  straps in the grid stage. Three attempts missed the cell target
+  (runs/budgets-1.rst).
+- The partition keeps 880 delay cells on the history inputs, which hold at
+  SS asks for while one minimum delay serves both corners.
+- A build with the straps in the ECO (172,742 cells) failed check-views on
+  its hand-off SPEF; the cause was not found.
+- Four hot rows in one bank that lookups read every cycle train at about
+  15 updates per 1,000 cycles (review row 22). The interface specification
+  states this bound, and the bench's loop run tests it.
+- The top's drop rests on an assumed bump map and on the extra M7 straps
+  over T0 and T2. It must be analysed again with the chip's.
+- The partition has 44 SLVT input clock gates and SLVT cells on their
+  enables.
+- ``scan_en`` reaches the partitions later than the partition's 600 ps
+  budget for it; both sign-off modes hold it constant and capture mode is
+  not timed.
+- The equivalence proof in CI treats the reference's unknowns as don't-care
+  where the update queue's index can pass its 24th entry
+  (runs/itp_table-equivalence-1.rst).
+- Releases 1.1 and 1.0 were not built again for this release.
+
 Release 1.1
 -----------
 

@@ -10,8 +10,9 @@ select and the APB4 registers. The block is implemented on ASAP7 at 800 MHz.
 
 ![top placement by cell class](runs/nikau_itp-placement.png)
 
-The top of release 1.1 (run release-2, commit 209360b), drawn by cell class
-by `make placement-picture-nikau_itp`: the west column holds T0, T1, the
+The top of release 1.2 (commit 3bbf589; drawn from the working checkout's
+build, whose hand-off set equals run release-3's), by cell class with
+`make placement-picture-nikau_itp`: the west column holds T0, T1, the
 hub and T5 to T7, and the east column T2 to T4 under the band. Channel and
 strip cells, the broadcast repeaters of the column nets and the hold cells
 are drawn apart from the hub's logic. The routed top is in
@@ -24,36 +25,37 @@ markers.
 
 ## Targets and results
 
-Release 1.1 is commit 209360b, tagged `v1.1`, and release 1.0 is commit
-26c93b2, tagged `v1.0` (doc/release.rst; the tags are local, so the
-commits are the reference). The figures below come from run
-release-2 (runs/release-2.rst): in a clean clone at commit 209360b, `make
-handoff THREADS=8` and then `make signoff THREADS=8 SIGNOFF_FLAGS=--release`,
-which made the sign-off command's release run of each level. Figures that
-rest on the SRAM's typical-only timing view carry the 10% derate and are
-estimates.
+Release 1.2 is commit 3bbf589, tagged `v1.2`; release 1.1 is commit 209360b
+(`v1.1`) and release 1.0 commit 26c93b2 (`v1.0`) (doc/release.rst; the tags
+are local, so the commits are the reference). The figures below come from
+run release-3 (runs/release-3.rst): in a clean clone at commit 3bbf589, `make
+handoff THREADS=8` and then `make signoff THREADS=8
+SIGNOFF_FLAGS=--release`, which made the sign-off command's release run of
+each level. Figures that rest on the SRAM's typical-only timing view carry
+the 10% derate and are estimates.
 
-| target | specification | measured | source in release-2 |
+| target | specification | measured | source in release-3 |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 40 ps uncertainty | 800 MHz | partition +9.3 ps, top +67.8 ps, flat +37.7 ps | sign-off slack at each level, `check-flat-timing` |
-| hold at FF (and SS), 8 ps uncertainty | met | partition +5.5 ps, top +15.2 ps, flat +11.7 ps at FF | same |
-| sign-off margins of the plan, 10 ps setup and 5 ps hold | none stated | partition hold met (+5.5 ps), setup 0.7 ps short (+9.3 ps); top met (+67.8, +15.2 ps) | same |
+| core clock, setup at SS with 5% OCV and 40 ps uncertainty | 800 MHz | partition +14.8 ps, top +91.9 ps, flat +44.6 ps | sign-off slack at each level, `check-flat-timing` |
+| hold at FF (and SS), 8 ps uncertainty | met | partition +11.0 ps, top +12.2 ps, flat +11.0 ps at FF; worst through a partition pin +43.8 ps | same |
+| sign-off margins of the plan, 10 ps setup and 5 ps hold | none stated | met at both levels | same |
+| partition minimum input delays | none stated (plan: what the top delivers, less 30 ps) | 55 to 75 ps on the lookup and update inputs, 25 ps on `scan_in`, 0 ps on the configuration, reset and `scan_en`; the top delivers at least 10.8 ps more | `make port-arrivals` |
 | scan shift mode at 100 MHz | met | 17 chains shift on the routed netlist, with a lockup latch where each chain leaves a partition | top sign-off, `check-scan-nikau_itp` |
 | lookup latency | 6 cycles | 6 in every bench run that looks up | bench, 11 runs |
 | training rate with both ports busy | at least 500 updates per 1,000 cycles | 1,000 (workload, hotset, the loop run's three-block loop with its rows in one busy bank) | bench |
 | training with four hot rows in one busy bank | stated bound | 15 per 1,000 cycles, as the interface specification states | bench, loop run |
-| SLVT share | at most 32% of cells | partition 0.9% (its 44 input clock gates, the ECO's enable cells and their fillers), top 0% | `check-slvt` |
+| SLVT share | at most 32% of cells | partition 1.0% of 17,022 cells (its 44 input clock gates, the ECO's enable cells and their fillers), top 0% | `check-slvt` |
 | partition starting utilization | 52% | 51.85%, core 189.0 by 36.72 um (136 rows) in an outline of 189.0 by 37.26 um | `check-floorplan-itp_table` |
 | partition shapes inside its outline | none stated (chip integration) | every shape of its GDS inside the outline its LEF gives | `check-outline-itp_table` |
 | die area of the top | at most 133,256 um2 (outline goal) | 394.2 by 338.04 um box, 133,256 um2, the die of release 1.0 | top sign-off goals |
 | top channels between partitions | at most 12 um | 9.18 um facing in the west, 7.56 um in the east, 11.88 um strip | `check-floorplan-nikau_itp` |
 | routing layers | partition M1-M6, top M1-M7, M8 and M9 power | as specified, router violations 0 at both levels | sign-off routing check |
-| static IR drop per rail | 3%, split 1% partition and 2% top | partition 0.44%, top 1.39% VDD and 1.64% VSS with every partition at 19.8 mW | sign-off ir check, `check-ir-split` |
-| power at the bench workload | none stated | 181.6 mW at TT | top sign-off power check |
+| static IR drop per rail | 3%, split 1% partition and 2% top | partition 0.44%, top 1.43% VDD and 1.61% VSS with every partition at 19.5 mW | sign-off ir check, `check-ir-split` |
+| power at the bench workload | none stated | partition 19.49 mW (19.81 at 1.1), top 178.8 mW (181.6 at 1.1) at TT | sign-off power checks |
 | withdrawn `fakeram_256x64` | zero instances | 0 in every netlist, DEF and database | `check-withdrawn` |
-| cells | about 170,000 placed, 32 macros | 37,350 at the top and 18,938 in each partition (188,854 in all, 11% over), 32 macros | sign-off placement figures |
+| cells | about 170,000 placed, 32 macros | 39,164 at the top and 17,022 in each partition (175,340 in all, 3.1% over; release 1.0 had 172,191), 32 macros | sign-off placement figures |
 | cells per partition | about 19,000 (ceiling 38,000) | 13,021 synthesized | partition sign-off |
-| top's own cells | about 18,000 (ceiling 36,000) | 17,965 synthesized | top sign-off |
+| top's own cells | about 18,000 (ceiling 36,000) | 17,793 synthesized | top sign-off |
 
 Lookups and training were measured in Verilator and in the simulator by
 `tests/run_bench.sh` (22 runs, 11 in each). The partition is smaller than
@@ -65,87 +67,89 @@ rail is fed from staggered 16 um pads 50 um apart (the `[power]` table of
 `signoff/nikau_itp.toml` gives the points). The M8 and M9 mesh repeats
 every 5.4 um to carry the partitions' current, and the M7 straps over T0
 and T2, on the south edge furthest from the first VSS row, repeat every
-2.7 um.
+2.7 um; from release 1.2 they are drawn with the rest of the grid.
 
 ## Status
 
-Status at commit 209360b, from run release-2 (release 1.1), and the whole
-runs with `--record` before it (runs/itp_table-signoff-5.rst,
-runs/nikau_itp-signoff-6.rst). The first release run, at commit b2be49e,
-passed both levels but failed the project's scan check, whose clock trace
-stopped at the inverter pair of the rebuilt top's `apb_clk` tree; commit
-209360b mends the check, and the release runs were made again from a new
-clean clone.
+Status at commit 3bbf589, from run release-3 (release 1.2), and the whole
+runs with `--record` before it (runs/itp_table-signoff-6.rst,
+runs/nikau_itp-signoff-7.rst). runs/budgets-1.rst records the
+measurements and the trial builds.
 
 Closed:
 
 - Release runs of both levels: `SIGNOFF PASS itp_table` and `SIGNOFF PASS
   nikau_itp` with `--release`, from a clean clone with an empty `build/`,
   and every own check passed in the same `make signoff`
-  (runs/release-2.rst). `signoff/pending` and `scripts/open_items.txt`
+  (runs/release-3.rst). `signoff/pending` and `scripts/open_items.txt`
   hold no item.
-- The partition's starting utilization is 51.85%, from the plan's formula
-  on the final RTL, within one row pair below the specification's 52%. The
-  floorplan check now holds the start to that one-sided interval, as the
-  plan derives it, and fails on copies one pair short and two pairs tall
-  (`make test-check-floorplan`, run in CI). Review row 28.
-- Every shape of the partition's GDS lies inside its outline: its rows stop
-  one row short of its north and south edges (review row 29).
-- The top keeps the die of release 1.0. The partitions stand on the top's
-  core edge, T5 and T6 meet back to back with 0.54 um between them, and
-  the facing channels give the rest, so the hub and the band keep their
-  boxes (implementation plan, Hub and outline).
-- The partition's hold margin is met, +5.5 ps against the plan's 5 ps
-  (review row 30). The top meets both margins.
+- The partition's minimum input delays come from what the top delivers
+  (implementation plan, Partition input budgets): each interface group's
+  least arrival at FF on release 1.1's flat routed design less 30 ps. The
+  partition's timing views carry the resulting hold arcs, and the top's
+  sign-off times every path into a partition pin against them (review row
+  31). `make port-arrivals` measures what a top delivers; it fails on a
+  missing pin, an untimed copy or an unparsed line, as
+  `make test-port-arrivals` shows on four bad copies of a run's output.
+- The partition's delay cells on port paths fell from 2,326 to 880, and
+  both of the plan's margins are met at both levels: partition setup
+  +14.8 ps and hold +11.0 ps (review row 30 closed), top +91.9 and
+  +12.2 ps.
+- Power fell at both levels: partition 19.49 mW against 19.81, top
+  178.8 mW against 181.6.
+- The top's M7 straps over T0 and T2 are drawn in the grid stage, so that
+  placement, the tree and the router work on the grid that sign-off
+  judges; without them T0's VSS pins read 2.04% (limit 2%).
+- The partition's starting utilization is 51.85%, within one row pair below
+  the specification's 52% (review row 28), and every shape of its GDS lies
+  inside its outline (review row 29). The top keeps the die of release 1.0.
 - RTL of both levels, the reference model and the self-checking testbench
   (11 runs), with mutants (partition 30 of 30 and 20 of 20 in control
-  logic, top 30 of 30 and 19 of 20, with control survivor 103 proved
-  equivalent, runs/victim-proof-1.rst) and coverage passing under the
-  sign-off command. The testbench, its two models and its case files equal
-  the locked copies (the lock check passed in the working checkout).
+  logic, top 30 of 30 and 19 of 20, with control survivor 103 proved equivalent,
+  runs/victim-proof-1.rst) and coverage passing under the sign-off command.
+  The testbench, its two models and its case files equal the locked copies.
+  Release 1.2 changes no RTL.
 - Both levels routed on their floorplans, with ECO stages on the routed
   databases, GDS and hand-off views (`make handoff`, checked by
-  `check-views`, committed under `views/` and compared by sign-off).
-- Review row 16: a three-block loop whose rows share a bank that lookup 0
-  reads every cycle trains at 1,000 updates per 1,000 cycles with three set
-  registers a bank (commit d617875).
-- Every file of the hand-off set repeats byte for byte from build to build;
-  doc/release.rst gives release 1.1's sums.
-- CI (`.ci/run`) from a clean clone with an empty `HOME` at commit b2be49e:
-  all 14 steps passed in 634 s, on three threads a lane beside the first
-  release run (runs/ci-1.rst). The release commit 209360b changes only the
-  scan check, which CI does not run.
-- RTL freeze at commit 821b27a. Three later changes carry their reason in
-  the commit message: the retire PC fold behind its input register
-  (7b4e3c2), the fetch PC fold behind the capture registers (ffa0d32) and
-  the third set register a bank (d617875, review row 16). Release 1.1
-  changes no RTL.
+  `check-views`, committed under `views/` and compared by sign-off). Every
+  file of the hand-off set repeats byte for byte from build to build;
+  doc/release.rst gives release 1.2's sums.
+- CI (`.ci/run`) from a clean clone with an empty `HOME` at the release
+  commit 3bbf589: all 14 steps passed in 701 s, on three threads a lane
+  beside the release runs (runs/ci-1.rst).
 
 Open:
 
-- The partition's setup margin is +9.3 ps against the plan's 10 ps. It is
-  bounded by the clock spread between the reference register and the
-  history inputs' capture registers (38 ps at SS) and by the delay that
-  their hold at FF needs; the input clock gates' enables share the same
-  port budget. Seven changes were measured and four kept
-  (runs/itp_table-margins-1.rst, review row 30).
-- Placed cells: 188,854, 11% over the plan's 170,000, because the
-  partitions' port paths now take the short delay cells HB1 and HB2 alone
-  (2,037 more cells a partition).
+- Placed cells: 175,340, 3.1% over the plan's 170,000 and above
+  release 1.0's 172,191. The partitions are 121 cells a copy over release
+  1.0 and the top 2,181 over it: the grid-stage straps raised the top's
+  hold cells from 3,487 to 5,914 (the hold repair on global routes found
+  1,757 endpoints short of its margin against 207). Three attempts missed
+  (runs/budgets-1.rst): the budgets themselves, budgets 5 ps higher, and a
+  6 ps hold margin at the top. A build with the straps in the ECO came to
+  172,742 cells but its hand-off SPEF failed check-views, for a cause not
+  found.
+- The partition keeps 880 delay cells on the history inputs' port paths,
+  which hold at SS asks for while one minimum delay serves both corners.
 - Four hot rows in one bank that lookups read every cycle train at about
   15 updates per 1,000 cycles (review row 22). The interface specification
   states this bound, and the bench tests it.
 - The partition has 44 SLVT input clock gates and the ECO's SLVT cells on
-  their enables (0.9% of its cells); the rest of the design is RVT and LVT.
+  their enables; the rest of the design is RVT and LVT.
 - The top's drop rests on an assumed bump map.
-- Capture mode is not timed. The clock insertion delays in the integration
-  notes are timed on the hand-off parasitics.
+- `scan_en` reaches the partitions no earlier than 1.18 ns after their
+  reference at SS (579 ps at FF), beyond the partition's 600 ps budget for
+  it; both sign-off modes hold it constant, so neither level times it, and
+  capture mode is not timed.
+- The clock insertion delays in the integration notes are timed on the
+  hand-off parasitics.
 
-Release 1.0 stays buildable: check out commit 26c93b2 (tag `v1.0`) in a
-clean clone and run the same two commands (`make handoff THREADS=8`, then
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release`). Run rebuild-1 did so at
-commit 1f0e825, which differs from it only in the GDS merge's time stamps;
-it was not rebuilt again for release 1.1.
+Release 1.1 and release 1.0 stay buildable: check out commit 209360b (tag
+`v1.1`) or 26c93b2 (tag `v1.0`) in a clean clone and run the same two
+commands (`make handoff THREADS=8`, then `make signoff THREADS=8
+SIGNOFF_FLAGS=--release`). Run release-2 built 1.1 so; run rebuild-1 built
+commit 1f0e825, which differs from 1.0 only in the GDS merge's time
+stamps. Neither was rebuilt for release 1.2.
 
 ## Building and testing
 
@@ -181,6 +185,10 @@ Other targets:
 | `make signoff` | every level from a clean checkout to GDS and hand-off views, the sign-off command on each level, then the project's own checks; `SIGNOFF_FLAGS=--release` makes the level runs the release runs |
 | `make test-check-floorplan` | the floorplan check's utilization item on copies of the partition's DEF one row pair short and two pairs tall, each of which must fail |
 | `make integration-figures RUN=name` | the build's figures for doc/integration.rst, written to `doc/generated/` |
+| `make port-arrivals RUN=name` | what the top delivers at each partition input on the flat routed design, by interface group, written to `doc/generated/port_arrivals.rst`; a measurement for the partition's minimum input delays, not a sign-off check |
+| `make test-port-arrivals` | the measurement's raw files read again and four bad copies of them (a missing pin, an unparsed line, a copy without a reference, an untimed pin), each of which must fail |
+| `make port-delay-cells` | the partition's delay cells on port paths by interface group, and inside |
+| `make hold-cells-nikau_itp` | the top's hold cells by the path they sit on, and apart those on paths into a partition input |
 | `make placement-picture-nikau_itp`, `make layout-picture-nikau_itp` | the committed pictures of the top |
 | `tests/run_bench.sh` | every bench run in Verilator and in the simulator |
 
@@ -195,7 +203,7 @@ do. Each was seen to fail once on a bad input.
 |---|---|---|
 | scan shift through every chain of each level's final netlist | `scripts/scan_shift.py` | `check-scan-itp_table`, `check-scan-nikau_itp` |
 | no control output unknown after reset, four-state RTL run | `scripts/check_unknowns.py` | `check-unknowns` |
-| flat timing across the hierarchy, both modes, SS and FF | `scripts/flat_timing.py` | `check-flat-timing` |
+| flat timing across the hierarchy, both modes, SS and FF, with the worst hold path through a partition input | `scripts/flat_timing.py` | `check-flat-timing` |
 | static drop split, 1% partition and 2% top | `scripts/check_ir_split.py` | `check-ir-split` |
 | utilization, keep-outs, pin sides, macro orientation, channels, layers, chains | `scripts/check_floorplan.py` | `check-floorplan-itp_table`, `check-floorplan-nikau_itp`, and `test-check-floorplan` on bad inputs in CI |
 | every shape of a level's GDS inside its die | `scripts/check_outline.py` | `check-outline-itp_table`, `check-outline-nikau_itp` |
@@ -206,14 +214,14 @@ do. Each was seen to fail once on a bad input.
 
 An item that fails and stays open is listed with its reason in
 `scripts/open_items.txt`. The floorplan and outline checks print it as
-OPEN and pass on it, and fail if a listed item passes. At release 1.1 the
+OPEN and pass on it, and fail if a listed item passes. At release 1.2 the
 list holds no item.
 
 No SDC limits clock-path slew, so no clock-slew script is needed.
 
 ## Documents
 
-- [doc/release.rst](doc/release.rst): releases 1.1 and 1.0, their hand-off sets and their known weaknesses
+- [doc/release.rst](doc/release.rst): releases 1.2, 1.1 and 1.0, their hand-off sets and their known weaknesses
 - [doc/plan.rst](doc/plan.rst): the implementation plan, with floorplan, clocking and the derivation of sizes
 - [doc/interface.rst](doc/interface.rst): ports, registers and behaviour, fully enough to verify from
 - [doc/memory_plan.rst](doc/memory_plan.rst): the memory plan for the rebank
