@@ -76,4 +76,6 @@ netlist. Flat timing across both levels is in runs/nikau_itp-signoff-7.rst.
   at every input that switches; the first run on the budgets failed that
   item on 44 inputs.
 
-No figure got worse.
+The only figure that got worse is the SLVT share, 1.0% of placed cells
+against 0.9% (``check-slvt`` in run release-3): the 169 SLVT cells of the
+input clock gates and their enables stand among fewer cells.
