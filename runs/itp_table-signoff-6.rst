@@ -78,4 +78,5 @@ netlist. Flat timing across both levels is in runs/nikau_itp-signoff-7.rst.
 
 The only figure that got worse is the SLVT share, 1.0% of placed cells
 against 0.9% (``check-slvt`` in run release-3): the 169 SLVT cells of the
-input clock gates and their enables stand among fewer cells.
+input clock gates, the cells on their enables and their fillers stand
+among fewer cells.
