@@ -412,6 +412,56 @@ resets directly.
 
 No port completes a transfer while the logic behind it is in reset.
 
+Table disable (release 1.4)
+---------------------------
+
+Release 1.4 adds one register, made as an ECO on the routed top of release
+1.3. Software can take any table out of service with it. Everything else in
+this note holds for both releases, and the ports do not change.
+
+========  ===========  ====  ============  ====================================
+offset    name         type  reset         fields
+========  ===========  ====  ============  ====================================
+0x014     TBL_DIS      RW    0             bit t DIS_t, table t disabled
+========  ===========  ====  ============  ====================================
+
+``TBL_DIS`` follows the rules of the other APB registers: the strobe of byte
+0 selects bits 7:0, bits 31:8 read 0 and are ignored on a write, and a write
+never gives an error. ``ID`` keeps its value. Software finds release 1.4 by
+reading ``TBL_DIS``: release 1.3 and earlier answer with ``apb_pslverr``.
+Every other unlisted address still answers with an error.
+
+The mask travels to the core domain in the configuration snapshot, beside
+``CTRL`` and the lengths. A write that changes it starts a transfer,
+``CFG_PENDING`` is 1 until the core copy equals the register, and the core
+copy is 0 (every table enabled) from a core reset until the next transfer
+arrives. After either reset ends the register is sent again, as the lengths
+are.
+
+A disabled table is treated by the top as a table that missed.
+
+- Lookup. Its hit is masked as the eight results are registered at edge 5,
+  so it is neither provider nor alternate, and the select follows the rules
+  of Final select over the enabled tables alone. Its skip bit in
+  ``pred_meta`` is unchanged: a bank conflict or a forced update in a
+  disabled table still sets it.
+- Provider update. The provider table gets one only when it is enabled.
+- Allocation. The rule of Dispatch is applied to the enabled tables longer
+  than the provider: the shortest enabled one whose skip bit is 0, else the
+  shortest enabled one. When no longer table is enabled, nothing is
+  allocated.
+- Region allocation and the credits are unchanged. An entry that gets no
+  operation still leaves the queue with an operation of 0 for every table.
+
+With all eight tables disabled, nothing predicts and nothing trains, and
+``retire_ready`` keeps its rules. The partitions still run their bank rules
+on every lookup.
+
+A lookup uses the core copy in force at edge 5. A retired jump's operations
+are chosen with the core copy in force in the cycle after the group is
+taken, and a queued jump keeps them. A lookup or a jump in flight while a
+new mask arrives may therefore see either mask.
+
 Where requests meet
 -------------------
 
@@ -429,4 +479,5 @@ Region replaced while entries use it     those entries predict the new upper
                                          bits until trained
 Lookup meets an update in flight         old or new contents (order free)
 APB write during a transfer              sent in the next transfer
+Lookup or jump as a new mask arrives     either mask (release 1.4)
 =======================================  =====================================
