@@ -192,3 +192,4 @@ include flow/backend.mk
 include flow/signoff.mk
 include flow/top_backend.mk
 include flow/handoff.mk
+include eco/eco1.mk

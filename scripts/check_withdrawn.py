@@ -114,8 +114,17 @@ def main():
         if not os.path.isdir(root):
             print(f"FAIL {root}: no such file or folder")
             return 1
+        # A link back to a folder already read (a patched copy's build link)
+        # is not entered again.
+        seen = set()
         for folder, subfolders, names in os.walk(root, followlinks=True):
-            subfolders[:] = sorted(d for d in subfolders if d not in args.skip)
+            real = os.path.realpath(folder)
+            if real in seen:
+                subfolders[:] = []
+                continue
+            seen.add(real)
+            subfolders[:] = sorted(d for d in subfolders if d not in args.skip
+                                   and os.path.realpath(os.path.join(folder, d)) not in seen)
             files += [os.path.join(folder, name) for name in sorted(names)]
 
     checked = 0
