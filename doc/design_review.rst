@@ -527,3 +527,72 @@ fix and result columns were filled in as each fix was applied and run.
      - closed: the top delivers 3,333 to 3,482 ps against 3.8 ns, worst
        setup from ``scan_en`` +5,946 ps (nikau_itp-signoff-9, release-4); the test
        fails on the 600 ps budget and on a copy of the SDC without one
+
+Review of ECO 1: per-table disable
+----------------------------------
+
+The implementation plan's section on ECO 1 (release 1.4) was reviewed with
+the requirements, the plan, the interface specification and the top's RTL,
+bench and case generator. Four faults were found, and the plan carries each
+fix. The last two columns name the run or test that covers each row and its
+result in run nikau_itp-eco1-signoff-1 (runs/nikau_itp-eco-1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 29 16 6
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - E1
+     - The mask applied at the final select (edge 6) changes the next-state
+       cones of all 120 ``pred_*`` registers, so the ECO would copy the
+       whole select and region expansion unsized into the stage that was
+       worst at trial route, and reroute thousands of nets beside 8.9 ps of
+       hold and the 9.1 ps partition-input margin.
+     - high
+     - The mask is applied where the eight results are registered at edge
+       5, one gate at each hit register's input; the select behind it is
+       unchanged.
+     - the ECO's frozen figures and sign-off slack
+     - closed: the cone search finds 16 changed hit registers and no
+       ``pred_*`` register; 24 new registers and 190 new gates in all
+   * - E2
+     - Forcing a disabled table's skip bit to 0 fails the locked bench:
+       with table 3 disabled, a lookup pair in one bank of table 3 shows no
+       skip, and the testbench reports that a bank conflict was not flagged.
+       It also contradicts the Meta section.
+     - medium
+     - Skip bits pass through unchanged; allocation alone excludes disabled
+       tables.
+     - ``+test=disable``, bank conflicts in disabled tables with exact meta
+     - closed: the twelve runs pass on the patched RTL and on both netlists
+   * - E3
+     - Masking in dispatch either drops an allocation (table 4 disabled,
+       provider 3, nothing skipped: no table gets it where table 5 should)
+       or puts the allocation pick in front of the credit check, a path that
+       was -104 ps at placement.
+     - medium
+     - The mask is applied in retire's choice (enabled and not skipped
+       first, else the shortest enabled longer table); a provider update
+       goes only to an enabled table; a queued jump keeps its operations.
+     - ``+test=disable``: allocation past a disabled table, none when no
+       longer table is enabled, no update to a disabled provider, a queued
+       jump across a mask change
+     - closed: pass; the run fails on release 1.3's RTL at its first
+       ``TBL_DIS`` read
+   * - E4
+     - The plan put the ECO's RTL in ``rtl/`` and ``[frozen]`` in the top's
+       own configuration, against the requirements, and planned a full-flow
+       comparison build, which they rule out.
+     - medium
+     - Release 1.3 stays as it is; ``eco/`` holds the patch and the
+       scripts; the ECO has its own configuration with the same limits
+       (``nikau_itp-eco1``), ``[frozen]`` and its own goals; no comparison
+       build.
+     - the release run from a clean clone, which builds the start database
+       too (runs/release-5.rst)
+     - see runs/release-5.rst

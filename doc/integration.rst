@@ -179,6 +179,13 @@ change together at one core edge. Lengths may change while the block runs.
 Entries trained under the old lengths stay in the tables until training
 replaces them. ``ID`` (0x008) reads 0x4954_0100.
 
+Release 1.4 adds ``TBL_DIS`` (0x014), whose bit t takes table t out of
+service. It travels in the same snapshot, so ``CFG_PENDING`` also covers it.
+Software finds release 1.4 by reading ``TBL_DIS``: earlier releases answer
+with ``apb_pslverr``. A disabled table still runs its bank rules, so it
+keeps its skip bit in ``pred_meta``. The ports, timing budgets and pin
+positions of release 1.4 are release 1.3's.
+
 Initialization
 --------------
 
@@ -277,7 +284,10 @@ Hand-off views
 
 ``make handoff`` writes the views of each level, ``itp_table`` and
 ``nikau_itp``, into ``build/handoff/LEVEL/`` and then reads them back with
-``make check-views``. The chip needs the top's views. The partition's views
+``make check-views``. Release 1.4's top, the ECO on release 1.3's, goes to
+``build/handoff/eco1/nikau_itp/`` with the same files (``make
+handoff-eco1``, read back by ``make check-views-eco1``); its partition is
+release 1.3's. The chip needs the top's views. The partition's views
 are listed because the top is built from them, and the top's GDS already
 contains the partition's layout. Every view comes from the level's ECO
 database, ``build/LEVEL/eco/final.odb``, and the parasitics extracted from it.

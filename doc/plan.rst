@@ -1133,3 +1133,47 @@ SLVT             at most 32% of cells, counted by a project script
 The first synthesis counts the partition's cells. ``UPDQ_DEPTH`` is then set
 within 8 to 24 to come nearest the estimate, and any remaining gap corrects
 the planned size. No logic is added to reach a size.
+
+ECO 1: per-table disable (release 1.4)
+--------------------------------------
+
+Software can take any table out of service through ``TBL_DIS`` (interface
+specification, Table disable). The change is made on release 1.3's routed
+top, and the partition is not touched.
+
+- Function. The mask is applied where the eight results are registered at
+  edge 5, one gate at each of the 16 hit registers, so that the select and
+  region expansion behind them keep their cells and wires. Skip bits pass
+  unchanged. The operation choice in retire takes the mask before the
+  queue. The mask joins the configuration snapshot at bits 89:82, behind
+  ``CTRL`` and the lengths, and crosses on the existing handshake.
+- Sources. Release 1.3's RTL, tests, scripts and ``signoff/nikau_itp.toml``
+  stay as they are, so make still rebuilds the start database. The change
+  to the RTL, model, case generator, the twelfth bench run and its cases is
+  the patch ``eco/eco1.patch``, which ``make eco1-tree`` applies to a copy
+  of the project under ``build/``. The ECO's sign-off configuration
+  (``signoff/nikau_itp_eco1.toml``) runs in that copy.
+- Cones. The patched copy is synthesized with release 1.3's script. A net of
+  the new netlist connects to a net of the routed top that computes the same
+  function of registers, ports and partition pins, found by hashing both
+  netlists as and-inverter graphs, or by simulation with the equality then
+  proved by a solver. What is left is the change: 24 new registers, 190 new
+  gates and 106 changed register inputs (the 16 hit registers, the 80
+  operation registers of the retire queue, 8 read-data bits, the error and
+  the transfer's due bit).
+- Stages, each with its database. Import takes the cones in under new
+  names, removes the old cones' dead cells, makes the new flops scan flops
+  and stitches each after a register of its module on the same clock, on
+  that register's leaf, spreading them over leaves. Place puts each new cell
+  half way between its connections and the register that it serves and
+  legalizes it with every start cell locked. Route routes only the nets
+  whose pins changed, with every other signal wire held as a special wire
+  but those on M1 and M2 within a quarter micrometre of a new cell. Repair
+  judges only the change's endpoints (the changed and new registers, the
+  fan-out of new cells and the registers on leaves that took new ones), and
+  sizes and buffers only new cells and nets. Finish fills the gaps and
+  writes the hand-off.
+- Targets. ``cells_moved`` 0, and ``cells_added`` and ``nets_rerouted``
+  within half again of what the patch predicts (runs/nikau_itp-eco-1.rst
+  derives the predictions). The timing, drop, skew and size targets are
+  release 1.3's.

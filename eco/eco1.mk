@@ -210,3 +210,15 @@ verdict-itp_table_eco1: eco1-tree
 ECO_BUILDS += backend-nikau_itp_eco1 handoff-eco1
 ECO_LEVELS += itp_table_eco1 nikau_itp_eco1
 ECO_OWN_CHECKS += $(ECO1_OWN_CHECKS)
+
+# make handoff builds release 1.4's hand-off beside release 1.3's.
+handoff: handoff-eco1
+
+# PICTURES
+# The change on the whole top and on its main region, for the run record.
+.PHONY: eco1-pictures
+eco1-pictures: $(ECO1)/eco/final.odb
+	$(PYTHON_EXE) eco/picture.py $(ECO1)/eco/final.def $(ECO1) runs/nikau_itp-eco1-cells.png $(CELL_LEF_OPTIONS) \
+	  $(addprefix --lef ,$(nikau_itp_BOX_LEFS)) --pixels 900
+	$(PYTHON_EXE) eco/picture.py $(ECO1)/eco/final.def $(ECO1) runs/nikau_itp-eco1-region.png $(CELL_LEF_OPTIONS) \
+	  $(addprefix --lef ,$(nikau_itp_BOX_LEFS)) --pixels 800 --area 130 40 220 130

@@ -33,3 +33,21 @@ nikau_itp,setup_slack_ns,0.129959
 nikau_itp,synth_cells,17793
 nikau_itp,timed_endpoints,43431
 nikau_itp,wire_length_um,1.09481e+06
+nikau_itp-eco1,bench_lookup_latency_cycles,6
+nikau_itp-eco1,bench_steady_end_ns,4051
+nikau_itp-eco1,bench_steady_start_ns,676
+nikau_itp-eco1,bench_train_bound_updates_per_kcycle,15
+nikau_itp-eco1,bench_train_updates_per_kcycle,1000
+nikau_itp-eco1,cell_area_um2,5775.88
+nikau_itp-eco1,core_area_um2,132830
+nikau_itp-eco1,die_area_um2,133255
+nikau_itp-eco1,excepted_endpoints,618
+nikau_itp-eco1,exceptions,10
+nikau_itp-eco1,hold_slack_ns,0.008624
+nikau_itp-eco1,max_delays_ns,11.25
+nikau_itp-eco1,period_ns,1.25
+nikau_itp-eco1,power_mw,178.338
+nikau_itp-eco1,setup_slack_ns,0.054166
+nikau_itp-eco1,synth_cells,17940
+nikau_itp-eco1,timed_endpoints,43527
+nikau_itp-eco1,wire_length_um,1.10068e+06
