@@ -222,3 +222,10 @@ eco1-pictures: $(ECO1)/eco/final.odb
 	  $(addprefix --lef ,$(nikau_itp_BOX_LEFS)) --pixels 900
 	$(PYTHON_EXE) eco/picture.py $(ECO1)/eco/final.def $(ECO1) runs/nikau_itp-eco1-region.png $(CELL_LEF_OPTIONS) \
 	  $(addprefix --lef ,$(nikau_itp_BOX_LEFS)) --pixels 800 --area 130 40 220 130
+
+# MUTANTS IN THE CHANGED MODULES
+# The sign-off's draw over the whole design drew none of the new lines, so a
+# second draw keeps every unchanged module free of mutants.
+.PHONY: eco1-mutants-focus
+eco1-mutants-focus: eco1-tree
+	cd $(ECO1_TREE) && signoff run eco/mutants_focus.toml --only mutants -j $(THREADS) --out build/signoff/nikau_itp_eco1_focus
