@@ -1,4 +1,10 @@
 source $env(ECO_DIR)/session.tcl
+
+# The lists that this stage writes are its results, never its inputs: a
+# list left by an earlier build changed which wires the router held.
+foreach file {new_repair_cells.txt repair_nets.txt removed_fill_repair.txt} {
+  file delete $env(RESULTS)/$file
+}
 time_design $env(RESULTS)/3_route.odb
 source $env(CONES_TCL)
 source $env(TOOLS_DIR)/top_timing.tcl

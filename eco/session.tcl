@@ -17,10 +17,6 @@ proc write_names {file names} {
   close $channel
 }
 
-proc new_cells {} {
-  return [concat [read_names new_cells.txt] [read_names new_repair_cells.txt]]
-}
-
 # TIMING ON THE DATABASE
 proc time_design {db} {
   read_db $db
@@ -116,9 +112,9 @@ proc route_nets {names report} {
 proc hold_other_nets {names} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  # Nets that an earlier stage of the ECO routed stay free as well.
+  # Nets that the import changed stay free as well.
   set routed [dict create]
-  foreach name [concat $names [read_names changed_nets.txt] [read_names repair_nets.txt]] { dict set routed $name 1 }
+  foreach name [concat $names [read_names changed_nets.txt]] { dict set routed $name 1 }
 
   # Signal wires on M1 and M2 within a quarter micrometre of a new cell stay
   # free, so that its pins keep a way in; holding every wire left 29 pins of
@@ -126,7 +122,7 @@ proc hold_other_nets {names} {
   set step [expr {$dbu / 2}]
   set reach [expr {$dbu / 4}]
   set near [dict create]
-  foreach name [new_cells] {
+  foreach name [read_names new_cells.txt] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
     set box [$inst getBBox]
