@@ -1,6 +1,113 @@
 Nikau-ITP releases
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 of Nikau-ITP is commit e923751. It adds ``TBL_DIS`` (0x014),
+with which software takes any table out of service, for debug and as a
+workaround. It was asked for after release 1.3 was signed off, so it is a
+functional ECO on release 1.3's routed top: the partition, the die, the pins
+and the clock tree are release 1.3's. Run release-5 (runs/release-5.rst)
+built release 1.3's levels and the ECO from a clean clone of commit
+51acfeb, and the ECO again in that clone at e923751, which makes its stages
+repeat from an empty folder and lengthens the twelfth bench run.
+Release 1.4 is not signed off: the ECO's sign-off passes every check but
+its ``nets_rerouted`` goal, which stays open (below).
+
+What changed from 1.3, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``TBL_DIS`` bit t disables table t. A disabled table is treated by the
+  top as one that missed: its hit is masked as the results are registered
+  at edge 5, so it is neither provider nor alternate, it gets no provider
+  update, and allocation passes it by. Its skip bit still reports a bank
+  conflict. The mask travels with ``CTRL`` and the lengths in the
+  configuration snapshot, under ``CFG_PENDING`` (interface specification,
+  Table disable).
+- Software finds release 1.4 by reading ``TBL_DIS``: release 1.3 and
+  earlier answer with ``apb_pslverr``. ``ID`` is unchanged.
+- The change is ``eco/eco1.patch``, applied to a copy of the project; the
+  twelfth bench run, ``+test=disable``, checks it. ``eco/cones.py`` found
+  24 new registers, 106 changed register inputs and 190 new gates against
+  the routed netlist, and scripted stages took them into release 1.3's
+  routed top with no start cell moved (implementation plan, ECO 1;
+  runs/nikau_itp-eco-1.rst). Review rows E1 to E4 shaped the change.
+
+Hand-off set of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the ECO'd top's views into
+``build/handoff/eco1/nikau_itp/``, beside release 1.3's. The partition's set
+is release 1.3's, byte for byte. The sums of run release-5 are:
+
+::
+
+   726604edf66c39fff63f7a241317c2d427d2bc59e76705cd7fede90b1a66e462     119625438  nikau_itp.gds
+   a65b34c25d2ea28a1c36ef24cca2c598a64c0a8d4b03e18717e9cda564a47cdb        232356  nikau_itp.lef
+   d68a1a4e985d117ea6509f22d1c29782fe2b9789d17ab5f9df010af96529a840      10639240  nikau_itp.v
+   623400f7d5cca6ce1d9e21ac52d98098dd88990370f037f4523536463f347163       2800728  nikau_itp_FF.lib
+   3f7288a4fefec4469d967589783104a0846ead4de19272603d4647d24a927266     111798691  nikau_itp_FF.spef
+   0802fd28a7f8fdca6d889b4298d7e04cc2fcd4674ee20746bb133d6aface2b67       2758970  nikau_itp_SS.lib
+   4ebae7e3796218fa40b3a5668fb9a86f759223248c74fc461d8f995471ae0cb3     111798691  nikau_itp_SS.spef
+   e355fe44cbf32b6e2c9dd9590f9e1477d4991939268a75f78e3af0bdffa09daf       2766388  nikau_itp_TT.lib
+   e76507c13c3b6f5d68d00af61779f4abf59e0e3a1bcd2a18480bc2eb404fb75b        467211  nikau_itp_func.sdc
+   3c7b5c90c7bbaa4f5da71c8447090fd7240d8ad0603907347045cb5be803e2ae        467249  nikau_itp_shift.sdc
+
+The LEF and Liberty views are committed under ``eco/views/``, and the
+ECO's sign-off found them equal to the ones it rebuilt. The top's LEF
+differs from release 1.3's in its first comment line alone.
+
+Figures of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+From run release-5, beside release 1.3's top.
+
+======================================  ======================  ======================
+figure                                  ``nikau_itp`` 1.3       ``nikau_itp`` 1.4 (ECO)
+======================================  ======================  ======================
+sign-off verdict, with ``--release``    PASS                    OPEN (``nets_rerouted``)
+setup, worst item                       +130.0 ps               +57.2 ps
+hold, FF                                +8.9 ps                 +8.6 ps
+port skew, worst                        25.0 ps                 19.3 ps
+static drop, worst rail (limit)         1.61% (2%)              1.61% (2%)
+power at the bench workload, TT         178.3 mW                178.3 mW
+placed cells                            35,213                  35,228
+placed cells of the design              171,389                 171,404
+cells added, removed, moved             \-                      237, 222, 0
+nets routed again                       \-                      1,216 (bound 663)
+least partition-input margin            9.1 ps                  1.8 ps
+flat hold at FF                         +8.6 ps                 +1.6 ps
+bench runs                              11                      12
+mutants caught, all and control         30/30, 19/20            30/30, 19/20
+======================================  ======================  ======================
+
+Known weaknesses of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ECO routed 1,216 nets again against a bound of 663, half again over
+  the 442 nets whose pins it changes. The prediction left out the 222 nets
+  of the removed cells, and the detailed router moves the pin access of
+  neighbours in the filled rows around the new cells. Three attempts gave
+  1,727, 1,705 and 1,216; the goal stands in ``signoff/pending``.
+- The least partition-input margin fell from 9.1 to 1.8 ps: nets near the
+  new cells were routed again, and the ECO does not pad partition inputs
+  as release 1.3's does.
+- The operation choice that synthesis drew is eight levels deep, sized in
+  the ECO alone; its setup margin is 57 ps.
+- Flat hold at FF is +1.6 ps at the ``pred_target1`` outputs (+8.6 ps at
+  1.3): the SDC ties the port budgets to the register nearest the mean
+  clock, and the new registers moved that choice to one whose clock
+  arrives 7.3 ps later. The sign-off's hold is +8.6 ps.
+- The sign-off's mutant draw over the whole design holds no mutant on the
+  new lines; a draw kept to the changed modules (``make
+  eco1-mutants-focus``) catches 29 of 30 and 19 of 20, and its two
+  survivors change nothing at the ports (runs/nikau_itp-eco-1.rst).
+- A core reset clears the core copy of the mask, which is sent again
+  within initialization, so no port shows the cleared copy; the bench
+  checks ``CFG_PENDING`` during the reset instead.
+- Release 1.3's weaknesses below hold for release 1.4 as well.
+
 Release 1.3
 -----------
 

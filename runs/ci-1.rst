@@ -261,3 +261,39 @@ clone with an empty ``HOME`` at commit 20a3f2d passed all 14 steps, with
    LANE last                   9 s  3 threads
    TOTAL                     665 s
    14 passed, 0 failed
+
+A tenth and an eleventh run, at commits 61d3556 and 51acfeb
+-----------------------------------------------------------
+
+Release 1.4 adds two steps: ``eco1-tree`` writes ECO 1's patched copy,
+and ``eco1-bench`` runs ``signoff run signoff/nikau_itp_eco1.toml --only
+lock,design,bench`` in it (lock is N/A there, since the copy has no shared
+folder beside it). The withdrawn-macro walk leaves the copy out, because it
+holds the project's bad test inputs and a link back to ``build/``. Both runs
+were ``.ci/run`` from a clean clone with an empty ``HOME`` and
+``THREADS=3``: at 61d3556, 16 steps passed in 653 s; at the release commit
+51acfeb, beside run release-5:
+
+::
+
+   PASS bench                 95 s
+   PASS mutants              622 s
+   PASS flow                  13 s
+   PASS equivalence            0 s
+   PASS early-itp_table       86 s
+   PASS synth-nikau_itp       75 s
+   PASS early-nikau_itp       54 s
+   PASS floorplan              1 s
+   PASS floorplan-test         2 s
+   PASS withdrawn-macro       10 s
+   PASS slvt                   0 s
+   PASS views-check            3 s
+   PASS victim-proof           8 s
+   PASS victim-proof-test     11 s
+   PASS eco1-tree              1 s
+   PASS eco1-bench            56 s
+   LANE mutants              622 s  3 threads
+   LANE bench-flow           405 s  3 threads
+   LANE last                  10 s  3 threads
+   TOTAL                     632 s
+   16 passed, 0 failed

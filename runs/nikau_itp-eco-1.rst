@@ -138,8 +138,8 @@ Holding every wire left 29 pins of new cells without an access point
 Sign-off
 --------
 
-Run 2, in the patched copy at the working checkout (the tree of commit
-61d3556 with the frozen list and views of its build):
+Run 2, in the patched copy of the working checkout, whose files were
+committed as dccf3e7 with the frozen list and views of that build:
 ``signoff run signoff/nikau_itp_eco1.toml --record -j 8`` (about 30 min),
 after the partition's run in the same copy
 (``make verdict-itp_table_eco1``: SIGNOFF PASS itp_table, 28 checks).
@@ -186,6 +186,48 @@ most against 3.8 ns), ``check-port-budgets-eco1`` (least margin 1.7 ps at
 at the top), ``check-unknowns-eco1``, ``check-outline-eco1`` and
 ``check-withdrawn-eco1`` passed.
 
+Repeating from an empty folder
+------------------------------
+
+Run release-5 built the ECO at 51acfeb in a clean clone and got another
+layout than run 2: its repair stage held 33,651 nets where the working
+build held 33,556, since the held-wire set read two lists (the repair's
+nets and cells) that only an earlier build had left in the folder. Its
+views then differed from the committed ones. Commit e923751 makes the
+stages read the import's lists alone and the repair stage delete its own
+before it starts; the working build then gave the clean clone's hand-off
+byte for byte. In that layout (run release-5 at e923751) setup is +57.2 ps,
+hold +8.6 ps, port skew 19.3 ps, ``nets_rerouted`` 1,216 and
+``cells_added`` 237; the pictures above are unchanged.
+
+Mutants in the changed modules
+------------------------------
+
+The sign-off's draw of 50 mutants over the whole design drew none on the
+new lines. A second draw, with every unchanged module kept free of mutants
+(``eco/mutants_focus.toml``, ``make eco1-mutants-focus``), drew one
+(``pstrb[0]`` of ``disable_merged``, caught by ``test=disable``) and left
+five survivors in the select and region expansion behind the mask, logic
+of release 1.3 that the locked runs never exercise so: alternates with
+exactly two longer hits (7, 19, 27), one region decode of lookup 1's table
+7 (25) and one upper bit of lookup 1's alternate (32). After run 2, commit
+abd952c extends the twelfth run with every table alone, every pair and
+every triple under a weak provider, in every region, on both ports, and
+then again with the complements of the region table's upper bits (3,315
+lookups checked exactly, 1.16 s). The same focused draw then:
+
+::
+
+   all 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent)
+   control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The two left change nothing at the ports: 11 shows an invalid lookup 0,
+whose partition results are already 0, and 107 captures the held snapshot
+again while the request stays high, which loads the same value. On
+abd952c, bench (12 runs), coverage, mutants and gatesim of the ECO's
+configuration passed again (``--only bench,coverage,mutants,gatesim``);
+the layout is unchanged, since the RTL is.
+
 Noticed and left
 ----------------
 
@@ -199,3 +241,5 @@ Noticed and left
   that synthesis drew is eight levels deep and its cells were sized in the
   ECO only.
 - The ECO's run time is given in runs/release-5.rst.
+- Run release-5 was made at 51acfeb, before the extended twelfth run; its
+  ECO sign-off judged the earlier disable run.

@@ -75,3 +75,8 @@ nikau_itp-signoff-8,nikau_itp,signoff,130.0,0.0,8.9,,0,5765,whole run with --rec
 release-4,itp_table,signoff,14.8,0.0,11.0,,0,2755,release run in a clean clone at 20a3f2d (make signoff SIGNOFF_FLAGS=--release); SIGNOFF PASS with 29 checks; 19.49 mW; drop 0.44%; 17022 placed cells; scan_en 3.8 ns in the sign-off modes; a first release run at c437542 passed too
 release-4,nikau_itp,signoff,130.0,0.0,8.9,,0,5765,release run in the same clone; SIGNOFF PASS with 31 checks; 178.3 mW; drop 1.40% VDD and 1.61% VSS; 35213 placed cells and 1823 hold cells; flat hold through a partition pin +56.5 ps; least margin over a partition input budget 9.1 ps; scan_en at the partitions 3333 to 3482 ps; every own check passed (none open)
 nikau_itp-signoff-9,nikau_itp,signoff,130.0,0.0,8.9,,0,5765,whole run with --record at 2e32949; SIGNOFF PASS with 30 checks; the ECO holds every partition input to its minimum input delay on extracted wires (6 delay cells on T5); least margin over a budget 9.1 ps (-0.5 ps at run 8); 35213 placed cells; 1823 hold cells
+nikau_itp-eco1-signoff-1,nikau_itp_eco1,signoff,66.2,0.0,8.8,,0,5778,ECO 1 whole run in the patched copy of the working checkout before dccf3e7; SIGNOFF FAIL: electrical (two new inputs at 343 and 325 ps slew); levels (partition run on release 1.3's files); goals nets_rerouted 1727 against 663
+nikau_itp-eco1-signoff-2,nikau_itp_eco1,signoff,54.2,0.0,8.6,,0,5776,ECO 1 whole run with --record in the working checkout whose files are commit dccf3e7; 29 checks pass; goals nets_rerouted 1231 against 663 (open); cells added 237 moved 0; port skew 19.7 ps
+release-5,itp_table,signoff,14.8,0.0,11.0,,0,2755,release run in a clean clone at 51acfeb; SIGNOFF PASS with 29 checks; again in the patched copy with 28; hand-off equal to release-4's
+release-5,nikau_itp,signoff,130.0,0.0,8.9,,0,5765,release 1.3's top rebuilt in the same clone; SIGNOFF PASS with 31 checks; hand-off equal to release-4's; every own check passed
+release-5,nikau_itp_eco1,signoff,57.2,0.0,8.6,,0,5776,ECO 1 release run in the same clone at 51acfeb: FAIL rebuilt (views committed from a build that read stale lists) and goals; again at e923751 (see runs/release-5.rst); nets_rerouted 1216 against 663 (open); cells added 237 moved 0; port skew 19.3 ps; 35228 placed cells

@@ -7,6 +7,8 @@ retired jumps. Each table is a hardened partition, `itp_table`, with four
 `fakeram7_128x64` macros (32 in all). The top, `nikau_itp`, holds the path
 histories, the retire queue, dispatch, the 32-entry region table, the final
 select and the APB4 registers. The block is implemented on ASAP7 at 800 MHz.
+Release 1.4 adds a per-table disable register, made as a functional ECO on
+release 1.3's routed top.
 
 ![top placement by cell class](runs/nikau_itp-placement.png)
 
@@ -21,21 +23,47 @@ are drawn apart from the hub's logic. The routed top is in
 the south edge at the strip and beside the west edge are not in the GDS,
 whose every shape `check-outline-nikau_itp` finds inside the die. They sit
 where the south and west pins are, so we take them for the viewer's pin
-markers.
+markers. ECO 1's cells on the routed top of release 1.4 are drawn in
+`runs/nikau_itp-eco1-cells.png` and `runs/nikau_itp-eco1-region.png`.
 
 ## Targets and results
 
-Release 1.3 is commit 20a3f2d, tagged `v1.3`; release 1.2 is commit 3bbf589
-(`v1.2`), release 1.1 commit 209360b (`v1.1`) and release 1.0 commit
-26c93b2 (`v1.0`) (doc/release.rst; the tags are local, so the commits are
-the reference). The figures below come from run release-4
-(runs/release-4.rst): in a clean clone at commit 20a3f2d, `make handoff
-THREADS=8` and then `make signoff THREADS=8 SIGNOFF_FLAGS=--release`,
-which made the sign-off command's release run of each level. Figures that
-rest on the SRAM's typical-only timing view carry the 10% derate and are
-estimates.
+Release 1.4 is commit e923751: release 1.3's layout with ECO 1, the
+per-table disable (`TBL_DIS`), taken into its routed top. Release 1.3 is
+commit 20a3f2d, tagged `v1.3`; release 1.2 is commit 3bbf589 (`v1.2`),
+release 1.1 commit 209360b (`v1.1`) and release 1.0 commit 26c93b2 (`v1.0`)
+(doc/release.rst; the tags are local, so the commits are the reference).
+The figures below come from run release-5 (runs/release-5.rst): in a clean
+clone at commit 51acfeb, `make handoff THREADS=8` and then `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`, which built release 1.3's levels and
+the ECO and made the sign-off command's release run of each; the ECO was
+built and its release run made again in that clone at e923751, which makes
+its stages repeat from an empty folder. Release 1.3's levels are unchanged
+from run release-4, file for file. Figures that rest on the SRAM's
+typical-only timing view carry the 10% derate and are estimates.
 
-| target | specification | measured | source in release-4 |
+### Release 1.4: the ECO on the routed top
+
+| target | specification | measured | source in release-5 |
+|---|---|---|---|
+| sign-off of the ECO'd top | SIGNOFF PASS with `--release` | every check but the open `nets_rerouted` goal passes, so release 1.4 is not signed off | ECO sign-off (`nikau_itp-eco1`) |
+| setup and hold in every mode and corner | at least +10 ps and +5 ps | +57.2 ps, +8.6 ps | ECO sign-off slack |
+| port skew | within 62.5 ps, at most 5 ps above 1.3's 25.0 ps | 19.3 ps | ECO sign-off clocks |
+| flat timing, both modes, `scan_en` within 3.8 ns | met | met: setup +31.6 ps, hold +1.6 ps at FF (at the `pred_target1` outputs, +8.6 ps at 1.3); `scan_en` at most 3,480 ps | `check-flat-timing-eco1` |
+| partition input budgets | met | met, least margin 1.8 ps (9.1 ps at 1.3) | `check-port-budgets-eco1` |
+| cells moved | 0 | 0 | frozen figures |
+| cells added | at most 321 (214 predicted) | 237 | frozen figures |
+| nets routed again | at most 663 (442 predicted) | 1,216, open after three attempts | frozen figures, runs/nikau_itp-eco-1.rst |
+| what stays frozen | ports, pins, pin order, outline, placement, clock tree, M8 and M9 | unchanged but the 222 removed cells and 24 new sinks listed | ECO sign-off frozen |
+| equivalence | routed netlist equal to the patched synthesis and RTL | proved | ECO sign-off equiv and rtl |
+| bench | 11 locked runs unchanged, `+test=disable` | 12 runs pass on RTL and both netlists; coverage and mutants pass; a draw kept to the changed modules catches 29 of 30 and 19 of 20 | ECO sign-off, `make eco1-mutants-focus` |
+| router violations, drop, SLVT, withdrawn macros | 0, 2%, 32%, 0 | 0, 1.40% and 1.61%, 0% at the top, 0 | ECO sign-off, `check-slvt-eco1`, `check-withdrawn-eco1` |
+| scan shift | all 17 chains with the new flops | 17 chains, 34,768 flops (chain 16 from 203 to 219) | `check-scan-eco1` |
+| placed cells of the design | below release 1.0's 172,191 | 171,404 | sign-off placement figures |
+
+### Release 1.3 and the partition
+
+| target | specification | measured | source in release-5 |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV and 40 ps uncertainty | 800 MHz | partition +14.8 ps, top +130.0 ps, flat +44.6 ps | sign-off slack at each level, `check-flat-timing` |
 | hold at FF (and SS), 8 ps uncertainty | met | partition +11.0 ps, top +8.9 ps, flat +8.6 ps at FF; worst through a partition pin +56.5 ps | same |
@@ -75,18 +103,33 @@ and T2, on the south edge furthest from the first VSS row, repeat every
 
 ## Status
 
-Status at commit 20a3f2d, from run release-4 (release 1.3), and the whole
-runs with `--record` before it (runs/itp_table-signoff-7.rst,
-runs/nikau_itp-signoff-9.rst). runs/nikau_itp-holdcause-1.rst follows the
-top's hold cells to their cause.
+Status at commit e923751, from run release-5 (release 1.3's levels rebuilt
+at 51acfeb, the ECO at e923751), the ECO's whole runs before it
+(runs/nikau_itp-eco-1.rst) and the runs of release 1.3 (runs/release-4.rst,
+runs/nikau_itp-holdcause-1.rst).
 
 Closed:
 
-- Release runs of both levels: `SIGNOFF PASS itp_table` and `SIGNOFF PASS
-  nikau_itp` with `--release`, from a clean clone with an empty `build/`,
-  and every own check passed in the same `make signoff`
-  (runs/release-4.rst). `signoff/pending` and `scripts/open_items.txt`
-  hold no item.
+- Release 1.4's function: `TBL_DIS` at 0x014 takes any table out of
+  service (interface specification, Table disable). The RTL, model, case
+  generator and the twelfth bench run are the patch `eco/eco1.patch`,
+  applied to a copy by `make eco1-tree`; release 1.3's sources, scripts and
+  configuration are unchanged, and make still builds its database.
+- ECO 1 on release 1.3's routed top (`make backend-nikau_itp_eco1`): the
+  patched copy synthesized with release 1.3's script; 24 new registers and
+  190 new gates found by `eco/cones.py` and taken in by scripted stages,
+  each with its database; 222 dead cells removed; no start cell moved. The
+  ECO's sign-off passes every check but the `nets_rerouted` goal, among
+  them frozen, equiv, rtl, levels, bench (12 runs), coverage, mutants,
+  gatesim, DRC and LVS, with +57.2 ps of setup and +8.6 ps of hold. Review
+  rows E1 to E4 are covered (doc/design_review.rst). The ECO's stages repeat
+  byte for byte from an empty build folder.
+- Release runs of release 1.3's levels: `SIGNOFF PASS itp_table` and
+  `SIGNOFF PASS nikau_itp` with `--release` from a clean clone with an empty
+  `build/` (runs/release-5.rst, as in runs/release-4.rst), the partition
+  again in the ECO's patched copy, and every own check of both tops passed
+  in the same `make signoff`. `signoff/pending` holds the ECO's
+  `nets_rerouted` goal alone; `scripts/open_items.txt` holds no item.
 - The top's hold cells are repaired at their cause (review row 32). Its
   tree has a buffer at least every 100 um, since trunk wires of over
   300 um came out on global routes about twice as slow as their estimate
@@ -136,6 +179,23 @@ Closed:
 
 Open:
 
+- ECO 1's `nets_rerouted` is 1,216 against a bound of 663, half again over
+  the 442 nets whose pins the import changes. The prediction left out the
+  222 nets of removed cells, and the router moves the pin access of
+  neighbours in the filled rows around the new cells. Three attempts gave
+  1,727, 1,705 and 1,216 (runs/nikau_itp-eco-1.rst). It stands in
+  `signoff/pending`, so the ECO's sign-off ends OPEN and its release run
+  fails: release 1.4 is not signed off.
+- The least partition-input margin at the ECO'd top is 1.8 ps (9.1 ps at
+  1.3), since nets near the new cells were routed again and the ECO does
+  not pad partition inputs; `check-port-budgets-eco1` passes.
+- Flat hold at FF of the ECO'd top is +1.6 ps at the `pred_target1` outputs
+  (+8.6 ps at 1.3): the SDC ties the port budgets to the register nearest
+  the mean clock, and the new registers moved that choice to one whose
+  clock arrives 7.3 ps later. The sign-off's hold is +8.6 ps.
+- The sign-off's mutant draw holds no mutant on the ECO's new lines; the
+  draw kept to the changed modules is a run of its own, not a release
+  check.
 - Top hold at FF fell from +12.2 to +8.9 ps, since the repairs stop at the
   flow's 10 ps margin; the plan's sign-off margin is 5 ps.
 - The partition keeps 880 delay cells on the history inputs' port paths,
@@ -155,13 +215,16 @@ Open:
 - The clock insertion delays in the integration notes are timed on the
   hand-off parasitics.
 
-Release 1.2, 1.1 and 1.0 stay buildable: check out commit 3bbf589 (tag
-`v1.2`), 209360b (tag `v1.1`) or 26c93b2 (tag `v1.0`) in a clean clone
-and run the same two commands (`make handoff THREADS=8`, then `make
-signoff THREADS=8 SIGNOFF_FLAGS=--release`). Run release-3 built 1.2 so,
-run release-2 built 1.1, and run rebuild-1 built commit 1f0e825, which
-differs from 1.0 only in the GDS merge's time stamps. None of them was
-built again for release 1.3.
+Release 1.3 is built at every later commit too: `make backend-nikau_itp`
+and `make handoff-files` give its top and views, and release 1.4's ECO
+starts from that database. Releases 1.3, 1.2, 1.1 and 1.0 stay buildable
+as they were released: check out commit 20a3f2d (tag `v1.3`), 3bbf589
+(`v1.2`), 209360b (`v1.1`) or 26c93b2 (`v1.0`) in a clean clone and run the
+same two commands (`make handoff THREADS=8`, then `make signoff THREADS=8
+SIGNOFF_FLAGS=--release`). Run release-4 built 1.3 so, run release-3 1.2,
+run release-2 1.1, and run rebuild-1 built commit 1f0e825, which differs
+from 1.0 only in the GDS merge's time stamps. Releases 1.2, 1.1 and 1.0
+were not built again for release 1.4.
 
 ## Building and testing
 
@@ -183,8 +246,9 @@ placement with its constraint, macro and supply checks, the equivalence of
 that netlist with the RTL, early sign-off of both levels, the top's
 synthesis, the project's floorplan, SLVT and view checks, the floorplan
 check's test, and the refill
-victim's property proofs with their failure cases. The withdrawn-macro check
-follows both. Each step prints its time.
+victim's property proofs with their failure cases, then the ECO's patched
+copy and its `lock,design,bench` run. The withdrawn-macro check follows
+both. Each step prints its time.
 
 Other targets:
 
@@ -195,6 +259,10 @@ Other targets:
 | `make handoff` | each level's hand-off views in `build/handoff/LEVEL/` with a list of their sums, then `make check-views` ([doc/integration.rst](doc/integration.rst)) |
 | `make views-commit` | copies the built LEF and Liberty views into `views/`, which sign-off compares with the last hand-off |
 | `make signoff` | every level from a clean checkout to GDS and hand-off views, the sign-off command on each level, then the project's own checks; `SIGNOFF_FLAGS=--release` makes the level runs the release runs |
+| `make eco1-tree` | the patched copy of release 1.4 under `build/nikau_itp_eco1/tree`, where the ECO's sign-off runs |
+| `make backend-nikau_itp_eco1`, `make handoff-eco1` | ECO 1 on release 1.3's routed top (cones, import, place, route, repair, finish, GDS) and its hand-off views in `build/handoff/eco1/nikau_itp/`; `make handoff` builds them too |
+| `make verdict-itp_table_eco1`, `make verdict-nikau_itp_eco1` | the sign-off command in the patched copy, on the partition and on the ECO'd top |
+| `make eco1-frozen`, `make eco1-views-commit`, `make eco1-pictures` | the committed `[frozen]` list, views and pictures of the ECO |
 | `make test-check-floorplan` | the floorplan check's utilization item on copies of the partition's DEF one row pair short and two pairs tall, each of which must fail |
 | `make integration-figures RUN=name` | the build's figures for doc/integration.rst, written to `doc/generated/` |
 | `make port-arrivals RUN=name` | what the top delivers at each partition input on the flat routed design, by interface group, written to `doc/generated/port_arrivals.rst`; a measurement for the partition's minimum input delays, not a sign-off check |
@@ -229,6 +297,7 @@ do. Each was seen to fail once on a bad input.
 | every shape of a level's GDS inside its die | `scripts/check_outline.py` | `check-outline-itp_table`, `check-outline-nikau_itp` |
 | zero instances of the withdrawn `fakeram_256x64` | `scripts/check_withdrawn.py` | `check-withdrawn` |
 | SLVT share at most 32% of cells | `scripts/check_slvt.py` | `check-slvt` |
+| the same checks on the ECO'd top (scan, flat timing, port budgets, drop split, outline, SLVT, withdrawn macro, unknowns on the patched RTL, views) | the scripts above | `check-scan-eco1` and the other `check-*-eco1` targets, run by `make signoff` |
 | hand-off views read back, with equal ports in LEF, Liberty and netlist and every loaded net annotated | `scripts/check_views.py` | `check-views`, and `test-check-views` on bad inputs in CI |
 | property proof that the refill victim's check of an empty register 2 is redundant (top control mutant 103) | `scripts/prove_victim.py` | `check-victim-proof`, and `test-prove-victim` on bad inputs in CI |
 
@@ -241,7 +310,7 @@ No SDC limits clock-path slew, so no clock-slew script is needed.
 
 ## Documents
 
-- [doc/release.rst](doc/release.rst): releases 1.3, 1.2, 1.1 and 1.0, their hand-off sets and their known weaknesses
+- [doc/release.rst](doc/release.rst): releases 1.4, 1.3, 1.2, 1.1 and 1.0, their hand-off sets and their known weaknesses
 - [doc/plan.rst](doc/plan.rst): the implementation plan, with floorplan, clocking and the derivation of sizes
 - [doc/interface.rst](doc/interface.rst): ports, registers and behaviour, fully enough to verify from
 - [doc/memory_plan.rst](doc/memory_plan.rst): the memory plan for the rebank
