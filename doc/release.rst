@@ -4,7 +4,7 @@ Nikau-ITP releases
 Release 1.4
 -----------
 
-Release 1.4 of Nikau-ITP is commit e923751. It adds ``TBL_DIS`` (0x014),
+Release 1.4 of Nikau-ITP is commit e923751, tagged ``v1.4`` (a local tag). It adds ``TBL_DIS`` (0x014),
 with which software takes any table out of service, for debug and as a
 workaround. It was asked for after release 1.3 was signed off, so it is a
 functional ECO on release 1.3's routed top: the partition, the die, the pins

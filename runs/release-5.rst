@@ -45,7 +45,26 @@ At 51acfeb:
    rebuilt, goals; not applicable: lock, antenna, faults
    make signoff: failed: verdict-nikau_itp_eco1
 
-ECO_RERUN
+The ECO again in the same clone at e923751 (``make backend-nikau_itp_eco1
+handoff-eco1`` 77 s, then ``make verdict-nikau_itp_eco1
+SIGNOFF_FLAGS=--release`` 1,436 s, 21:24 to 21:49 UTC):
+
+::
+
+   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  frozen       9 of 9 items passed, 96 s
+   PASS  equiv        6 of 6 items passed, 222 s
+   PASS  bench        16 of 16 items passed, 285 s
+   PASS  mutants      2 of 2 items passed, 1287 s
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 1216 (at most 663) [open: ...]
+   SIGNOFF FAIL nikau_itp-eco1 (not signed off): 30 passed; failed: goals;
+   not applicable: lock, antenna, faults
+
+With ``--release`` the open row counts as a failure, so the ECO's release
+run fails on ``nets_rerouted`` alone: release 1.4 is not signed off. Its
+stages took 77 s in this clone from the changed scripts on (import to
+finish, GDS and views; the cone search took about 45 s in the first build).
 
 The partition's and release 1.3's top's record and lock checks passed
 (18 and 20 record items, 3 lock items each). In the patched copy the lock

@@ -79,4 +79,4 @@ nikau_itp-eco1-signoff-1,nikau_itp_eco1,signoff,66.2,0.0,8.8,,0,5778,ECO 1 whole
 nikau_itp-eco1-signoff-2,nikau_itp_eco1,signoff,54.2,0.0,8.6,,0,5776,ECO 1 whole run with --record in the working checkout whose files are commit dccf3e7; 29 checks pass; goals nets_rerouted 1231 against 663 (open); cells added 237 moved 0; port skew 19.7 ps
 release-5,itp_table,signoff,14.8,0.0,11.0,,0,2755,release run in a clean clone at 51acfeb; SIGNOFF PASS with 29 checks; again in the patched copy with 28; hand-off equal to release-4's
 release-5,nikau_itp,signoff,130.0,0.0,8.9,,0,5765,release 1.3's top rebuilt in the same clone; SIGNOFF PASS with 31 checks; hand-off equal to release-4's; every own check passed
-release-5,nikau_itp_eco1,signoff,57.2,0.0,8.6,,0,5776,ECO 1 release run in the same clone at 51acfeb: FAIL rebuilt (views committed from a build that read stale lists) and goals; again at e923751 (see runs/release-5.rst); nets_rerouted 1216 against 663 (open); cells added 237 moved 0; port skew 19.3 ps; 35228 placed cells
+release-5,nikau_itp_eco1,signoff,57.2,0.0,8.6,,0,5776,ECO 1 release run in the same clone at 51acfeb: FAIL rebuilt (views committed from a build that read stale lists) and goals; again at e923751 with 30 checks passed and goals failed on the open row alone; nets_rerouted 1216 against 663 (open); cells added 237 moved 0; port skew 19.3 ps; 35228 placed cells

@@ -28,7 +28,7 @@ markers. ECO 1's cells on the routed top of release 1.4 are drawn in
 
 ## Targets and results
 
-Release 1.4 is commit e923751: release 1.3's layout with ECO 1, the
+Release 1.4 is commit e923751 (local tag `v1.4`): release 1.3's layout with ECO 1, the
 per-table disable (`TBL_DIS`), taken into its routed top. Release 1.3 is
 commit 20a3f2d, tagged `v1.3`; release 1.2 is commit 3bbf589 (`v1.2`),
 release 1.1 commit 209360b (`v1.1`) and release 1.0 commit 26c93b2 (`v1.0`)
