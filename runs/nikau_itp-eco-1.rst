@@ -61,7 +61,7 @@ register changes.
 Stages
 ------
 
-Each stage is a laypnr session with its database under
+Each stage is a session of the place-and-route tool with its database under
 ``build/nikau_itp_eco1/`` (``make backend-nikau_itp_eco1``).
 
 - import (``1_import.odb``): 214 new cells under ``eco1_*`` and the new
@@ -132,8 +132,9 @@ every other signal wire held as a special wire but M1 and M2 near new
 cells (run 2)                                                          1,231
 =====================================================================  ======
 
-Holding every wire left 29 pins of new cells without an access point
-(DRT-0073). The target stays open in ``signoff/pending`` with this figure.
+Holding every wire left 29 pins of new cells without an access point, and
+the router stopped. The target stays open in ``signoff/pending`` with this
+figure.
 
 Sign-off
 --------
