@@ -192,4 +192,3 @@ include flow/backend.mk
 include flow/signoff.mk
 include flow/top_backend.mk
 include flow/handoff.mk
-include eco/eco1.mk

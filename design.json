@@ -69,7 +69,8 @@
       "+test=loop",
       "+test=queue",
       "+test=tables",
-      "+test=workload"
+      "+test=workload",
+      "+test=disable"
     ]
   },
   "spec": "doc/interface.rst",

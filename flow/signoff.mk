@@ -4,7 +4,6 @@
 # step runs even when an earlier one failed, so that one run lists every
 # miss, and the target fails at the end if any step failed. A level passes
 # only on SIGNOFF PASS: OPEN, which leaves pending rows, is a miss here.
-# The ECOs add their builds, levels and checks (eco/*.mk).
 
 CHECKS = $(BUILD)/checks
 SIGNOFF_LEVELS = itp_table nikau_itp
@@ -15,8 +14,8 @@ OWN_CHECKS = scan-itp_table scan-nikau_itp unknowns flat-timing port-budgets ir-
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	for step in $(SIGNOFF_BUILDS) $(ECO_BUILDS) $(addprefix verdict-,$(SIGNOFF_LEVELS) $(ECO_LEVELS)) \
-	  $(addprefix check-,$(OWN_CHECKS) $(ECO_OWN_CHECKS)); do \
+	for step in $(SIGNOFF_BUILDS) $(addprefix verdict-,$(SIGNOFF_LEVELS)) \
+	  $(addprefix check-,$(OWN_CHECKS)); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

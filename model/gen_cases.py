@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import itertools
 import os
 import random
@@ -7,8 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from nikau_model import (  # noqa: E402
-    ADDR_CTRL, ADDR_HIST_LEN, ADDR_ID, ADDR_STATUS, HIST_MASK, ID_VALUE, PC_MASK,
-    RESET_LENGTHS, TABLES, NikauItp, bank_of, fold, push_footprint,
+    ADDR_CTRL, ADDR_HIST_LEN, ADDR_ID, ADDR_STATUS, ADDR_TBL_DIS, HIST_MASK, ID_VALUE, OP_ALLOCATE,
+    OP_PROVIDER, PC_MASK, RESET_LENGTHS, TABLES, NikauItp, bank_of, fold, push_footprint,
 )
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -80,7 +81,7 @@ class Case:
         self.commands.append(op | (a << 8) | (b << 40) | (c << 72) | (d << 104))
 
     def lookup_record(self, valid, pc0, pc1, history, fp_valid=0, fp=0, mode=MODE_EXACT,
-                      probe=0, forced=(), initializing=False):
+                      probe=0, forced=(), initializing=False, other=None):
         pc0 &= PC_MASK
         pc1 &= PC_MASK
         expect = pack_expect(self.model.lookup_pair(valid, pc0, pc1, history, fp_valid, fp,
@@ -89,6 +90,8 @@ class Case:
         if forced:
             alt = pack_expect(self.model.lookup_pair(valid, pc0, pc1, history, fp_valid, fp,
                                                      forced=forced))
+        if other is not None:
+            alt = pack_expect(other)
         word = (history | (pc0 << 512) | (pc1 << 559) | (valid << 606) | (fp_valid << 608)
                 | (fp << 609) | (probe << 613) | (mode << 614) | (expect << 616) | (alt << 736))
         self.lookups.append(word)
@@ -180,6 +183,7 @@ class Case:
 
     def wait_cfg(self):
         self.cmd(CMD_WAIT_CFG, 400)
+        self.model.deliver_config()
         self.cfg_known()
 
     def apb_write(self, addr, data, strb=0xF, flags=0):
@@ -1669,6 +1673,481 @@ def apb(case):
     case.apb_read(ADDR_STATUS)
 
 
+# TABLE DISABLE
+
+def set_mask(case, mask):
+    case.apb_write(ADDR_TBL_DIS, mask)
+    case.wait_cfg()
+
+
+def open_pc(case, history, others=()):
+    """A block PC whose set is empty in every table at history, in the model and in others."""
+    models = (case.model,) + tuple(others)
+    while True:
+        pc = case.random_pc()
+        if not any(any(model.tables[table][fold(history, pc, model.hist_len[table])[0]])
+                   for model in models for table in range(TABLES)):
+            return pc
+
+
+def plant(case, entries, others=()):
+    """An open block PC trained at the present history into each (table, conf) of entries."""
+    history = case.model.retired_history
+    pc = open_pc(case, history, others)
+    for table, conf in entries:
+        target = case.target(case.new_upper())
+        case.jump(pc, target, meta=meta_for(None, (1 << table) - 1), mispredict=1, taken=0)
+        for _ in range(conf):
+            case.jump(pc, target, meta=meta_for(table), mispredict=0, taken=0)
+        assert case.model.table_read(table, history, pc)["conf"] == conf
+    return pc
+
+
+def train_masked(case, pc, meta, mispredict, expected):
+    """A jump at pc whose operations under the core mask must be expected ({table: op})."""
+    ops = case.model.operations(mispredict, meta)
+    assert {table: op for table, op in enumerate(ops) if op} == expected
+    target = case.target()
+    case.jump(pc, target, meta=meta, mispredict=mispredict, taken=0)
+    return target
+
+
+def row_records(case, rows, mode=MODE_EXACT, other_mask=None):
+    first = len(case.lookups)
+    for row in rows:
+        other = None if other_mask is None else case.model.lookup_pair(*row, disabled=other_mask)
+        case.lookup_record(*row, mode=mode, other=other)
+    return first, len(case.lookups) - first
+
+
+def mask_rows(case, entries, pairs=(), randoms=2):
+    """Each entry alone on both ports, neighbours at one history and the given pairs on both
+    ports, and random pairs."""
+    rows = []
+    for pc, history in entries:
+        shifted = (history >> 4) | (case.rng.getrandbits(4) << 508)
+        rows.append((1, pc, 0, history, 0, 0))
+        rows.append((2, 0, pc, shifted, 1, history & 0xF))
+    for (pc0, history0), (pc1, history1) in zip(entries, entries[1:] + entries[:1]):
+        if history0 == history1 and pc0 != pc1:
+            rows.append((3, pc0, pc1, history0, 0, 0))
+    for pc0, pc1, history in pairs:
+        rows.append((3, pc0, pc1, history, 0, 0))
+    for _ in range(randoms):
+        rows.append((3, case.random_pc(), case.random_pc(), case.random_history(),
+                     case.rng.getrandbits(1), case.rng.getrandbits(4)))
+    return rows
+
+
+def mask_block(case, entries, pairs=(), randoms=2):
+    case.cmd(CMD_LOOKUP, *row_records(case, mask_rows(case, entries, pairs, randoms)))
+
+
+def lookups_across_change(case, rows, mask):
+    """Lookups that see the old mask, then either, then mask once CFG_PENDING has cleared."""
+    case.cmd(CMD_EXPECT_ALT, 0, 0)
+    case.cmd(CMD_BG_LOOKUP, BG_LOOP, *row_records(case, rows))
+    case.cmd(CMD_DELAY, 24)
+    case.cmd(CMD_BG_LOOKUP, BG_LOOP, *row_records(case, rows, MODE_EXACT_OR_ALT, mask))
+    case.apb_write(ADDR_TBL_DIS, mask, flags=APB_NOWAIT)
+    case.cmd(CMD_APB_JOIN)
+    case.wait_cfg()
+    case.cmd(CMD_BG_LOOKUP, BG_LOOP, *row_records(case, rows))
+    case.cmd(CMD_DELAY, 16)
+    case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+    case.cmd(CMD_DELAY, 10)
+    case.cmd(CMD_EXPECT_ALT, 8, 0)
+
+
+# Reads to distinct rows of one bank, which lookups hold, so that each waits for a forced read
+# and a forced write-back. The first fill the partition's credits, the next three wait in the
+# retire queue for credits that return one forced read at a time, and the jump under test waits
+# behind them until well after the mask has arrived.
+QUEUE_READS = 24
+QUEUE_BLOCKED = 3
+QUEUE_HOLD = 100
+
+
+def queued_jump(case, table, later, mask):
+    """A jump that allocates into later keeps that operation while it waits in the retire queue
+    for a mask that disables table and later, and the reads queued in table still go, each
+    flagged by a forced access in the disabled table."""
+    history = case.model.retired_history
+    bank = case.rng.randrange(4)
+    forced = ((table, bank),)
+    used = set()
+    probes = bank_pcs(case, table, bank, history, 2, used)
+    hold = (3, probes[0], probes[1], history, 0, 0)
+    hold_banks = {fold(history, pc, case.model.hist_len[later])[0] & 0x3 for pc in probes}
+
+    def hold_outcomes():
+        return [[p.as_tuple() for p in case.model.lookup_pair(*hold, forced=taken, disabled=disabled)]
+                for taken in ((), forced) for disabled in (case.model.disabled, mask)]
+
+    before = hold_outcomes()
+    first = len(case.retires)
+    meta = meta_for(None, (1 << table) - 1)
+    reads = []
+    for _ in range(QUEUE_READS + QUEUE_BLOCKED):
+        pc = fresh_pc(case, table, bank, history, used)
+        train_masked(case, pc, meta, 1, {table: OP_ALLOCATE})
+        reads.append((pc, history))
+    jump_pc = open_pc(case, history)
+    while fold(history, jump_pc, case.model.hist_len[later])[0] & 0x3 in hold_banks:
+        jump_pc = open_pc(case, history)
+    train_masked(case, jump_pc, meta_for(None, (1 << later) - 1), 1, {later: OP_ALLOCATE})
+    assert hold_outcomes() == before
+
+    case.cmd(CMD_BG_LOOKUP, BG_LOOP, *case.loop_records([hold], mode=MODE_EXACT_OR_ALT, forced=forced))
+    case.cmd(CMD_DELAY, 8)
+    case.cmd(CMD_EXPECT_ALT, 0, 0)
+    case.play_retires(first, blocking=False)
+    case.cmd(CMD_RETIRE_WAIT)
+    case.apb_write(ADDR_TBL_DIS, mask, flags=APB_NOWAIT)
+    case.cmd(CMD_APB_JOIN)
+    case.wait_cfg()
+    case.cmd(CMD_EXPECT_ALT, 0, 0)
+    case.cmd(CMD_DELAY, QUEUE_HOLD)
+    case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+    case.cmd(CMD_DELAY, 10)
+    case.cmd(CMD_EXPECT_ALT, 1, 0)
+    case.settle(120)
+    set_mask(case, 0x00)
+    mask_block(case, reads[::3] + [(jump_pc, history)], randoms=0)
+
+
+# Jumps retired across a mask change, each followed by three groups without a jump. The write
+# is issued a few cycles after the first, so at least the first four jumps see the old mask,
+# and the new one arrives well before the last four.
+EITHER_JUMPS = 24
+EITHER_SPACING = 3
+EITHER_WRITE_DELAY = 12
+EITHER_SURE = 4
+
+
+def retires_across_change(case, mask):
+    """Each jump allocates into the shortest enabled table, so a later lookup tells which mask
+    it saw. Returns the model in which every jump saw the new mask."""
+    history = case.model.retired_history
+    old_mask = case.model.disabled
+    start = copy.deepcopy(case.model)
+    shadow = copy.deepcopy(case.model)
+    shadow.disabled = mask
+    first = len(case.retires)
+    jumps = []
+    for _ in range(EITHER_JUMPS):
+        pc = open_pc(case, history, (shadow,))
+        target = case.target()
+        case.jump(pc, target, meta=meta_for(None), mispredict=1, taken=0)
+        shadow.retire(0, 0, 0, 1, 0, pc, target, 1, meta_for(None))
+        case.groups(EITHER_SPACING, taken=0)
+        jumps.append((pc, target))
+
+    # Every jump trains its own sets, so each lookup below shows one jump's mask whichever jump
+    # saw the change first.
+    def outcome(model, pc):
+        return model.lookup_pair(1, pc, 0, history, 0, 0, disabled=mask)[0].as_tuple()
+
+    for switch in range(EITHER_JUMPS + 1):
+        mixed = copy.deepcopy(start)
+        for number, (pc, target) in enumerate(jumps):
+            mixed.disabled = old_mask if number < switch else mask
+            mixed.retire(0, 0, 0, 1, 0, pc, target, 1, meta_for(None))
+        for number, (pc, _) in enumerate(jumps):
+            assert outcome(mixed, pc) == outcome(case.model if number < switch else shadow, pc)
+            assert outcome(case.model, pc) != outcome(shadow, pc)
+
+    case.cmd(CMD_EXPECT_ALT, 0, 0)
+    case.play_retires(first, blocking=False)
+    case.cmd(CMD_DELAY, EITHER_WRITE_DELAY)
+    case.apb_write(ADDR_TBL_DIS, mask, flags=APB_NOWAIT)
+    case.cmd(CMD_APB_JOIN)
+    case.cmd(CMD_RETIRE_WAIT)
+    case.wait_cfg()
+    case.settle(40)
+    first_lookup = len(case.lookups)
+    for pc, _ in jumps:
+        case.lookup_record(1, pc, 0, history, mode=MODE_EXACT_OR_ALT,
+                           other=shadow.lookup_pair(1, pc, 0, history, 0, 0))
+    case.cmd(CMD_LOOKUP, first_lookup, len(case.lookups) - first_lookup)
+    case.cmd(CMD_EXPECT_ALT, EITHER_SURE, EITHER_JUMPS - EITHER_SURE)
+    return shadow
+
+
+def fill_regions(case, uppers):
+    """Allocates uppers[i] into region i with jumps that train no table."""
+    start = case.model.region_pointer
+    for step in range(len(uppers)):
+        index = (start + step) % len(uppers)
+        target = (uppers[index] << 15) | case.rng.getrandbits(15)
+        case.jump(case.random_pc(), target, meta=meta_for(None), mispredict=0, taken=0)
+        assert case.model.region_upper[index] == uppers[index]
+
+
+# Every table provides alone from every region, and every pair and triple of tables hits with a
+# weak provider. The region table is then refilled with the complements, so each upper bit is
+# seen at 0 and at 1 through the provider and the alternate path of both ports. Bits 7:0 of an
+# offset hold only its table's bit, so two entries of one PC never cover each other.
+def weak_providers(case, others):
+    history = case.model.retired_history
+    set_mask(case, 0x00)
+    uppers = [case.new_upper() for _ in range(32)]
+    first = len(case.retires)
+    fill_regions(case, uppers)
+
+    layouts = [{table: region} for table in range(TABLES) for region in range(32)]
+    hit_sets = list(itertools.combinations(range(TABLES), 2)) + list(itertools.combinations(range(TABLES), 3))
+    for number, tables in enumerate(hit_sets):
+        regions = {tables[0]: (number + 23) % 32}
+        regions[tables[-2]] = number % 32
+        regions[tables[-1]] = (number + 11) % 32
+        layouts.append(regions)
+
+    entries = []
+    for regions in layouts:
+        pc = open_pc(case, history, others)
+        targets = {}
+        for table, region in regions.items():
+            targets[table] = (uppers[region] << 15) | (case.rng.getrandbits(15) & ~0xFF) | (1 << table)
+            case.jump(pc, targets[table], meta=meta_for(None, (1 << table) - 1), mispredict=1, taken=0)
+        chosen = sorted(targets)[-2] if len(targets) > 1 else max(targets)
+        assert case.prediction(pc, history).target == targets[chosen]
+        entries.append((pc, history))
+    case.play_retires(first)
+    case.settle(200)
+
+    # invalid ports carry trained PCs
+    rows = mask_rows(case, entries, randoms=0)
+    for (pc0, _), (pc1, _) in zip(entries[::37], entries[5::37]):
+        rows += [(1, pc0, pc1, history, 0, 0), (2, pc0, pc1, history, 0, 0), (0, pc0, pc1, history, 0, 0)]
+    case.cmd(CMD_LOOKUP, *row_records(case, rows))
+
+    first = len(case.retires)
+    fill_regions(case, [upper ^ 0xFFFFFFFF for upper in uppers])
+    case.play_retires(first)
+    case.settle(40)
+    case.cmd(CMD_LOOKUP, *row_records(case, rows))
+
+
+# Masks of the sweep over two planted jumps. The first has entries in tables 1, 3, 5 and 6, the
+# second in tables 0, 2, 4 and 7, and the masks take providers away in turn, down to none.
+SWEEP_MASKS = (0x40, 0x20, 0x60, 0x68, 0x6A, 0x22, 0x80, 0x10, 0x90, 0x94, 0x95, 0x15, 0xFF, 0x00)
+
+TRAFFIC_JUMPS = 300
+
+
+def disable(case):
+    case.start()
+    rng = case.rng
+    case.regions = [case.new_upper() for _ in range(6)]
+
+    # read-back, strobes and reserved bits
+    case.apb_read(ADDR_TBL_DIS)
+    case.apb_read(ADDR_ID)
+    case.apb_write(ADDR_TBL_DIS, 0xFFFFFFFF)
+    case.apb_read(ADDR_TBL_DIS)
+    case.apb_read(ADDR_TBL_DIS | 0x3)
+    case.apb_write(ADDR_TBL_DIS, 0x00000000, 0xE)
+    case.apb_read(ADDR_TBL_DIS)
+    case.apb_write(ADDR_TBL_DIS | 0x2, 0x5A, 0x1)
+    case.apb_read(ADDR_TBL_DIS)
+    case.apb_write(ADDR_TBL_DIS, 0x00A5, 0x0)
+    case.apb_write(ADDR_TBL_DIS, 0x3C3C3C3C, 0x6)
+    case.apb_read(ADDR_TBL_DIS)
+    case.apb_write(ADDR_TBL_DIS, 0x12345681, 0x9)
+    case.apb_read(ADDR_TBL_DIS)
+    case.apb_write(ADDR_CTRL, 0xFFFFFF03)
+    case.apb_write(ADDR_HIST_LEN + 4 * 2, 0x20, 0x3)
+    case.apb_read(ADDR_TBL_DIS)
+    case.apb_read(ADDR_CTRL)
+    case.read_lengths()
+    case.apb_read(ADDR_ID)
+
+    # unlisted addresses, those of the locked runs and the new register's neighbours
+    for addr in (0x00C, 0x010, 0x03C, 0x060, 0x064, 0x100, 0x800, 0xFFC, 0x444,
+                 0x018, 0x01C, 0x034, 0x094, 0x114, 0x414, 0x814):
+        case.apb_read(addr)
+        case.apb_write(addr, rng.getrandbits(32))
+    case.apb_read(ADDR_TBL_DIS)
+    case.wait_cfg()
+    case.apb_read(ADDR_STATUS)
+    set_mask(case, 0x00)
+
+    # two planted jumps under a sweep of masks, with bank conflicts in disabled tables
+    first = len(case.retires)
+    case.groups(2)
+    base = case.model.retired_history
+    upper = plant(case, [(1, 1), (3, 0), (5, 2), (6, 0)])
+    lower = plant(case, [(0, 3), (2, 0), (4, 1), (7, 0)])
+    case.play_retires(first)
+    case.settle()
+    _, partner5 = find_partner(case, 5, upper, base)
+    _, partner4 = find_partner(case, 4, lower, base)
+    planted = [(upper, base), (lower, base)]
+    conflicts = [(partner5, upper, base), (upper, partner5, base),
+                 (partner4, lower, base), (lower, partner4, base)]
+    outcomes = set()
+    for mask in SWEEP_MASKS:
+        set_mask(case, mask)
+        mask_block(case, planted, conflicts)
+        outcomes.add(case.prediction(upper, base).as_tuple())
+        outcomes.add(case.prediction(lower, base).as_tuple())
+    assert len(outcomes) >= 12
+    case.check_probe(upper, base)
+
+    # operations chosen under a mask
+    first = len(case.retires)
+    stale = plant(case, [(2, 0)])
+    stale_miss = plant(case, [(2, 0)])
+    past = plant(case, [(1, 1)])
+    open_skip = open_pc(case, base)
+    all_skipped = plant(case, [(4, 1)])
+    skip_longest = plant(case, [(4, 1)])
+    only_disabled = open_pc(case, base)
+    no_longer = plant(case, [(4, 1)])
+    skipped_next = plant(case, [(3, 1)])
+    top = plant(case, [(7, 0)])
+    top_stale = plant(case, [(6, 0)])
+    shortest = open_pc(case, base)
+    case.play_retires(first)
+    case.settle()
+
+    set_mask(case, 0x24)
+    first = len(case.retires)
+    train_masked(case, stale, meta_for(2), 0, {})
+    train_masked(case, stale_miss, meta_for(2), 1, {3: OP_ALLOCATE})
+    train_masked(case, past, meta_for(1), 1, {1: OP_PROVIDER, 3: OP_ALLOCATE})
+    train_masked(case, open_skip, meta_for(None, 0x0B), 1, {4: OP_ALLOCATE})
+    train_masked(case, all_skipped, meta_for(4, 0xC0), 1, {4: OP_PROVIDER, 6: OP_ALLOCATE})
+    train_masked(case, skip_longest, meta_for(4, 0x40), 1, {4: OP_PROVIDER, 7: OP_ALLOCATE})
+    train_masked(case, only_disabled, meta_for(None, 0xDB), 1, {0: OP_ALLOCATE})
+    case.play_retires(first)
+    case.settle()
+
+    set_mask(case, 0xE0)
+    first = len(case.retires)
+    train_masked(case, no_longer, meta_for(4), 1, {4: OP_PROVIDER})
+    train_masked(case, skipped_next, meta_for(3, 0x10), 1, {3: OP_PROVIDER, 4: OP_ALLOCATE})
+    train_masked(case, top, meta_for(7), 1, {})
+    train_masked(case, top_stale, meta_for(6), 0, {})
+    train_masked(case, shortest, meta_for(None, 0x1F), 1, {0: OP_ALLOCATE})
+    case.play_retires(first)
+    case.settle()
+    trained = planted + [(pc, base) for pc in (
+        stale, stale_miss, past, open_skip, all_skipped, skip_longest, only_disabled, no_longer,
+        skipped_next, top, top_stale, shortest)]
+
+    # all eight disabled under full traffic, with jumps that would train every planted entry
+    set_mask(case, 0xFF)
+    first = len(case.retires)
+    for pc, history in trained:
+        meta = case.model.lookup_pair(1, pc, 0, history, 0, 0, disabled=0)[0].meta
+        case.retire_record(0, 0, 0, 1, 0, pc, case.target(case.new_upper()), 1, meta)
+    traffic = []
+    while len(case.retires) - first < TRAFFIC_JUMPS:
+        taken = rng.choice([0, 1, 2, 3])
+        slot = rng.getrandbits(1) if taken == 3 else taken >> 1
+        pc = case.random_pc()
+        upper_bits = case.new_upper() if rng.random() < 0.25 else rng.choice(case.regions)
+        paired = case.retire_record(taken, rng.getrandbits(4), rng.getrandbits(4), 1, slot, pc,
+                                    (upper_bits << 15) | rng.getrandbits(15), rng.getrandbits(1),
+                                    random_meta(rng))
+        traffic.append((pc, paired))
+    rows = [(3, pc0, pc1, base, 0, 0) for (pc0, _), (pc1, _) in zip(trained, trained[1:])]
+    rows += mask_rows(case, [], randoms=24)
+    assert not any(case.model.lookup_pair(*row)[port].valid for row in rows for port in range(2))
+    case.cmd(CMD_BG_LOOKUP, BG_LOOP, *row_records(case, rows))
+    case.cmd(CMD_RATE, 50, 900, rate_figure(FIGURE_NONE), 8)
+    case.play_retires(first)
+    case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+    case.settle()
+    set_mask(case, 0x00)
+    mask_block(case, trained + rng.sample(traffic, 12), conflicts)
+
+    # mask changes under lookups and under retires
+    lookups_across_change(case, [(3, pc0, pc1, base, 0, 0) for pc0, pc1 in (
+        (upper, lower), (stale_miss, past), (partner5, upper), (skipped_next, no_longer))], 0x60)
+    queued_jump(case, 2, 3, 0x6C)
+    shadow = retires_across_change(case, 0x41)
+
+    # APB reset alone, with the old mask in force until the reset value arrives
+    now = case.model.retired_history
+    holds = [(3, upper, lower, base, 0, 0), (3, lower, upper, base, 0, 0)]
+    held_banks = {fold(base, pc, case.model.hist_len[1])[0] & 0x3 for pc in (upper, lower)}
+    across = row_records(case, holds, MODE_EXACT_OR_ALT, 0x00)
+    during = row_records(case, mask_rows(case, trained[:6], randoms=0))
+    first = len(case.retires)
+    in_reset = []
+    while len(in_reset) < 8:
+        pc = open_pc(case, now, (shadow,))
+        if fold(now, pc, case.model.hist_len[1])[0] & 0x3 not in held_banks:
+            train_masked(case, pc, meta_for(None), 1, {1: OP_ALLOCATE})
+            in_reset.append((pc, now))
+    case.cmd(CMD_EXPECT_ALT, 0, 0)
+    case.cmd(CMD_BG_LOOKUP, BG_LOOP, *across)
+    case.cmd(CMD_DELAY, 20)
+    case.apb_reset_cmd(4410)
+    case.play_retires(first)
+    case.cmd(CMD_LOOKUP, *during)
+    case.apb_read(ADDR_TBL_DIS, flags=APB_NOWAIT | APB_ALLOW_WAIT)
+    case.apb_reset_cmd(None, 6170)
+    case.cmd(CMD_APB_JOIN)
+    case.apb_read(ADDR_TBL_DIS)
+    case.apb_read(ADDR_ID)
+    case.apb_read(ADDR_CTRL)
+    case.wait_cfg()
+    case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+    case.cmd(CMD_DELAY, 10)
+    case.cmd(CMD_EXPECT_ALT, 8, 0)
+    case.settle(40)
+    mask_block(case, planted + in_reset)
+
+    # core reset alone with a mask set, which stays in the register and is sent again
+    set_mask(case, 0x0C)
+    case.cmd(CMD_BG_LOOKUP, BG_RANDOM)
+    case.cmd(CMD_BG_RETIRE, 1)
+    case.cmd(CMD_DELAY, 80)
+    case.core_reset_cmd(517)
+    case.cmd(CMD_DELAY, 24)
+    case.cmd(CMD_BG_RETIRE, 0)
+    case.cmd(CMD_BG_LOOKUP, BG_IDLE)
+    case.apb_read(ADDR_TBL_DIS)
+    assert case.model.config_pending()
+    case.cmd(CMD_APB_READ, ADDR_STATUS, 0x2, 0x3, 0)
+
+    # The first jump is taken as initialization ends. The mask sent again is expected by then,
+    # but the reset value is allowed as well.
+    now = case.model.retired_history
+    shadow = copy.deepcopy(case.model)
+    case.model.deliver_config()
+    first = len(case.retires)
+    early = open_pc(case, now)
+    target = train_masked(case, early, meta_for(1), 1, {1: OP_PROVIDER, 4: OP_ALLOCATE})
+    shadow.retire(0, 0, 0, 1, 0, early, target, 1, meta_for(1))
+    case.play_retires(first, blocking=False)
+    case.core_reset_cmd(None, 733)
+    case.cmd(CMD_WAIT_READY, 400)
+    case.cmd(CMD_RETIRE_WAIT)
+    case.wait_cfg()
+    case.apb_read(ADDR_TBL_DIS)
+    case.apb_read(ADDR_STATUS)
+    first = len(case.retires)
+    after = [plant(case, [(0, 1), (5, 1)], (shadow,)), plant(case, [(1, 0), (6, 2)], (shadow,))]
+    beyond = open_pc(case, now, (shadow,))
+    train_masked(case, beyond, meta_for(1), 1, {1: OP_PROVIDER, 4: OP_ALLOCATE})
+    case.play_retires(first)
+    case.settle()
+    mask_block(case, [(pc, now) for pc in after + [beyond]])
+    first_lookup = len(case.lookups)
+    case.lookup_record(1, early, 0, now, mode=MODE_EXACT_OR_ALT,
+                       other=shadow.lookup_pair(1, early, 0, now, 0, 0, disabled=0x0C))
+    case.cmd(CMD_LOOKUP, first_lookup, 1)
+    case.cmd(CMD_EXPECT_ALT, 0, 0)
+
+    # weak providers and region expansion with the mask clear
+    weak_providers(case, (shadow,))
+
+
 # Each run keeps its seed when runs are added or removed.
 RUNS = {
     "workload": (workload, 1),
@@ -1682,11 +2161,17 @@ RUNS = {
     "apb": (apb, 10),
     "tables": (tables, 11),
     "queue": (queue, 12),
+    "disable": (disable, 13),
 }
 
 
 def main():
-    for name, (build, number) in RUNS.items():
+    names = sys.argv[1:] or list(RUNS)
+    for name in names:
+        if name not in RUNS:
+            sys.exit("unknown run %s, one of: %s" % (name, " ".join(RUNS)))
+    for name in names:
+        build, number = RUNS[name]
         case = Case(name, 7919 * number)
         build(case)
         case.write()

@@ -14,6 +14,7 @@ ID_VALUE = 0x49540100
 ADDR_CTRL = 0x000
 ADDR_STATUS = 0x004
 ADDR_ID = 0x008
+ADDR_TBL_DIS = 0x014
 ADDR_HIST_LEN = 0x040
 
 OP_NONE = 0
@@ -92,6 +93,7 @@ class NikauItp:
     def apb_reset(self):
         self.ctrl = CTRL_RESET
         self.hist_len = list(RESET_LENGTHS)
+        self.tbl_dis = 0
 
     def core_reset(self):
         self.tables = [[[0, 0] for _ in range(SETS)] for _ in range(TABLES)]
@@ -101,8 +103,17 @@ class NikauItp:
         self.retired_history = 0
         self.held = [[SetRegisters() for _ in range(BANKS)] for _ in range(TABLES)]
         self.accesses = []
+        self.disabled = 0
 
     # CONFIGURATION IN USE
+
+    # The lengths and CTRL act at once, because every case waits for the transfer before it relies
+    # on them. The table mask keeps its core copy, which changes only when the transfer arrives.
+    def deliver_config(self):
+        self.disabled = self.tbl_dis
+
+    def config_pending(self):
+        return int(self.disabled != self.tbl_dis)
 
     def lengths(self):
         return list(self.hist_len)
@@ -120,9 +131,11 @@ class NikauItp:
         if word == ADDR_CTRL:
             return self.ctrl, 0
         if word == ADDR_STATUS:
-            return 0x1, 0
+            return 0x1 | (self.config_pending() << 1), 0
         if word == ADDR_ID:
             return ID_VALUE, 0
+        if word == ADDR_TBL_DIS:
+            return self.tbl_dis, 0
         if ADDR_HIST_LEN <= word < ADDR_HIST_LEN + 4 * TABLES:
             return self.hist_len[(word - ADDR_HIST_LEN) >> 2], 0
         return 0, 1
@@ -131,6 +144,9 @@ class NikauItp:
         word = addr & 0xFFC
         if word == ADDR_CTRL:
             self.ctrl = merge_bytes(self.ctrl, data, strb) & 0x3
+            return 0
+        if word == ADDR_TBL_DIS:
+            self.tbl_dis = merge_bytes(self.tbl_dis, data, strb) & 0xFF
             return 0
         if ADDR_HIST_LEN <= word < ADDR_HIST_LEN + 4 * TABLES:
             table = (word - ADDR_HIST_LEN) >> 2
@@ -151,11 +167,15 @@ class NikauItp:
                 return unpack_entry(way)
         return None
 
-    def lookup_pair(self, valid, pc0, pc1, history, fp_valid, fp, forced=(), initializing=False):
+    def lookup_pair(self, valid, pc0, pc1, history, fp_valid, fp, forced=(), initializing=False,
+                    disabled=None):
         """Predictions of both lookup ports for one cycle.
 
-        forced lists (table, bank) pairs taken by a forced update in that cycle.
+        forced lists (table, bank) pairs taken by a forced update in that cycle, and disabled
+        replaces the core copy of the table mask.
         """
+        if disabled is None:
+            disabled = self.disabled
         histories = [history, lookup1_history(history, fp_valid, fp)]
         pcs = [pc0 & PC_MASK, pc1 & PC_MASK]
         results = []
@@ -178,6 +198,8 @@ class NikauItp:
                         skipped = True
                 if skipped:
                     skip |= 1 << table
+                    continue
+                if (disabled >> table) & 1:
                     continue
                 hits[table] = self.table_read(table, histories[port], pcs[port])
             results.append(self.select(hits, skip))
@@ -210,15 +232,18 @@ class NikauItp:
             self.dispatch(pc & PC_MASK, paired, target & PC_MASK, mispredict, meta)
         return paired
 
-    def operations(self, mispredict, meta):
+    def operations(self, mispredict, meta, disabled=None):
+        if disabled is None:
+            disabled = self.disabled
+        enabled = [t for t in range(TABLES) if not (disabled >> t) & 1]
         ops = [OP_NONE] * TABLES
         hit = (meta >> 3) & 1
         provider = meta & 0x7
         skip = (meta >> 4) & 0xFF
-        if hit:
+        if hit and provider in enabled:
             ops[provider] = OP_PROVIDER
-        if mispredict and not (hit and provider == 7):
-            longer = list(range(provider + 1, TABLES)) if hit else list(range(TABLES))
+        longer = [t for t in enabled if not hit or t > provider]
+        if mispredict and longer:
             choice = next((t for t in longer if not (skip >> t) & 1), longer[0])
             ops[choice] = OP_ALLOCATE
         return ops

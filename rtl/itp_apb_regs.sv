@@ -15,6 +15,7 @@ module itp_apb_regs (
   output logic           pred_enable,
   output logic           train_enable,
   output logic [7:0][9:0] hist_len,
+  output logic [7:0]     table_disable,
   output logic           config_changed
 );
 
@@ -28,6 +29,7 @@ module itp_apb_regs (
   logic       select_status;
   logic       select_id;
   logic       select_length;
+  logic       select_disable;
   logic [2:0] length_index;
 
   assign word = paddr[11:2];
@@ -35,15 +37,18 @@ module itp_apb_regs (
   assign select_status = word == 10'h001;
   assign select_id = word == 10'h002;
   assign select_length = word[9:3] == 7'h02;
+  assign select_disable = word == 10'h005;
   assign length_index = word[2:0];
 
   // WRITE DATA MERGE
   logic [1:0] ctrl_merged;
   logic [9:0] length_merged;
+  logic [7:0] disable_merged;
 
   assign ctrl_merged = pstrb[0] ? pwdata[1:0] : {train_enable, pred_enable};
   assign length_merged[7:0] = pstrb[0] ? pwdata[7:0] : hist_len[length_index][7:0];
   assign length_merged[9:8] = pstrb[1] ? pwdata[9:8] : hist_len[length_index][9:8];
+  assign disable_merged = pstrb[0] ? pwdata[7:0] : table_disable;
 
   // RESPONSE
   logic        error;
@@ -63,6 +68,8 @@ module itp_apb_regs (
     end else if (select_length) begin
       error = pwrite & (length_merged > MAX_LENGTH);
       read_value = {22'd0, hist_len[length_index]};
+    end else if (select_disable) begin
+      read_value = {24'd0, table_disable};
     end else begin
       error = 1'b1;
     end
@@ -79,13 +86,16 @@ module itp_apb_regs (
   logic write;
   logic ctrl_write;
   logic length_write;
+  logic disable_write;
 
   assign write = psel & penable & reset_n & pwrite & ~pslverr;
   assign ctrl_write = write & select_ctrl;
   assign length_write = write & select_length;
+  assign disable_write = write & select_disable;
 
   assign config_changed = (ctrl_write & (ctrl_merged != {train_enable, pred_enable}))
-                        | (length_write & (length_merged != hist_len[length_index]));
+                        | (length_write & (length_merged != hist_len[length_index]))
+                        | (disable_write & (disable_merged != table_disable));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -97,6 +107,14 @@ module itp_apb_regs (
       train_enable <= ctrl_merged[1];
     end else if (length_write) begin
       hist_len[length_index] <= length_merged;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      table_disable <= 8'd0;
+    end else if (disable_write) begin
+      table_disable <= disable_merged;
     end
   end
 

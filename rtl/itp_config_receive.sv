@@ -4,11 +4,12 @@ module itp_config_receive (
   input  logic            reset_n,
   input  logic            scan_en,
   input  logic            request,        // from the APB domain, unsynchronized
-  input  logic [81:0]     snapshot,       // held stable while the request is high
+  input  logic [89:0]     snapshot,       // held stable while the request is high
   output logic            acknowledge,
   output logic            pred_enable,
   output logic            train_enable,
-  output logic [7:0][9:0] hist_len
+  output logic [7:0][9:0] hist_len,
+  output logic [7:0]      table_disable
 );
 
   localparam logic [7:0][9:0] RESET_LENGTH = {10'd512, 10'd320, 10'd192, 10'd128, 10'd64, 10'd32, 10'd16, 10'd8};
@@ -52,10 +53,12 @@ module itp_config_receive (
       pred_enable <= 1'b1;
       train_enable <= 1'b1;
       hist_len <= RESET_LENGTH;
+      table_disable <= 8'd0;
     end else begin
       pred_enable <= snapshot[0];
       train_enable <= snapshot[1];
       hist_len <= snapshot[81:2];
+      table_disable <= snapshot[89:82];
     end
   end
 

@@ -5,10 +5,10 @@ module itp_config_send (
   input  logic        scan_en,
   input  logic        core_alive,        // core reset seen in this domain, asserted asynchronously
   input  logic        config_changed,
-  input  logic [81:0] config_value,
+  input  logic [89:0] config_value,
   input  logic        acknowledge,       // from the core domain, unsynchronized
   output logic        request,
-  output logic [81:0] snapshot,
+  output logic [89:0] snapshot,
   output logic        pending
 );
 

@@ -14,6 +14,7 @@ module itp_retire (
   input  logic [46:0]        retire_target,
   input  logic               retire_mispredict,
   input  logic [11:0]        retire_meta,
+  input  logic [7:0]         table_disable,
   output logic               ready,              // registered, gated by the reset outside
   input  logic               port_ready,         // retire_ready as the port shows it
   input  logic [2:0]         queue_count_next,
@@ -103,21 +104,23 @@ module itp_retire (
   logic [2:0] provider;
   logic [7:0] skipped;
   logic [7:0] longer;
+  logic [7:0] enabled;
   logic [7:0] candidate;
   logic [7:0] allocate_onehot;
 
   assign provider_hit = group_meta[3];
   assign provider = group_meta[2:0];
   assign skipped = group_meta[11:4];
+  assign enabled = ~table_disable;
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
       longer[t] = !provider_hit || 3'(t) > provider;
     end
 
-    candidate = longer & ~skipped;
+    candidate = longer & enabled & ~skipped;
     if (candidate == 8'd0) begin
-      candidate = longer;
+      candidate = longer & enabled;
     end
 
     for (int t = 0; t < 8; t++) begin
@@ -127,7 +130,7 @@ module itp_retire (
     for (int t = 0; t < 8; t++) begin
       if (allocate_onehot[t]) begin
         enqueue_op[t] = OP_ALLOCATE;
-      end else if (provider_hit && provider == 3'(t)) begin
+      end else if (provider_hit && provider == 3'(t) && enabled[t]) begin
         enqueue_op[t] = OP_UPDATE;
       end else begin
         enqueue_op[t] = 2'd0;

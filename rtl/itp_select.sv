@@ -3,6 +3,7 @@ module itp_select (
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic                  pred_enable,
+  input  logic [7:0]            table_disable,
   input  logic [1:0]            lookup_valid,      // edge 1 capture
   input  logic [7:0][1:0]       table_hit,
   input  logic [7:0][1:0]       table_skip,
@@ -42,6 +43,8 @@ module itp_select (
   end
 
   // EDGE 5 RESULT CAPTURE
+  // A disabled table's hit is masked as it is registered. Its skip bit is kept, because the skip bit
+  // reports a bank conflict whether or not the table is enabled.
   logic [1:0][7:0]       hit;
   logic [1:0][7:0]       skip;
   logic [1:0][7:0][1:0]  conf;
@@ -50,8 +53,8 @@ module itp_select (
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
-      hit[0][t] <= table_hit[t][0];
-      hit[1][t] <= table_hit[t][1];
+      hit[0][t] <= table_hit[t][0] & ~table_disable[t];
+      hit[1][t] <= table_hit[t][1] & ~table_disable[t];
       skip[0][t] <= table_skip[t][0];
       skip[1][t] <= table_skip[t][1];
       conf[0][t] <= table_conf0[t];

@@ -111,14 +111,16 @@ module nikau_itp (
   logic            core_pred_enable;
   logic            core_train_enable;
   logic [7:0][9:0] core_hist_len;
+  logic [7:0]      core_table_disable;
   logic            apb_pred_enable;
   logic            apb_train_enable;
   logic [7:0][9:0] apb_hist_len;
+  logic [7:0]      apb_table_disable;
   logic            config_changed;
   logic            config_pending;
   logic            config_request;
   logic            config_acknowledge;
-  logic [81:0]     config_snapshot;
+  logic [89:0]     config_snapshot;
   logic            init_done_seen;
 
   itp_sync u_init_done_sync (
@@ -145,6 +147,7 @@ module nikau_itp (
     .pred_enable    (apb_pred_enable),
     .train_enable   (apb_train_enable),
     .hist_len       (apb_hist_len),
+    .table_disable  (apb_table_disable),
     .config_changed (config_changed)
   );
 
@@ -156,7 +159,7 @@ module nikau_itp (
     .scan_en        (scan_en),
     .core_alive     (core_alive),
     .config_changed (config_changed),
-    .config_value   ({apb_hist_len, apb_train_enable, apb_pred_enable}),
+    .config_value   ({apb_table_disable, apb_hist_len, apb_train_enable, apb_pred_enable}),
     .acknowledge    (config_acknowledge),
     .request        (config_request),
     .snapshot       (config_snapshot),
@@ -164,15 +167,16 @@ module nikau_itp (
   );
 
   itp_config_receive u_config_receive (
-    .clk          (core_clk),
-    .reset_n      (logic_reset_n),
-    .scan_en      (scan_en),
-    .request      (config_request),
-    .snapshot     (config_snapshot),
-    .acknowledge  (config_acknowledge),
-    .pred_enable  (core_pred_enable),
-    .train_enable (core_train_enable),
-    .hist_len     (core_hist_len)
+    .clk           (core_clk),
+    .reset_n       (logic_reset_n),
+    .scan_en       (scan_en),
+    .request       (config_request),
+    .snapshot      (config_snapshot),
+    .acknowledge   (config_acknowledge),
+    .pred_enable   (core_pred_enable),
+    .train_enable  (core_train_enable),
+    .hist_len      (core_hist_len),
+    .table_disable (core_table_disable)
   );
 
   // LOOKUP CAPTURE
@@ -216,6 +220,7 @@ module nikau_itp (
     .clk           (core_clk),
     .reset_n       (logic_reset_n),
     .pred_enable   (core_pred_enable),
+    .table_disable (core_table_disable),
     .lookup_valid  (lookup_valid),
     .table_hit     (table_hit),
     .table_skip    (table_skip),
@@ -264,6 +269,7 @@ module nikau_itp (
     .retire_target     (retire_target),
     .retire_mispredict (retire_mispredict),
     .retire_meta       (retire_meta),
+    .table_disable     (core_table_disable),
     .ready             (retire_ready_registered),
     .port_ready        (retire_ready),
     .queue_count_next  (queue_count_next),

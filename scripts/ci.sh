@@ -2,7 +2,7 @@
 # Continuous integration of Nikau-ITP: the bench, the partition to global placement, its equivalence,
 # early sign-off of both levels, the project's floorplan, scan, macro and SLVT checks, the floorplan and view
 # checks' tests,
-# the refill victim's property proofs with their failure cases, and the ECO's bench in its patched copy.
+# the refill victim's property proofs with their failure cases.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -98,23 +98,14 @@ bench-flow_lane() {
   step slvt --after synth-nikau_itp python3 scripts/check_slvt.py build/itp_table/synth.v "$PARTITION_DEF" build/nikau_itp/synth.v
   step victim-proof make check-victim-proof
   step victim-proof-test make test-prove-victim
-  step eco1-tree make eco1-tree
-  step eco1-bench --after eco1-tree eco1_bench "$threads"
-}
-
-# The ECO's configuration runs in the patched copy that eco1-tree writes.
-eco1_bench() {
-  (cd build/nikau_itp_eco1/tree && signoff run signoff/nikau_itp_eco1.toml -j "$1" --only lock,design,bench \
-    --out build/ci/eco1_bench)
 }
 
 # The withdrawn-macro check reads every netlist and layout under build, so it
-# runs alone once the other lanes have ended. The ECO's patched copy holds the
-# project's test cases, bad inputs among them, and is left out.
+# runs alone once the other lanes have ended.
 last_lane() {
   local threads=${LANE_THREADS[last]}
   step withdrawn-macro python3 scripts/check_withdrawn.py --reader "$(make_variable PNR_CMD "$threads")" \
-    --reader "openroad -threads $threads -no_splash -exit" --skip tree build
+    --reader "openroad -threads $threads -no_splash -exit" build
 }
 
 run_lane() {
@@ -145,7 +136,7 @@ run_lane last
 
 # REPORT
 STEPS=(bench mutants flow equivalence early-itp_table synth-nikau_itp early-nikau_itp floorplan floorplan-test
-  withdrawn-macro slvt views-check victim-proof victim-proof-test eco1-tree eco1-bench)
+  withdrawn-macro slvt views-check victim-proof victim-proof-test)
 passed=0
 failed=0
 for name in "${STEPS[@]}"; do
