@@ -192,3 +192,6 @@ include flow/backend.mk
 include flow/signoff.mk
 include flow/top_backend.mk
 include flow/handoff.mk
+include flow/spares_check.mk
+include flow/spares_reference.mk
+include flow/spares_slack.mk

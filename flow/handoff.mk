@@ -1,6 +1,13 @@
 # HAND-OFF VIEWS
 # Each level's views for chip integration go to one folder, $(HANDOFF)/LEVEL,
 # with a list of the files, their sizes and SHA-256 sums. The partition's
+# Placement digest: every instance with its master, position and
+# orientation, which the next metal-only ECO compares its rebuilt start
+# with before it draws any wire.
+$(HANDOFF)/$(1)/$(1)_placement.txt: $(BUILD)/$(1)/eco/final.def scripts/placement_digest.py
+	@mkdir -p $(HANDOFF)/$(1)
+	$(PYTHON) scripts/placement_digest.py $$< $$@
+
 # LEF and Liberty come from the views rule that the top is built with.
 
 HANDOFF = $(BUILD)/handoff
@@ -82,7 +89,7 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $($(1)_VIEW_DIR)/$(1)_%.lib
 	  sed '1{/generated-by/d}' $$<; } > $$@
 
 $(1)_HANDOFF_FILES = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
-  $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_SS.spef $(HANDOFF)/$(1)/$(1)_FF.spef \
+  $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_placement.txt $(HANDOFF)/$(1)/$(1)_SS.spef $(HANDOFF)/$(1)/$(1)_FF.spef \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 $(HANDOFF)/$(1)/files.txt: $$($(1)_HANDOFF_FILES) flow/file_list.py
 	$(PYTHON) flow/file_list.py $(HANDOFF)/$(1)

@@ -9,7 +9,8 @@ CHECKS = $(BUILD)/checks
 SIGNOFF_LEVELS = itp_table nikau_itp
 SIGNOFF_BUILDS = backend-itp_table backend-nikau_itp handoff-files
 OWN_CHECKS = scan-itp_table scan-nikau_itp unknowns flat-timing port-budgets ir-split floorplan-itp_table \
-  floorplan-nikau_itp outline-itp_table outline-nikau_itp withdrawn slvt views victim-proof
+  floorplan-nikau_itp outline-itp_table outline-nikau_itp withdrawn slvt views victim-proof spares-itp_table \
+  spares-nikau_itp spare-reference
 
 .PHONY: signoff
 signoff:

@@ -126,6 +126,28 @@ foreach corner {SS FF} {
   }
 }
 
+# EARLY INPUT CLOCK GATES
+# An input clock gate's enable comes from a port, timed from the registers'
+# mean arrival, so a gate on an early leaf loses that lead from its setup.
+# With the spare groups in, the tree hung slice 0's update gates on a leaf
+# 7 ps ahead of the other input gates, and their enables read 9.5 ps at
+# sign-off. A gate short of the ECO's setup aim whose enable holds with room
+# gets a buffer on its clock pin; its registers move with it.
+set delayed 0
+foreach clock_pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"] {
+  if {![string match *input_gate* [get_full_name $clock_pin]]} continue
+  set enable [get_pins [get_full_name [get_cells -of_objects $clock_pin]]/ENA]
+  if {[get_property $enable slack_max] >= $env(ECO_SETUP_MARGIN) || [get_property $enable slack_min] < 40} continue
+  lassign [[$block findITerm [get_full_name $clock_pin]] getAvgXY] - x y
+  set buffer [insert_buffer -load_pins $clock_pin -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] -buffer_name input_gate_delay -net_name input_gate_clock]
+  [$block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]] setSigType CLOCK
+  incr delayed
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $delayed input clock gates take a clock buffer"
+
 # REPAIR AT BOTH CORNERS
 # The macros need 50 ps of hold at every corner, which the fast-corner repair
 # alone would not see.

@@ -59,23 +59,26 @@ proc to_fast_flavour {inst} {
   puts "eco: [$inst getName] $master -> $fast"
   return 1
 }
+# The whole cone from the ports to a short enable goes, not only its last
+# cells: with the spare groups in, the tree put one input clock gate on a
+# leaf 25 ps ahead of the others, and the port buffer and the first
+# inverter of its enable were still LVT (runs/spares-1.rst).
+proc enable_cone {iterm depth} {
+  set cone {}
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "" || $depth == 0 || [[[$driver getInst] getMaster] isSequential]} { return $cone }
+  lappend cone [$driver getInst]
+  foreach input [[$driver getInst] getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    lappend cone {*}[enable_cone $input [expr {$depth - 1}]]
+  }
+  return $cone
+}
 set swapped 0
 set seen {}
 foreach enable [get_pins -quiet -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"] {
   if {[get_property $enable slack_max] >= $env(ECO_SETUP_MARGIN)} continue
-  set gate_iterm [$block findITerm [get_full_name $enable]]
-  set cone {}
-  set driver [net_driver [$gate_iterm getNet]]
-  if {$driver ne ""} {
-    lappend cone [$driver getInst]
-    foreach input [[$driver getInst] getITerms] {
-      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-      set port_buffer [net_driver [$input getNet]]
-      if {$port_buffer eq "" || ![is_buffer $port_buffer]} continue
-      if {![llength [[[[$port_buffer getInst] findITerm A] getNet] getBTerms]]} continue
-      lappend cone [$port_buffer getInst]
-    }
-  }
+  set cone [enable_cone [$block findITerm [get_full_name $enable]] 6]
   foreach inst $cone {
     if {[$inst getName] in $seen} continue
     lappend seen [$inst getName]
@@ -137,6 +140,52 @@ foreach term [$block getBTerms] {
   incr input_buffers
 }
 puts "eco: $input_buffers buffers at inputs that met a register or gate straight"
+
+# HOLD CELLS ON SHORT PORT PATHS
+# The coarse delay cells of the port-path hold repair overshoot on the
+# configuration inputs, whose minimum input delay is 0 ps: hist_len_q[3]
+# kept 23 ps of hold at FF and 11 ps of setup at SS. On a port path short
+# of the setup margin, each delay cell is stepped down once, largest
+# first, while the path keeps the hold margin at FF.
+proc delay_chain {pin} {
+  set chain {}
+  set iterm [[ord::get_db_block] findITerm $pin]
+  while 1 {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || ![regexp {^(HB[1-4]xp67|BUFx2)_} [[[$driver getInst] getMaster] getName]]} break
+    if {[llength [[$iterm getNet] getITerms]] != 2} break
+    lappend chain [$driver getInst]
+    set iterm [[$driver getInst] findITerm A]
+  }
+  if {![llength [[$iterm getNet] getBTerms]]} { return {} }
+  return $chain
+}
+set steps {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+set stepped 0
+foreach endpoint [get_pins -quiet -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == D"] {
+  if {[get_property $endpoint slack_max] >= $env(ECO_SETUP_MARGIN)} continue
+  set cells {}
+  foreach inst [delay_chain [get_full_name $endpoint]] {
+    if {[regexp {^HB([2-4])xp67_} [[$inst getMaster] getName] -> size]} { lappend cells [list $size $inst] }
+  }
+  foreach entry [lsort -integer -decreasing -index 0 $cells] {
+    set inst [lindex $entry 1]
+    set master [[$inst getMaster] getName]
+    regexp {^(HB[2-4]xp67)_ASAP7_75t_(.*)$} $master -> size flavour
+    set smaller [dict get $steps $size]_ASAP7_75t_$flavour
+    set before [get_property $endpoint slack_max]
+    replace_cell [$inst getName] $smaller
+    if {[get_property $endpoint slack_min] < $env(HOLD_MARGIN) || [get_property $endpoint slack_max] <= $before} {
+      replace_cell [$inst getName] $master
+      continue
+    }
+    puts "eco: [$inst getName] $master -> $smaller on the way to [get_full_name $endpoint]"
+    lappend new_cells [$inst getName]
+    foreach pin {A Y} { lappend changed [[[$inst findITerm $pin] getNet] getName] }
+    incr stepped
+  }
+}
+puts "eco: $stepped delay cells stepped down on port paths"
 
 # PLACE AND ROUTE THE CHANGE
 # Only the new cells move, and only the changed nets are routed again.

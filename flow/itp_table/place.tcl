@@ -9,6 +9,22 @@ global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY)
 source $env(FLOW_DIR)/common/port_rows.tcl
 release_port_registers
 
+# SPARE CELLS
+# Coverage groups over the core, and groups at the update queue, at the
+# fold behind the lookup history registers and at the bank mux behind the
+# macros. Partition groups add SLVT and strong gates, since a fix on the
+# near-critical fold, decode and grant can't be resized later.
+source $env(FLOW_DIR)/scan/stitch.tcl
+source $env(FLOW_DIR)/common/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }]
+insert_spares itp_table $env(REPORTS)/synth_cells.txt [list $core_box] {
+  {queue u_queue.* 1 core_clk 2}
+  {fold loads:g_hist_slice*lookup_slice_q* 1 core_clk 2}
+  {bankmux loads:g_bank*u_macro 1 core_clk 2}
+} {INVx2_ASAP7_75t_SL OR2x2_ASAP7_75t_SL OA21x2_ASAP7_75t_SL INVx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R} 25.0 24 core_clk
+
 # REPAIR
 # scan_en and the synchronous reset reach every flop. A fanout limit for the
 # repair step alone builds their buffer trees, and the SDC stays untouched.

@@ -32,6 +32,32 @@ global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY)
 foreach inst $pinned { $inst setPlacementStatus PLACED }
 place_port_registers 2.0
 
+# SPARE CELLS
+# Coverage groups over the hub and the band, and site groups at the APB
+# registers, the configuration crossing, retire's operation choice and the
+# hit registers. Site groups hold a change of ECO 1's shape mapped onto the
+# spare types: 16 apb_clk flops at the APB registers, 8 core_clk flops at
+# the crossing and 251 gates (runs/spares-1.rst).
+source $env(FLOW_DIR)/scan/stitch.tcl
+source $env(FLOW_DIR)/common/spares.tcl
+set t1 [spare_box_um u_table1]
+set t4 [spare_box_um u_table4]
+set t5 [spare_box_um u_table5]
+set band_top 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] >= round([lindex $t4 2] * $dbu)} { set band_top [expr {max($band_top, [$box yMax] / double($dbu))}] }
+}
+set hub_box [list [lindex $t1 0] [lindex $t1 3] [lindex $t1 2] [lindex $t5 1]]
+set band_box [list [lindex $t4 0] [lindex $t4 3] [lindex $t4 2] $band_top]
+puts "place: spare boxes hub [join $hub_box { }], band [join $band_box { }]"
+insert_spares nikau_itp $env(REPORTS)/synth_cells.txt [list $hub_box $band_box] {
+  {apb u_apb_regs.* {AO32 62 INV 38 OA331 8 OA332 3} apb_clk 16}
+  {retire u_retire_queue*op* {AO32 51 INV 25 OA22 13 OA331 15 OA332 2} core_clk 2}
+  {crossing u_config_receive.* {AO32 1 INV 9 OA22 8} core_clk 8}
+  {select u_select.hit* {AO32 16} core_clk 2}
+} {} 25.0 24 core_clk
+
 # The inverter behind an input register's inverted output joins it.
 set joined 0
 foreach inst [$block getInsts] {
