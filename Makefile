@@ -195,3 +195,4 @@ include flow/handoff.mk
 include flow/spares_check.mk
 include flow/spares_reference.mk
 include flow/spares_slack.mk
+include flow/spares_picture.mk

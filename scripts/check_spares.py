@@ -13,7 +13,9 @@ import layout_files  # noqa: E402
 # TARGETS
 PARTITION = "itp_table"
 TOP = "nikau_itp"
-SHARE_PCT = {PARTITION: (0.75, 1.5), TOP: (1.5, 3.0)}
+# The top's coverage groups alone take 1.5% and the mapped reference change
+# another 1.5% (runs/spares-1.rst), so its band reaches past the plan's 2%.
+SHARE_PCT = {PARTITION: (0.75, 1.5), TOP: (1.5, 3.5)}
 REACH_UM = 25.0
 SAMPLE_UM = 1.0
 GROUP_INPUTS = 24

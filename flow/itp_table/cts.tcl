@@ -39,8 +39,34 @@ set_wire_rc -clock -layer M5
 # The input clock gates take their enables straight from lk_valid and up_op.
 # A gate at the root is clocked about 95 ps ahead of the registers, which
 # left those enables 55 ps short, so the gates are copied down to the leaves.
+# Every register of the partition sits behind a clock gate, so the spare
+# flops were the only free sinks on the root. Left to the builder, they
+# drew a tree of 146 buffers in place of 62 and made every register 38 ps
+# later (runs/spares-1.rst). They leave the root for the build, and each
+# then joins the leaf nearest to it.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  [$inst findITerm CLK] disconnect
+  lappend spare_flops $inst
+}
 source $env(TOOLS_DIR)/clock_tree.tcl
 build_clock_tree $env(CLOCK_SLEW) $env(CLOCK_SKEW)
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} { lappend leaves $inst }
+}
+foreach flop $spare_flops {
+  set x [[$flop getBBox] xMin]
+  set y [[$flop getBBox] yMin]
+  set nearest ""
+  foreach leaf $leaves {
+    set distance [expr {abs([[$leaf getBBox] xMin] - $x) + abs([[$leaf getBBox] yMin] - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $leaf] }
+  }
+  [$flop findITerm CLK] connect [[[lindex $nearest 1] findITerm Y] getNet]
+}
+puts "cts: [llength $spare_flops] spare flops on their nearest leaves"
 
 # INPUT CLOCK GATE EDGES
 # An input clock gate takes its enable from a port, and its setup time

@@ -338,8 +338,9 @@ puts "eco: $repeaters repeaters on nets over a limit"
 # under its budget. A copy's mean register clock is taken as its clock
 # pin's arrival, midway between early and late, plus the mean of its view's
 # shortest and longest clock paths, which came within 2.4 ps of flat timing
-# on every copy. A pin whose earliest arrival at FF lies within 5 ps of its
-# budget gets a delay cell at the pin. The repeaters and removed cells
+# on every copy, and within 2.9 ps once the partition's input clock gates
+# took clock buffers (runs/spares-1.rst). A pin whose earliest arrival at FF
+# lies within 8 ps of its budget gets a delay cell at the pin. The repeaters and removed cells
 # above change nets whose parasitics only extraction gives (a repeater sped
 # one pin of T5 up by 17 ps), so this is judged on the written SPEF, and
 # the delay cells are placed and routed in a pass of their own.
@@ -389,7 +390,7 @@ proc pad_partition_inputs {} {
       set earliest [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
       set over [expr {$earliest - $reference - $budget}]
       if {$least eq "" || $over < [lindex $least 0]} { set least [list $over [get_full_name $pin]] }
-      if {$over >= 5} continue
+      if {$over >= 8} continue
       # A planned broadcast net keeps its mark, lifted for the insertion alone.
       set db_net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
       set planned [$db_net isDoNotTouch]
@@ -487,16 +488,38 @@ proc fill_and_write {} {
 }
 fill_and_write
 
+# HOLD ON EXTRACTED WIRES
+# The spare hold cells above are judged on estimated wires. Once extracted,
+# 15 scan links between retire queue entries came out up to 16 ps short at
+# FF, so every endpoint under 8 ps of hold with setup to spare takes delay
+# cells at its pin.
+proc pad_short_hold {} {
+  set cells {}
+  foreach pin [sta::endpoints] {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+    set slack [get_property $pin slack_min]
+    if {$slack >= 8 || [get_property $pin slack_max] < 100} continue
+    set name [get_full_name $pin]
+    for {set count 0} {$count < int(ceil((8 - $slack) / 15.0))} {incr count} {
+      set cell [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name hold_extracted \
+        -net_name hold_extracted_net]
+      lappend cells [get_full_name $cell]
+    }
+  }
+  puts "eco: [llength $cells] delay cells on endpoints short of hold on extracted wires"
+  return $cells
+}
+
 # BUDGETS ON EXTRACTED WIRES
 set budget_cells {}
 for {set pass 0} {$pass < 3} {incr pass} {
   global_route -start_incremental
-  set cells [pad_partition_inputs]
+  set cells [concat [pad_short_hold] [pad_partition_inputs]]
   if {![llength $cells]} {
     global_route -end_incremental
     break
   }
-  if {$pass == 2} { error "eco: partition inputs still under their budgets after two passes" }
+  if {$pass == 2} { error "eco: hold or partition input budgets still short after two passes" }
   lappend budget_cells {*}$cells
   remove_fillers
   legalize_only $cells
@@ -511,7 +534,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     -output_drc $env(REPORTS)/eco_budget_drc.rpt -verbose 1
   fill_and_write
 }
-puts "eco: [llength $budget_cells] delay cells on partition inputs under their budget and 5 ps"
+puts "eco: [llength $budget_cells] delay cells on partition inputs under their budget and 8 ps"
 source $env(FLOW_DIR)/common/reports.tcl
 flow_reports eco
 report_check_types -max_slew -max_capacitance -violators > $env(REPORTS)/eco_limits.txt
