@@ -1,13 +1,6 @@
 # HAND-OFF VIEWS
 # Each level's views for chip integration go to one folder, $(HANDOFF)/LEVEL,
 # with a list of the files, their sizes and SHA-256 sums. The partition's
-# Placement digest: every instance with its master, position and
-# orientation, which the next metal-only ECO compares its rebuilt start
-# with before it draws any wire.
-$(HANDOFF)/$(1)/$(1)_placement.txt: $(BUILD)/$(1)/eco/final.def scripts/placement_digest.py
-	@mkdir -p $(HANDOFF)/$(1)
-	$(PYTHON) scripts/placement_digest.py $$< $$@
-
 # LEF and Liberty come from the views rule that the top is built with.
 
 HANDOFF = $(BUILD)/handoff
@@ -75,6 +68,13 @@ $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/eco/final.gds
 $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/eco/final.v
 	@mkdir -p $(HANDOFF)/$(1)
 	cp $$< $$@
+
+# Placement digest: every instance with its master, position and
+# orientation, which the next metal-only ECO compares its rebuilt start
+# with before it draws any wire.
+$(HANDOFF)/$(1)/$(1)_placement.txt: $(BUILD)/$(1)/eco/final.def scripts/placement_digest.py
+	@mkdir -p $(HANDOFF)/$(1)
+	$(PYTHON) scripts/placement_digest.py $$< $$@
 
 # LEF and Liberty
 # The tool's own first line gives way to ours, which names the target, so

@@ -5,7 +5,7 @@
 # record quotes.
 SPARES = $(CHECKS)/spares
 SPARE_LEF_OPTIONS = $(CELL_LEF_OPTIONS) $$(sed -n 's/^MEMORY_LEFS = //p' $(TECH)/tech.mk | sed 's/\([^ ]*\)/--lef \1/g')
-.PHONY: check-spares-itp_table check-spares-nikau_itp test-check-spares
+.PHONY: check-spares-itp_table check-spares-nikau_itp test-check-spares test-check-spares-case
 check-spares-itp_table:
 	@mkdir -p $(SPARES)
 	$(PYTHON) scripts/check_spares.py itp_table $(itp_table_HANDOFF)/final.def --synth $(BUILD)/itp_table/synth.v \
@@ -19,7 +19,8 @@ check-spares-nikau_itp:
 # The hand-made case and both final DEFs must pass, and five damaged copies
 # of each must fail: a tie cell removed, two inputs on one tie net, a group
 # deleted, two spares in three deleted and a flop's clock pin cut.
-test-check-spares:
+test-check-spares: test-check-spares-case
+test-check-spares-case:
 	$(PYTHON) tests/check_spares_test.py tests/cases/spares/itp_table.def --synth tests/cases/spares/synth.v \
 	  --lef tests/cases/spares/cells.lef --work $(SPARES)/test_case
 	$(PYTHON) tests/check_spares_test.py $(itp_table_HANDOFF)/final.def --synth $(BUILD)/itp_table/synth.v \

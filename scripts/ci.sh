@@ -2,7 +2,7 @@
 # Continuous integration of Nikau-ITP: the bench, the partition to global placement, its equivalence,
 # early sign-off of both levels, the project's floorplan, scan, macro and SLVT checks, the floorplan and view
 # checks' tests,
-# the refill victim's property proofs with their failure cases.
+# the refill victim's property proofs with their failure cases, and the spare checks' failure cases.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -96,6 +96,8 @@ bench-flow_lane() {
   step synth-nikau_itp --after flow make synth-nikau_itp THREADS="$threads"
   step early-nikau_itp --after synth-nikau_itp signoff run signoff/nikau_itp.toml -j "$threads" --early build/nikau_itp/synth.v
   step slvt --after synth-nikau_itp python3 scripts/check_slvt.py build/itp_table/synth.v "$PARTITION_DEF" build/nikau_itp/synth.v
+  step spares-test make test-check-spares-case
+  step spare-reference-test --after flow make test-spare-reference
   step victim-proof make check-victim-proof
   step victim-proof-test make test-prove-victim
 }
@@ -136,7 +138,7 @@ run_lane last
 
 # REPORT
 STEPS=(bench mutants flow equivalence early-itp_table synth-nikau_itp early-nikau_itp floorplan floorplan-test
-  withdrawn-macro slvt views-check victim-proof victim-proof-test)
+  withdrawn-macro slvt views-check victim-proof victim-proof-test spares-test spare-reference-test)
 passed=0
 failed=0
 for name in "${STEPS[@]}"; do
