@@ -596,3 +596,72 @@ result in run nikau_itp-eco1-signoff-1 (runs/nikau_itp-eco-1.rst).
      - the release run from a clean clone, which builds the start database
        too (runs/release-5.rst)
      - see runs/release-5.rst
+
+Review of release 1.5: spare cells and ECO 1 in the RTL
+-------------------------------------------------------
+
+The implementation plan's section on release 1.5 was reviewed with the
+requirements and the plan. Folding ECO 1 into the RTL showed no fault in
+the cases tried. Four faults were found in the spare cells, and the plan
+carries each fix. The last column gives the result at release 1.5
+(runs/spares-1.rst, runs/release-6.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 29 16 6
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - S1
+     - The first fix after masks, run through ECO 1's stages, synthesizes
+       new cells, deletes dead ones and legalizes, which changes base
+       layers; a ``[frozen]`` table written like ECO 1's passes with cell
+       exceptions, and the release needs a full mask set. No stage picks
+       spares, and the stages open only the top while most spares sit in
+       the partition.
+     - high
+     - A metal-only ECO adds, removes, resizes and moves no instance and
+       keeps ``base_layers`` with no cell exception; spares are named by a
+       pattern, each input with a tie connection of its own, at both
+       levels.
+     - the query of every spare and its ties (``check-spares``, listing in
+       ``runs/spares/``); the next ECO's frozen check
+     - query and check pass at both levels; the metal-only stages are not
+       built yet
+   * - S2
+     - The next ECO starts from make's rebuild of release 1.5. If the
+       router or the kit changed meanwhile, the rebuild differs from the
+       masks, the frozen check compares against that same rebuild and
+       passes, and the new metal masks fit no wafer.
+     - high
+     - Release 1.5 records hand-off sums of both levels, GDS, netlist and a
+       digest of the DEF placement (``LEVEL_placement.txt``), which the next
+       ECO's first stage compares with its rebuilt start.
+     - the sums in doc/release.rst and runs/release-6.rst
+     - recorded
+   * - S3
+     - The partition's fold, bank decode and grant end near zero slack at
+       SS; a fix there with a spare 25 um away adds a small gate and up to
+       50 um of wire that a metal-only ECO can't resize, and fails setup
+       in all eight tables.
+     - medium
+     - Partition groups carry SLVT and larger-drive gates; the release
+       records each edge's worst setup slack at SS and the slack around
+       each spare group.
+     - ``edge-slack-itp_table``, ``edge-slack-nikau_itp``
+     - recorded: partition edges 24.1 to 232.7 ps, groups 24.1 to 82.0 ps
+   * - S4
+     - A 1% budget at the top goes to the 25 um coverage grid, and a change
+       of ECO 1's size (24 flops at two places, about 200 gates) would
+       still need new base layers.
+     - medium
+     - Coverage groups plus site groups at the APB registers, the
+       configuration crossing, retire's operation choice and the hit
+       registers, sized from ECO 1's shape mapped onto the spare types.
+     - ``check-spare-reference``
+     - pass: 251 gates and 24 flops needed, none short within 50 um; the
+       top's spares are 3.06% of its logic, over the plan's 2%

@@ -1147,7 +1147,8 @@ top, and the partition is not touched.
   unchanged. The operation choice in retire takes the mask before the
   queue. The mask joins the configuration snapshot at bits 89:82, behind
   ``CTRL`` and the lengths, and crosses on the existing handshake.
-- Sources. Release 1.3's RTL, tests, scripts and ``signoff/nikau_itp.toml``
+- Sources (at release 1.4, commit e923751; release 1.5 merges the change
+  into the main line). Release 1.3's RTL, tests, scripts and ``signoff/nikau_itp.toml``
   stay as they are, so make still rebuilds the start database. The change
   to the RTL, model, case generator, the twelfth bench run and its cases is
   the patch ``eco/eco1.patch``, which ``make eco1-tree`` applies to a copy
@@ -1177,3 +1178,48 @@ top, and the partition is not touched.
   within half again of what the patch predicts (runs/nikau_itp-eco-1.rst
   derives the predictions). The timing, drop, skew and size targets are
   release 1.3's.
+
+Release 1.5: spare cells and ECO 1 in the RTL
+---------------------------------------------
+
+Release 1.5 is the next base layout of both levels. ECO 1 is part of the
+RTL, model, case generator and bench (twelve runs), and release 1.4 builds
+only from its own commit. Both levels are laid out again with release
+1.3's floorplan, grid, tree and flow, and carry spare cells for fixes in
+metal alone after masks.
+
+- Contents. Each group holds the level's most used gate functions from its
+  synthesis report until it has 24 inputs or more, with two inverters, and
+  two spare scan flops. At the partition that is OR2, OA332, two INV,
+  OA21, AO332 and AO32 (28 inputs); partition groups add INVx2, OR2x2 and
+  OA21x2 in SLVT and INVx4 and BUFx4f, because a fix at the fold, bank
+  decode or grant can't be resized later. At the top it is two INV, AO32,
+  OA332, OA331 and OA22 (26 inputs).
+- Places. Every point of a row lies within 25 um of a group centre
+  (23 um planned, for legalization), in the partition's core and in the
+  top's hub and band. Partition site groups stand at the update queue, at
+  the fold behind the lookup history registers and at the bank mux behind
+  the macros. Top site groups stand at the APB registers, the
+  configuration crossing, retire's operation choice and the hit registers,
+  and hold the reference change (ECO 1's shape) mapped onto the spare
+  types: 251 gates, 16 ``apb_clk`` flops and 8 ``core_clk`` flops.
+- Ties. Each gate input and flop data input has a tie cell of its own, so
+  one input can be cut and rewired. Gates and ties are kept from repair.
+- Flops. Spare flops are scan flops on their domain's chain, with D tied.
+  At the top the tree builder hangs them. In the partition, whose
+  registers all sit behind clock gates, they leave the root while the tree
+  is built and join the nearest leaf after it, since as the only free
+  sinks they made every register 38 ps later (runs/spares-1.rst).
+- Size. 154 spares and 418 ties a partition (1.18% of the 13,020 cells
+  of its synthesized netlist), 551 spares and 1,987 ties at the top (3.06%
+  of 18,025; the plan's estimate of about 2% counted the reference change
+  before mapping and a smaller coverage grid). Spares and ties are not
+  counted towards the planned 170,000 cells.
+- Records. The release records, for both levels, the hand-off sums with a
+  digest of the DEF placement, so that the next ECO can compare its rebuilt
+  start with them, and each pipeline edge's worst setup slack at SS with
+  the slack around each group.
+- Next. A metal-only ECO adds, removes, resizes and moves no instance and
+  keeps ``base_layers`` with no cell exception. Its stages will map the
+  cone onto named spares at either level, cut the ties of the inputs used
+  and route the changed nets in metal alone. It is not part of release 1.5.

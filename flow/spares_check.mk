@@ -19,10 +19,11 @@ check-spares-nikau_itp:
 # The hand-made case and both final DEFs must pass, and five damaged copies
 # of each must fail: a tie cell removed, two inputs on one tie net, a group
 # deleted, two spares in three deleted and a flop's clock pin cut.
-test-check-spares: test-check-spares-case
 test-check-spares-case:
 	$(PYTHON) tests/check_spares_test.py tests/cases/spares/itp_table.def --synth tests/cases/spares/synth.v \
 	  --lef tests/cases/spares/cells.lef --work $(SPARES)/test_case
+
+test-check-spares: test-check-spares-case
 	$(PYTHON) tests/check_spares_test.py $(itp_table_HANDOFF)/final.def --synth $(BUILD)/itp_table/synth.v \
 	  $(SPARE_LEF_OPTIONS) --work $(SPARES)/test_itp_table
 	$(PYTHON) tests/check_spares_test.py $(nikau_itp_HANDOFF)/final.def --synth $(BUILD)/nikau_itp/synth.v \

@@ -80,3 +80,6 @@ nikau_itp-eco1-signoff-2,nikau_itp_eco1,signoff,54.2,0.0,8.6,,0,5776,ECO 1 whole
 release-5,itp_table,signoff,14.8,0.0,11.0,,0,2755,release run in a clean clone at 51acfeb; SIGNOFF PASS with 29 checks; again in the patched copy with 28; hand-off equal to release-4's
 release-5,nikau_itp,signoff,130.0,0.0,8.9,,0,5765,release 1.3's top rebuilt in the same clone; SIGNOFF PASS with 31 checks; hand-off equal to release-4's; every own check passed
 release-5,nikau_itp_eco1,signoff,57.2,0.0,8.6,,0,5776,ECO 1 release run in the same clone at 51acfeb: FAIL rebuilt (views committed from a build that read stale lists) and goals; again at e923751 with 30 checks passed and goals failed on the open row alone; nets_rerouted 1216 against 663 (open); cells added 237 moved 0; port skew 19.3 ps; 35228 placed cells
+itp_table-signoff-8,itp_table,signoff,24.9,0.0,10.0,,0,2798,release 1.5 partition with 11 spare groups; spare flops on their nearest leaves; early input clock gates buffered; SIGNOFF PASS with 28 checks; 17621 placed cells
+nikau_itp-signoff-10,nikau_itp,signoff,145.0,0.0,6.2,,0,6005,release 1.5 top with ECO 1 in the RTL and 38 spare groups; hold padded on extracted wires; SIGNOFF PASS with 30 checks; 38156 placed cells; every own check passed
+spares-1,both,spares,,,,,,,spare record: 154 spares and 418 ties a partition, 551 spares and 1987 ties at the top (3.06%); reference change fits within 50 um

@@ -3,36 +3,36 @@ itp_table,bench_lookup_latency_cycles,6
 itp_table,bench_steady_end_ns,4051
 itp_table,bench_steady_start_ns,676
 itp_table,bench_train_updates_per_kcycle,1000
-itp_table,cell_area_um2,2754.75
+itp_table,cell_area_um2,2798.38
 itp_table,core_area_um2,6940.08
 itp_table,die_area_um2,7042.14
 itp_table,excepted_endpoints,0
 itp_table,exceptions,1
-itp_table,hold_slack_ns,0.010976
+itp_table,hold_slack_ns,0.01001
 itp_table,period_ns,1.25
-itp_table,power_mw,19.4939
-itp_table,setup_slack_ns,0.014754
+itp_table,power_mw,19.6998
+itp_table,setup_slack_ns,0.024856
 itp_table,synth_cells,13021
-itp_table,timed_endpoints,15306
-itp_table,wire_length_um,207748
+itp_table,timed_endpoints,15346
+itp_table,wire_length_um,209211
 nikau_itp,bench_lookup_latency_cycles,6
 nikau_itp,bench_steady_end_ns,4051
 nikau_itp,bench_steady_start_ns,676
 nikau_itp,bench_train_bound_updates_per_kcycle,15
 nikau_itp,bench_train_updates_per_kcycle,1000
-nikau_itp,cell_area_um2,5765.27
+nikau_itp,cell_area_um2,6004.86
 nikau_itp,core_area_um2,132830
 nikau_itp,die_area_um2,133255
-nikau_itp,excepted_endpoints,570
+nikau_itp,excepted_endpoints,608
 nikau_itp,exceptions,10
-nikau_itp,hold_slack_ns,0.008913
+nikau_itp,hold_slack_ns,0.00617
 nikau_itp,max_delays_ns,11.25
 nikau_itp,period_ns,1.25
-nikau_itp,power_mw,178.284
-nikau_itp,setup_slack_ns,0.129959
-nikau_itp,synth_cells,17793
-nikau_itp,timed_endpoints,43431
-nikau_itp,wire_length_um,1.09481e+06
+nikau_itp,power_mw,180.814
+nikau_itp,setup_slack_ns,0.144989
+nikau_itp,synth_cells,18027
+nikau_itp,timed_endpoints,43719
+nikau_itp,wire_length_um,1.10722e+06
 nikau_itp-eco1,bench_lookup_latency_cycles,6
 nikau_itp-eco1,bench_steady_end_ns,4051
 nikau_itp-eco1,bench_steady_start_ns,676
