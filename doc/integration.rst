@@ -184,7 +184,8 @@ service. It travels in the same snapshot, so ``CFG_PENDING`` also covers it.
 Software finds release 1.4 by reading ``TBL_DIS``: earlier releases answer
 with ``apb_pslverr``. A disabled table still runs its bank rules, so it
 keeps its skip bit in ``pred_meta``. The ports, timing budgets and pin
-positions of release 1.4 are release 1.3's.
+positions of releases 1.4 and 1.5 are release 1.3's; release 1.5 has the
+register in its RTL and a new layout.
 
 Initialization
 --------------
@@ -284,10 +285,7 @@ Hand-off views
 
 ``make handoff`` writes the views of each level, ``itp_table`` and
 ``nikau_itp``, into ``build/handoff/LEVEL/`` and then reads them back with
-``make check-views``. Release 1.4's top, the ECO on release 1.3's, goes to
-``build/handoff/eco1/nikau_itp/`` with the same files (``make
-handoff-eco1``, read back by ``make check-views-eco1``); its partition is
-release 1.3's. The chip needs the top's views. The partition's views
+``make check-views``. The chip needs the top's views. The partition's views
 are listed because the top is built from them, and the top's GDS already
 contains the partition's layout. Every view comes from the level's ECO
 database, ``build/LEVEL/eco/final.odb``, and the parasitics extracted from it.
@@ -316,6 +314,12 @@ database, ``build/LEVEL/eco/final.odb``, and the parasitics extracted from it.
    * - netlist
      - ``LEVEL.v``
      - the database's netlist (``build/LEVEL/eco/final.v``)
+   * - placement digest
+     - ``LEVEL_placement.txt``
+     - every instance of the final DEF with its master, position,
+       orientation and status, sorted (``scripts/placement_digest.py``); a
+       later metal-only ECO compares its rebuilt start with it. The spare
+       cells (``spare_*``) are among the instances
    * - SPEF
      - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
      - extraction of the database in a session at that corner

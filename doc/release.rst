@@ -1,6 +1,118 @@
 Nikau-ITP releases
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 of Nikau-ITP is commit c73f3b6, tagged ``v1.5`` (a local tag).
+It is a new layout of both levels. The per-table disable of release 1.4 is
+part of the RTL, and both levels carry spare cells, so that a fix after
+masks can be made in metal alone with cells already on the die. Run
+release-6 (runs/release-6.rst) built and signed off both levels with
+``--release`` from a clean clone at that commit, with every own check in
+the same ``make signoff``.
+
+What changed from 1.3 and 1.4, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ECO 1's patch is merged into the RTL, model, case generator and cases,
+  so the function, registers and interface specification are release
+  1.4's, with twelve bench runs. ECO 1's stages, patch and configuration
+  left the main line; release 1.4 builds from its own commit. No other RTL
+  changed.
+- Spare cells (implementation plan, Release 1.5; runs/spares-1.rst). Each
+  partition holds 11 groups (154 spare gates and flops, 418 tie cells),
+  with SLVT and strong gates; the top holds 34 coverage groups over the hub
+  and the band and four site groups at the APB registers, the
+  configuration crossing, retire's operation choice and the hit
+  registers (551 spares, 1,987 tie cells). Every input has a tie cell of
+  its own, and the spare flops are scan flops on their domain's chains.
+- Closure at the spares' cost: the partition's spare flops join their
+  nearest leaf after the tree is built, input clock gates that the tree
+  hung early take a clock buffer, the top pads hold on extracted wires,
+  and the top keeps 8 ps over the partition input budgets.
+- The hand-off set of each level has a digest of its DEF placement, and
+  the release records the sums of both levels (review row S2).
+- Review rows S1 to S4 shaped the spares.
+
+Hand-off set of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes both levels into ``build/handoff/LEVEL/``. The sums
+of run release-6, which equal the working build's file for file, are:
+
+::
+
+   3fe10a7c7303b9967ac487cf954b46aa89e42e36b0e97285444999d7143abb65      34880814  itp_table.gds
+   e2c225529ced8afb3b2f97c054bbe694f6ce9353c7b04cb960c9dcd067eaa2de        191669  itp_table.lef
+   ff3bc703d43ef16571a0ec615175ce6147c246adcb061605d59ef2d99184be03       3152946  itp_table.v
+   750ef8bf83171f40a8470591590c01694b86e5c696dac62b42602a7012fdef92       3112035  itp_table_FF.lib
+   800d9f83f707a787969d62302c6831342f80735c31100847f595a9b90622d1f7      32950382  itp_table_FF.spef
+   69d2140c314546b032a7ed0fd85b8850bbfc6581a5355870b91e5bf2f0a99475       3245071  itp_table_SS.lib
+   f9037852aaf09ce0abfef127ae0ada329c2dcca9264005ea0549c75d4b1cbf51      32950378  itp_table_SS.spef
+   089d85765ea9b8c7300b795be89550094d68896db013fc5b9299a8dff2cbec8a       3185009  itp_table_TT.lib
+   58d7fba9cf4775cff1cbe9944a5d0bbb1fcaa13617cd14dd8f2dd974202406e6        545931  itp_table_func.sdc
+   dd41907b2dcca68727cb4c634856f10dcc885d8149bf10b71505d9b0bbaad3e5       2178073  itp_table_placement.txt
+   30504bf2c6647f74745c6eb06c1c1089b876c99135b6f9efbbc925b3092ecc1f        545932  itp_table_shift.sdc
+   85e0c030c6594725a3ff5b53dbae023ebbdb32d477a148279709d71e783f5639     122651690  nikau_itp.gds
+   302ffc65f068f5d204a934c55a2e1aaf8b9483ed4d2879d94fd451244a160f9a        232342  nikau_itp.lef
+   c5fc177b5e39b34d5f8a0d104c61f0c24ef9095367fbed3dce8dfe6800c8cbd9      11000962  nikau_itp.v
+   9a9a7437b9ba934359d3853910ecbbea03bf4e4be75253d51563a87d1c99ef42       2776065  nikau_itp_FF.lib
+   d841a48fd2242fb0949ed41b7380f6d50b5533a269e6d6f8c639cf82acd36e3d     113994850  nikau_itp_FF.spef
+   a578b3273e6fe20d6964cecce7628c6eec6f84bc08963723c6168451c2140aaa       2744694  nikau_itp_SS.lib
+   0d15fae0e16a8b9896829bcc2161d3878bf8b141583bb2477973a4782c0403d6     113994850  nikau_itp_SS.spef
+   d4ff6da80391d1e269bd48a61f99d1462ac6fa9898d436104117fbfcc61717ff       2759430  nikau_itp_TT.lib
+   8d30152c8ec6247709e384c3be904bc181c57728be1582cc7e5a7a0420c6cc07        473571  nikau_itp_func.sdc
+   adbbd1844dddc7132c14c2f43a36fe64b225be0ec61e8048c88bd9e52164f3a2      10934875  nikau_itp_placement.txt
+   4d91256b7ae622bae018e3c71509adc2d319f022198861dd06d91d0533b6c63b        473609  nikau_itp_shift.sdc
+
+The LEF and Liberty views are committed under ``views/``. The next ECO's
+first stage must find its rebuilt start equal to these sums, the GDS,
+netlist and placement digest above all, before it draws a wire.
+
+Figures of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+From run release-6 and the whole runs at its commit, beside release 1.3's
+and release 1.4's.
+
+======================================  ==================  ==================  ==================
+figure                                  1.3                 1.4 (ECO)           1.5
+======================================  ==================  ==================  ==================
+sign-off with ``--release``             PASS, PASS          OPEN at the top     PASS, PASS
+partition setup, hold                   +14.8, +11.0 ps     as 1.3              +24.9, +10.0 ps
+top setup, hold                         +130.0, +8.9 ps     +57.2, +8.6 ps      +145.0, +6.2 ps
+flat setup, hold at FF                  +44.6, +8.6 ps      +31.6, +1.6 ps      +59.7, +9.1 ps
+least partition-input margin            9.1 ps              1.8 ps              7.1 ps
+port skew, partition and top            20.8, 25.0 ps       20.8, 19.3 ps       25.3, 29.4 ps
+static drop, partition and top          0.44%, 1.61%        0.44%, 1.61%        0.44%, 1.63%
+power, partition and top (TT)           19.49, 178.3 mW     19.49, 178.3 mW     19.70, 180.8 mW
+placed cells, partition and top         17,022, 35,213      17,022, 35,228      17,621, 38,156
+placed cells of the design              171,389             171,404             179,124 (172,010 without spares)
+spare gates and flops, tie cells        0                   0                   1,783, 5,331
+bench runs                              11                  12                  12
+mutants, top, all and control           30/30, 19/20        30/30, 19/20        30/30, 19/20
+======================================  ==================  ==================  ==================
+
+Known weaknesses of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's spares are 3.06% of its own logic, over the plan's estimate of
+  about 2%: the coverage of a 189 by 132 um hub and a 189 by 46 um band at
+  25 um takes 34 groups, and the reference change mapped onto the five
+  spare types needs 251 gates where ECO 1 used 190.
+- Top hold is +6.2 ps, on a scan link in the retire queue, and the
+  least partition-input margin 7.1 ps; both meet their targets narrowly.
+- The partition's spare flops sit on leaves up to 78 ps ahead of the
+  registers' mean clock at SS, and its tree has 97 buffers against 62 at
+  release 1.3. A change that uses a spare flop must be timed with that.
+- The slack around each spare group is the flow's timing, and no
+  metal-only change has been made on the spares yet; the stages for it are
+  the next release's work.
+- Release 1.3's weaknesses below hold for release 1.5 as well, except those
+  of its top hold cells and the partition's 880 port delay cells, which
+  were not counted again.
+
 Release 1.4
 -----------
 
@@ -54,7 +166,7 @@ is release 1.3's, byte for byte. The sums of run release-5 are:
    e76507c13c3b6f5d68d00af61779f4abf59e0e3a1bcd2a18480bc2eb404fb75b        467211  nikau_itp_func.sdc
    3c7b5c90c7bbaa4f5da71c8447090fd7240d8ad0603907347045cb5be803e2ae        467249  nikau_itp_shift.sdc
 
-The LEF and Liberty views are committed under ``eco/views/``, and the
+At commit e923751 the LEF and Liberty views are committed under ``eco/views/``, and the
 ECO's sign-off found them equal to the ones it rebuilt. The top's LEF
 differs from release 1.3's in its first comment line alone.
 
@@ -89,7 +201,8 @@ Known weaknesses of release 1.4
   the 442 nets whose pins it changes. The prediction left out the 222 nets
   of the removed cells, and the detailed router moves the pin access of
   neighbours in the filled rows around the new cells. Three attempts gave
-  1,727, 1,705 and 1,216; the goal stands in ``signoff/pending``.
+  1,727, 1,705 and 1,216; the goal stood in ``signoff/pending`` at e923751
+  and stays open as release 1.4's. Release 1.5 did not try it again.
 - The least partition-input margin fell from 9.1 to 1.8 ps: nets near the
   new cells were routed again, and the ECO does not pad partition inputs
   as release 1.3's does.

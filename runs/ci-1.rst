@@ -297,3 +297,39 @@ were ``.ci/run`` from a clean clone with an empty ``HOME`` and
    LANE last                  10 s  3 threads
    TOTAL                     632 s
    16 passed, 0 failed
+
+A twelfth run, at commit c73f3b6
+--------------------------------
+
+The release commit of release 1.5. ECO 1's patched copy and its bench run
+left CI with the merge, since the main line's bench now holds the twelfth
+run, and the spare checks' failure cases came in: ``spares-test`` runs
+``make test-check-spares-case`` (five damaged copies of a hand-made
+partition DEF, each of which must fail) and ``spare-reference-test`` runs
+``make test-spare-reference`` (a DEF whose retire group is 17 cells short
+must fail). ``.ci/run`` from a clean clone with an empty ``HOME`` passed
+all 16 steps, with ``THREADS=6`` beside run release-6:
+
+::
+
+   PASS bench                 97 s
+   PASS mutants              473 s
+   PASS flow                  16 s
+   PASS equivalence            0 s
+   PASS early-itp_table       77 s
+   PASS synth-nikau_itp       63 s
+   PASS early-nikau_itp       42 s
+   PASS floorplan              1 s
+   PASS floorplan-test         3 s
+   PASS withdrawn-macro       13 s
+   PASS slvt                   1 s
+   PASS views-check            4 s
+   PASS victim-proof          10 s
+   PASS victim-proof-test     13 s
+   PASS spares-test            0 s
+   PASS spare-reference-test  11 s
+   LANE mutants              473 s  6 threads
+   LANE bench-flow           338 s  4 threads
+   LANE last                  13 s  6 threads
+   TOTAL                     486 s
+   16 passed, 0 failed

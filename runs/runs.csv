@@ -83,3 +83,4 @@ release-5,nikau_itp_eco1,signoff,57.2,0.0,8.6,,0,5776,ECO 1 release run in the s
 itp_table-signoff-8,itp_table,signoff,24.9,0.0,10.0,,0,2798,release 1.5 partition with 11 spare groups; spare flops on their nearest leaves; early input clock gates buffered; SIGNOFF PASS with 28 checks; 17621 placed cells
 nikau_itp-signoff-10,nikau_itp,signoff,145.0,0.0,6.2,,0,6005,release 1.5 top with ECO 1 in the RTL and 38 spare groups; hold padded on extracted wires; SIGNOFF PASS with 30 checks; 38156 placed cells; every own check passed
 spares-1,both,spares,,,,,,,spare record: 154 spares and 418 ties a partition, 551 spares and 1987 ties at the top (3.06%); reference change fits within 50 um
+release-6,both,release,,,,,,,release run in a clean clone at c73f3b6: make handoff 346 s and make signoff --release 2553 s; SIGNOFF PASS itp_table (29) and nikau_itp (31); every own check passed; hand-off equal to the working build

@@ -7,13 +7,14 @@ retired jumps. Each table is a hardened partition, `itp_table`, with four
 `fakeram7_128x64` macros (32 in all). The top, `nikau_itp`, holds the path
 histories, the retire queue, dispatch, the 32-entry region table, the final
 select and the APB4 registers. The block is implemented on ASAP7 at 800 MHz.
-Release 1.4 adds a per-table disable register, made as a functional ECO on
-release 1.3's routed top.
+Release 1.5 is a new layout of both levels: the per-table disable register
+of release 1.4 is part of the RTL, and both levels carry spare cells for
+fixes made in metal alone after masks.
 
 ![top placement by cell class](runs/nikau_itp-placement.png)
 
-The top of release 1.3 (commit 20a3f2d; drawn from the working checkout's
-build, whose hand-off set equals run release-4's), by cell class with
+The top of release 1.5 (commit c73f3b6; drawn from the working checkout's
+build, whose placement digests equal run release-6's), by cell class with
 `make placement-picture-nikau_itp`: the west column holds T0, T1, the
 hub and T5 to T7, and the east column T2 to T4 under the band. Channel and
 strip cells, the broadcast repeaters of the column nets and the hold cells
@@ -23,26 +24,51 @@ are drawn apart from the hub's logic. The routed top is in
 the south edge at the strip and beside the west edge are not in the GDS,
 whose every shape `check-outline-nikau_itp` finds inside the die. They sit
 where the south and west pins are, so we take them for the viewer's pin
-markers. ECO 1's cells on the routed top of release 1.4 are drawn in
-`runs/nikau_itp-eco1-cells.png` and `runs/nikau_itp-eco1-region.png`.
+markers. The spare cells of each level are drawn in
+`runs/spares-nikau_itp.png` and `runs/spares-itp_table.png`
+(`make spare-pictures`).
+
+![top spare groups](runs/spares-nikau_itp.png)
 
 ## Targets and results
 
-Release 1.4 is commit e923751 (local tag `v1.4`): release 1.3's layout with ECO 1, the
-per-table disable (`TBL_DIS`), taken into its routed top. Release 1.3 is
-commit 20a3f2d, tagged `v1.3`; release 1.2 is commit 3bbf589 (`v1.2`),
-release 1.1 commit 209360b (`v1.1`) and release 1.0 commit 26c93b2 (`v1.0`)
-(doc/release.rst; the tags are local, so the commits are the reference).
-The figures below come from run release-5 (runs/release-5.rst): in a clean
-clone at commit 51acfeb, `make handoff THREADS=8` and then `make signoff
-THREADS=8 SIGNOFF_FLAGS=--release`, which built release 1.3's levels and
-the ECO and made the sign-off command's release run of each; the ECO was
-built and its release run made again in that clone at e923751, which makes
-its stages repeat from an empty folder. Release 1.3's levels are unchanged
-from run release-4, file for file. Figures that rest on the SRAM's
-typical-only timing view carry the 10% derate and are estimates.
+Release 1.5 is commit c73f3b6 (local tag `v1.5`): ECO 1 in the RTL and
+spare cells at both levels, both levels laid out and closed again
+(doc/release.rst). Release 1.4 is commit e923751 (`v1.4`), release 1.3
+commit 20a3f2d (`v1.3`), release 1.2 commit 3bbf589 (`v1.2`), release 1.1
+commit 209360b (`v1.1`) and release 1.0 commit 26c93b2 (`v1.0`); the tags
+are local, so the commits are the reference. The release 1.5 figures below
+come from run release-6 (runs/release-6.rst): in a clean clone at commit
+c73f3b6 with an empty `build/`, `make handoff THREADS=8` and then `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release`, the whole runs of the working
+build at that commit (runs/itp_table-signoff-8.rst,
+runs/nikau_itp-signoff-10.rst) and the spare record (runs/spares-1.rst).
+Figures that rest on the SRAM's typical-only timing view carry the 10%
+derate and are estimates.
 
-### Release 1.4: the ECO on the routed top
+### Release 1.5: spare cells and ECO 1 in the RTL
+
+| target | specification | measured | source |
+|---|---|---|---|
+| sign-off of both levels | SIGNOFF PASS with `--release`, one clean clone at one commit | `SIGNOFF PASS itp_table` (29 checks) and `SIGNOFF PASS nikau_itp` (31) with `--release` from one clean clone at c73f3b6; every own check passed in the same `make signoff` | release-6 |
+| setup and hold in every mode and corner | at least +10 ps and +5 ps | partition +24.9 ps and +10.0 ps, top +145.0 ps and +6.2 ps | sign-off slack |
+| flat timing, both modes | at least +10 ps setup, +5 ps hold, `scan_en` within 3.8 ns | setup +59.7 ps, hold +9.1 ps at FF (func and shift); `scan_en` at most 3,548 ps | `check-flat-timing` |
+| partition inputs over their minimum input delay | at least 5 ps | least 7.1 ps (`u_table0/up_pc[6]`, budget 75 ps) | `check-port-budgets` |
+| port skew | within 62.5 ps | partition 25.3 ps, top 29.4 ps | sign-off clocks |
+| router violations | 0 | 0 at both levels | sign-off routing |
+| static drop | 1% partition, 2% top | 0.44%; 1.32% VDD and 1.63% VSS | sign-off ir, `check-ir-split` |
+| SLVT | at most 32% of cells | partition 1.4%, top 0% | `check-slvt` |
+| withdrawn macros | 0 | 0 | `check-withdrawn` |
+| scan shift through all 17 chains | with the spare flops | 17 chains, 6,312 top flops and 3,591 in each partition, spare flops included | `check-scan-itp_table`, `check-scan-nikau_itp` |
+| spare cells | groups within 25 um of every row, about 1% (partition) and 2% (top) of own logic | partition 11 groups, 154 spares (1.18%), farthest row 22.3 um; top 38 groups, 551 spares (3.06%), farthest row 23.2 um | `check-spares-itp_table`, `check-spares-nikau_itp` |
+| reference change (ECO 1's shape) | fits the spares at hand | 251 gates, 16 `apb_clk` and 8 `core_clk` flops, none short within 50 um | `check-spare-reference` |
+| placed cells of the design | beside release 1.3's 171,389; spares apart | 179,124 with spares, 172,010 without (7,114 spare cells and ties) | sign-off placement figures |
+| lookup latency and training rate | 6 cycles, at least 500 per 1,000 cycles | 6 and 1,000, in 12 bench runs | bench |
+| power at the bench workload | none stated | partition 19.70 mW, top 180.8 mW (TT) | sign-off power |
+
+### Release 1.4: the ECO on the routed top (run release-5)
+
+The targets named in this table are those of commit e923751.
 
 | target | specification | measured | source in release-5 |
 |---|---|---|---|
@@ -61,7 +87,7 @@ typical-only timing view carry the 10% derate and are estimates.
 | scan shift | all 17 chains with the new flops | 17 chains, 34,768 flops (chain 16 from 203 to 219) | `check-scan-eco1` |
 | placed cells of the design | below release 1.0's 172,191 | 171,404 | sign-off placement figures |
 
-### Release 1.3 and the partition
+### Release 1.3 and its partition (run release-5)
 
 | target | specification | measured | source in release-5 |
 |---|---|---|---|
@@ -103,128 +129,91 @@ and T2, on the south edge furthest from the first VSS row, repeat every
 
 ## Status
 
-Status at commit e923751, from run release-5 (release 1.3's levels rebuilt
-at 51acfeb, the ECO at e923751), the ECO's whole runs before it
-(runs/nikau_itp-eco-1.rst) and the runs of release 1.3 (runs/release-4.rst,
-runs/nikau_itp-holdcause-1.rst).
+Status at commit c73f3b6, from run release-6 and the whole runs and spare
+record made at that commit in the working checkout. Later commits change
+documents and records only.
 
 Closed:
 
-- Release 1.4's function: `TBL_DIS` at 0x014 takes any table out of
-  service (interface specification, Table disable). The RTL, model, case
-  generator and the twelfth bench run are the patch `eco/eco1.patch`,
-  applied to a copy by `make eco1-tree`; release 1.3's sources, scripts and
-  configuration are unchanged, and make still builds its database.
-- ECO 1 on release 1.3's routed top (`make backend-nikau_itp_eco1`): the
-  patched copy synthesized with release 1.3's script; 24 new registers and
-  190 new gates found by `eco/cones.py` and taken in by scripted stages,
-  each with its database; 222 dead cells removed; no start cell moved. The
-  ECO's sign-off passes every check but the `nets_rerouted` goal, among
-  them frozen, equiv, rtl, levels, bench (12 runs), coverage, mutants,
-  gatesim, DRC and LVS, with +57.2 ps of setup and +8.6 ps of hold. Review
-  rows E1 to E4 are covered (doc/design_review.rst). The ECO's stages repeat
-  byte for byte from an empty build folder.
-- Release runs of release 1.3's levels: `SIGNOFF PASS itp_table` and
-  `SIGNOFF PASS nikau_itp` with `--release` from a clean clone with an empty
-  `build/` (runs/release-5.rst, as in runs/release-4.rst), the partition
-  again in the ECO's patched copy, and every own check of both tops passed
-  in the same `make signoff`. `signoff/pending` holds the ECO's
-  `nets_rerouted` goal alone; `scripts/open_items.txt` holds no item.
-- The top's hold cells are repaired at their cause (review row 32). Its
-  tree has a buffer at least every 100 um, since trunk wires of over
-  300 um came out on global routes about twice as slow as their estimate
-  and moved whole branches by up to 35 ps; the tree is evened out on global
-  routes; every hold repair pads only ends under the margin; the ECO takes
-  out hold cells that the routed paths no longer need. Hold cells fell from
-  5,914 to 1,823 (1,667 after the tree, 1,984 after global routes, 2,007
-  routed), and the design's placed cells from 175,340 to 171,389, under
-  release 1.0's 172,191.
-- The top signs off with +130.0 ps of setup, +8.9 ps of hold and 25.0 ps of
-  port skew (34.7 ps at 1.2); the partition keeps +14.8 and +11.0 ps.
-- The partition's `scan_en` budget states what the top delivers: 3.8 ns
-  against the 10 ns shift clock in both sign-off modes and the port table
-  (review row 33). `check-flat-timing` times `scan_en` free in shift mode at
-  SS through every copy against it (3,333 to 3,482 ps), and `make
-  test-flat-timing-scan-en` shows it failing on the old 600 ps budget and
-  on an SDC without one.
-- Every power shape is drawn in the grid stage, with the drop at 1.40% on
-  VDD and 1.61% on VSS at the top and 0.44% in the partition. The trial
-  that drew the extra straps in the ECO handed off views that pass
-  `check-views` when built again from its commit in an empty folder.
-- The partition's minimum input delays come from what the top delivers
-  (implementation plan, Partition input budgets), and the partition's
-  timing views carry the resulting hold arcs, which the top's sign-off
-  times on every path into a partition pin (review row 31). The views'
-  arcs ask less than the budgets, so the top's ECO also holds every
-  partition input to its budget with 5 ps in hand, judged on extracted
-  wires (six delay cells on T5), and `check-port-budgets` fails a build
-  that delivers any input under its budget: the least margin is 9.1 ps.
-- The partition's starting utilization is 51.85% (review row 28), every
-  shape of its GDS lies inside its outline (review row 29), and the top
-  keeps the die of release 1.0.
-- RTL of both levels, the reference model and the self-checking testbench
-  (11 runs), with mutants (partition 30 of 30 and 20 of 20 in control
-  logic, top 30 of 30 and 19 of 20, with control survivor 103 proved
-  equivalent, runs/victim-proof-1.rst) and coverage passing under the
-  sign-off command. The testbench, its two models and its case files equal
-  the locked copies. Release 1.3 changes no RTL.
-- Both levels routed on their floorplans, with ECO stages on the routed
-  databases, GDS and hand-off views (`make handoff`, checked by
-  `check-views`, committed under `views/` and compared by sign-off). Every
-  file of the hand-off set repeats byte for byte from build to build;
-  doc/release.rst gives release 1.3's sums.
-- CI (`.ci/run`) from a clean clone with an empty `HOME` at the release
-  commit 20a3f2d: all 14 steps passed in 665 s, on three threads a lane
-  beside the release runs (runs/ci-1.rst).
+- Release 1.5's function is release 1.4's: `TBL_DIS` at 0x014 takes any
+  table out of service (interface specification, Table disable). The RTL,
+  model, case generator and cases are release 1.3's with ECO 1's patch
+  merged, and twelve bench runs pass; the eleven locked runs, their
+  testbench, models and case files equal the locked copies. No other RTL
+  changed. ECO 1's patch, stages and configuration left the main line.
+- Spare cells at both levels, made after global placement by
+  `flow/common/spares.tcl` from each level's synthesis counts and
+  floorplan, named `spare_<level>_<group>_<n>`, each input on a tie cell of
+  its own, gates kept from repair, spare flops on their domain's chains
+  (17 chains, each in one domain). `check-spares` measures and fails on a
+  miss; the reference change fits the top's spares (`check-spare-reference`).
+  Review rows S1 to S4 are covered (doc/design_review.rst).
+- What the spares cost was mended at its cause (runs/spares-1.rst): the
+  partition's spare flops, its only free clock sinks, drew a larger and
+  38 ps later tree, so they join their nearest leaf after the tree is
+  built; input clock gates that the tree hung early take a clock buffer
+  (partition setup +3.6 ps on the first build, +24.9 ps now); the top's ECO
+  pads hold on extracted wires (-16.4 ps on the first build, +6.2 ps now)
+  and keeps 8 ps over the partition input budgets.
+- Release run release-6: `SIGNOFF PASS itp_table` and `SIGNOFF PASS
+  nikau_itp` with `--release` from a clean clone at c73f3b6 with an empty
+  `build/`, and every own check passed in the same `make signoff`
+  (runs/release-6.rst). The whole runs of the working build
+  (runs/itp_table-signoff-8.rst, runs/nikau_itp-signoff-10.rst) recorded the
+  figures, and the clone's hand-off sets equal that build's,
+  and every target of the table above is met but the top's spare share,
+  which is over the plan's estimate (below).
+- The partition's minimum input budgets and `scan_en` budget were checked
+  again against what the new top delivers: every input arrives at least
+  7.1 ps over its budget at FF and `scan_en` at most 3,548 ps against
+  3.8 ns, so the budgets stay those of release 1.3
+  (doc/generated/port_arrivals.rst).
+- The hand-off sets of both levels carry a digest of the DEF placement
+  beside the GDS and netlist, and doc/release.rst records their sums for
+  the next ECO's start.
+- CI (`.ci/run`) from a clean clone with an empty `HOME` at c73f3b6: 16
+  steps passed in 486 s, the spare checks' failure cases among them
+  (runs/ci-1.rst).
 
 Open:
 
-- ECO 1's `nets_rerouted` is 1,216 against a bound of 663, half again over
-  the 442 nets whose pins the import changes. The prediction left out the
-  222 nets of removed cells, and the router moves the pin access of
-  neighbours in the filled rows around the new cells. Three attempts gave
-  1,727, 1,705 and 1,216 (runs/nikau_itp-eco-1.rst). It stands in
-  `signoff/pending`, so the ECO's sign-off ends OPEN and its release run
-  fails: release 1.4 is not signed off.
-- The least partition-input margin at the ECO'd top is 1.8 ps (9.1 ps at
-  1.3), since nets near the new cells were routed again and the ECO does
-  not pad partition inputs; `check-port-budgets-eco1` passes.
-- Flat hold at FF of the ECO'd top is +1.6 ps at the `pred_target1` outputs
-  (+8.6 ps at 1.3): the SDC ties the port budgets to the register nearest
-  the mean clock, and the new registers moved that choice to one whose
-  clock arrives 7.3 ps later. The sign-off's hold is +8.6 ps.
-- The sign-off's mutant draw holds no mutant on the ECO's new lines; the
-  draw kept to the changed modules is a run of its own, not a release
-  check.
-- Top hold at FF fell from +12.2 to +8.9 ps, since the repairs stop at the
-  flow's 10 ps margin; the plan's sign-off margin is 5 ps.
-- The partition keeps 880 delay cells on the history inputs' port paths,
-  which hold at SS asks for while one minimum delay serves both corners.
+- The top's spares are 3.06% of its own logic, against the plan's about
+  2%: a 189 by 132 um hub and a 189 by 46 um band need 34 coverage groups
+  at 25 um (1.5%), and the reference change mapped onto the spare types
+  needs 251 gates and 24 flops at its sites (1.5%).
+- Top hold is +6.2 ps, a scan link in the retire queue; flat hold at FF is
+  +9.1 ps. Both meet the 5 ps target with little room.
+- The slack around a spare group is the flow's timing on extracted wires,
+  not the sign-off command's; a metal-only change through a spare has not
+  been made, and its stages are the next release's work.
+- The partition's tree has 97 buffers against 62 at release 1.3 for the
+  moved placement, and its spare flops sit on leaves up to 78 ps ahead of
+  the registers' mean clock at SS; a change that uses one must be timed
+  with that.
+- Release 1.4's `nets_rerouted` goal stays open as that release's
+  (doc/release.rst); it was not tried again.
 - Four hot rows in one bank that lookups read every cycle train at about
   15 updates per 1,000 cycles (review row 22). The interface specification
   states this bound, and the bench tests it.
-- The partition has 44 SLVT input clock gates and the ECO's SLVT cells on
+- The partition's SLVT cells are its input clock gates and the cells on
   their enables; the rest of the design is RVT and LVT.
 - The top's drop rests on an assumed bump map.
 - Capture mode is not timed. The top's constraints give `scan_en` a 2 ns
   delay against `apb_clk` in shift mode, which with `scan_en` left free
   breaks the top's `apb_clk` to `core_clk` bound; sign-off holds
   `scan_en`, so no check reads it.
-- The cause of the failed hand-off SPEF of release 1.2's trial B was not
-  found; the same commit built in an empty folder passes.
 - The clock insertion delays in the integration notes are timed on the
   hand-off parasitics.
 
-Release 1.3 is built at every later commit too: `make backend-nikau_itp`
-and `make handoff-files` give its top and views, and release 1.4's ECO
-starts from that database. Releases 1.3, 1.2, 1.1 and 1.0 stay buildable
-as they were released: check out commit 20a3f2d (tag `v1.3`), 3bbf589
-(`v1.2`), 209360b (`v1.1`) or 26c93b2 (`v1.0`) in a clean clone and run the
-same two commands (`make handoff THREADS=8`, then `make signoff THREADS=8
-SIGNOFF_FLAGS=--release`). Run release-4 built 1.3 so, run release-3 1.2,
+Releases 1.4, 1.3, 1.2, 1.1 and 1.0 stay buildable as they were
+released: check out commit e923751 (tag `v1.4`), 20a3f2d (`v1.3`),
+3bbf589 (`v1.2`), 209360b (`v1.1`) or 26c93b2 (`v1.0`) in a clean clone
+and run `make handoff THREADS=8`, then `make signoff THREADS=8
+SIGNOFF_FLAGS=--release`; at e923751 these also build and judge ECO 1.
+Run release-5 built 1.3 and 1.4 so, run release-4 1.3, run release-3 1.2,
 run release-2 1.1, and run rebuild-1 built commit 1f0e825, which differs
-from 1.0 only in the GDS merge's time stamps. Releases 1.2, 1.1 and 1.0
-were not built again for release 1.4.
+from 1.0 only in the GDS merge's time stamps. The older releases were not
+built again for release 1.5.
 
 ## Building and testing
 
@@ -232,7 +221,8 @@ Required tools: the sign-off command `signoff` (only its SIGNOFF PASS counts
 as signed off), the synthesis, place-and-route, simulation and equivalence
 tools listed with their versions in [tools/README.rst](tools/README.rst),
 OpenROAD (layout pictures), Verilator, SymbiYosys with Yosys, ABC and
-Yices (property proofs), Python 3 and the ASAP7 platform of
+Yices (property proofs; Yosys and ABC also map the reference change onto
+the spare types), Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 The test command, which `.ci/run` calls on a clean checkout, is
@@ -246,8 +236,8 @@ placement with its constraint, macro and supply checks, the equivalence of
 that netlist with the RTL, early sign-off of both levels, the top's
 synthesis, the project's floorplan, SLVT and view checks, the floorplan
 check's test, and the refill
-victim's property proofs with their failure cases, then the ECO's patched
-copy and its `lock,design,bench` run. The withdrawn-macro check follows
+victim's property proofs with their failure cases, and the spare checks'
+failure cases (`test-check-spares-case`, `test-spare-reference`). The withdrawn-macro check follows
 both. Each step prints its time.
 
 Other targets:
@@ -259,10 +249,8 @@ Other targets:
 | `make handoff` | each level's hand-off views in `build/handoff/LEVEL/` with a list of their sums, then `make check-views` ([doc/integration.rst](doc/integration.rst)) |
 | `make views-commit` | copies the built LEF and Liberty views into `views/`, which sign-off compares with the last hand-off |
 | `make signoff` | every level from a clean checkout to GDS and hand-off views, the sign-off command on each level, then the project's own checks; `SIGNOFF_FLAGS=--release` makes the level runs the release runs |
-| `make eco1-tree` | the patched copy of release 1.4 under `build/nikau_itp_eco1/tree`, where the ECO's sign-off runs |
-| `make backend-nikau_itp_eco1`, `make handoff-eco1` | ECO 1 on release 1.3's routed top (cones, import, place, route, repair, finish, GDS) and its hand-off views in `build/handoff/eco1/nikau_itp/`; `make handoff` builds them too |
-| `make verdict-itp_table_eco1`, `make verdict-nikau_itp_eco1` | the sign-off command in the patched copy, on the partition and on the ECO'd top |
-| `make eco1-frozen`, `make eco1-views-commit`, `make eco1-pictures` | the committed `[frozen]` list, views and pictures of the ECO |
+| `make spare-pictures` | each level's final placement with its spare gates, flops and ties drawn apart, written to `runs/spares-LEVEL.png` |
+| `make edge-slack-itp_table`, `make edge-slack-nikau_itp` | worst setup slack at SS by pipeline edge and around each spare group, on the final database |
 | `make test-check-floorplan` | the floorplan check's utilization item on copies of the partition's DEF one row pair short and two pairs tall, each of which must fail |
 | `make integration-figures RUN=name` | the build's figures for doc/integration.rst, written to `doc/generated/` |
 | `make port-arrivals RUN=name` | what the top delivers at each partition input on the flat routed design, by interface group, written to `doc/generated/port_arrivals.rst`; a measurement for the partition's minimum input delays, not a sign-off check |
@@ -297,20 +285,21 @@ do. Each was seen to fail once on a bad input.
 | every shape of a level's GDS inside its die | `scripts/check_outline.py` | `check-outline-itp_table`, `check-outline-nikau_itp` |
 | zero instances of the withdrawn `fakeram_256x64` | `scripts/check_withdrawn.py` | `check-withdrawn` |
 | SLVT share at most 32% of cells | `scripts/check_slvt.py` | `check-slvt` |
-| the same checks on the ECO'd top (scan, flat timing, port budgets, drop split, outline, SLVT, withdrawn macro, unknowns on the patched RTL, views) | the scripts above | `check-scan-eco1` and the other `check-*-eco1` targets, run by `make signoff` |
+| spare groups: count by type, share of own logic, farthest row from a group, a tie of its own at every input, spare flops on their chain and tree; with the listing of every spare and its ties | `scripts/check_spares.py` | `check-spares-itp_table`, `check-spares-nikau_itp`, and `test-check-spares` on bad inputs (its hand-made case in CI) |
+| the reference change (ECO 1's shape) mapped onto the top's spare types and given the spares within 50 um of its sites | `scripts/spare_reference.py` | `check-spare-reference`, and `test-spare-reference` on a short DEF in CI |
 | hand-off views read back, with equal ports in LEF, Liberty and netlist and every loaded net annotated | `scripts/check_views.py` | `check-views`, and `test-check-views` on bad inputs in CI |
 | property proof that the refill victim's check of an empty register 2 is redundant (top control mutant 103) | `scripts/prove_victim.py` | `check-victim-proof`, and `test-prove-victim` on bad inputs in CI |
 
 An item that fails and stays open is listed with its reason in
 `scripts/open_items.txt`. The floorplan and outline checks print it as
-OPEN and pass on it, and fail if a listed item passes. At release 1.3 the
+OPEN and pass on it, and fail if a listed item passes. At release 1.5 the
 list holds no item.
 
 No SDC limits clock-path slew, so no clock-slew script is needed.
 
 ## Documents
 
-- [doc/release.rst](doc/release.rst): releases 1.4, 1.3, 1.2, 1.1 and 1.0, their hand-off sets and their known weaknesses
+- [doc/release.rst](doc/release.rst): releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, their hand-off sets and their known weaknesses
 - [doc/plan.rst](doc/plan.rst): the implementation plan, with floorplan, clocking and the derivation of sizes
 - [doc/interface.rst](doc/interface.rst): ports, registers and behaviour, fully enough to verify from
 - [doc/memory_plan.rst](doc/memory_plan.rst): the memory plan for the rebank
