@@ -3,11 +3,12 @@ Nikau-ITP interface specification
 
 Nikau-ITP predicts the targets of indirect jumps for two fetch blocks every
 core cycle and trains on retired jumps. Eight tagged tables (``u_table0`` to
-``u_table7``, table 0 with the shortest history) are copies of the hardened
-partition ``itp_table``. The top ``nikau_itp`` holds the histories, the
-retire queue, dispatch, the region table, the final select and the APB
-registers. This note defines what is seen at the ports and registers,
-exactly enough to build a reference model and a testbench from it.
+``u_table7``, table 0 with the shortest history at the reset lengths) are
+copies of the hardened partition ``itp_table``. The top ``nikau_itp`` holds
+the histories, the retire queue, dispatch, the region table, the final
+select and the APB registers. This note defines what is seen at the ports
+and registers, exactly enough to build a reference model and a testbench
+from it.
 
 Conventions
 -----------
@@ -166,8 +167,9 @@ way 0 is used. The table returns the way's confidence, region and offset.
 Final select
 ~~~~~~~~~~~~
 
-For each lookup the provider is the longest-history table that hits, and
-the alternate is the next shorter table that hits.
+Tables rank by number whatever their lengths: the provider is the
+highest-numbered table that hits, the alternate the next lower-numbered
+table that hits, and a longer table in Dispatch is a higher-numbered one.
 
 - No table hits: ``pred_valid`` is 0 and ``pred_target`` is 0.
 - The provider's confidence is 0 and an alternate exists: the target is the
@@ -227,7 +229,9 @@ four-entry retire queue. The other fields are ignored when
 reset (from the moment ``core_rst_n`` is asserted) and until table
 initialization has finished, and 1 otherwise. A group taken at an edge is
 registered before use, so the queue counts it from that edge. ``R`` resets
-to 0.
+to 0. Once ``retire_valid`` is 1, the group is held unchanged until it is
+taken. The queue holds the jump that dispatch is working on, so four jumps
+are taken while dispatch waits for credits.
 
 Dispatch
 ~~~~~~~~
@@ -235,9 +239,8 @@ Dispatch
 Dispatch takes one queue entry a cycle at most. It searches the region
 table for ``retire_target[46:15]``. On a miss it allocates the entry at a
 round-robin pointer, for every queue entry while ``CTRL.TRAIN_EN`` is 1,
-whether or not a table gets an operation. A region allocation costs at most
-one cycle. It then
-chooses one operation for each table:
+whether or not a table gets an operation. A region allocation costs no
+cycle. Each table gets one operation:
 
 - Provider update. When meta bit 3 is 1, the provider table (meta 2:0) gets
   a provider update.
@@ -327,7 +330,10 @@ Rate
 ~~~~
 
 Training sustains one retired jump every two cycles with both lookup ports
-valid every cycle. Bounds for the specification's bench:
+valid every cycle. The rate holds for updates spread over the banks, as
+random PCs and paths give. Updates at distinct rows of one bank of one
+table and four hot rows in one bank that lookups use every cycle fall below
+it, as follows. Bounds for the specification's bench:
 
 - Updates that all merge into held rows: one a cycle for each partition.
 - Updates at distinct rows of one bank of one table, under random lookups
@@ -352,7 +358,9 @@ After the core reset ends, each partition writes all 128 rows of its four
 macros to zero at once (128 cycles), then sets ``rs_ready``. The top sets
 ``STATUS.INIT_DONE`` and allows ``retire_ready`` when all eight are ready.
 ``retire_ready`` rises between 128 and 140 cycles after ``core_rst_n`` is
-released. Lookups taken before then predict nothing and set no skip bit.
+released. Lookups taken before then predict nothing, and those taken during
+the walk set no skip bit. The walk ends five cycles before ``retire_ready``
+rises, and later lookups follow the bank rules.
 
 APB registers
 -------------
@@ -385,9 +393,13 @@ Reset lengths of tables 0 to 7: 8, 16, 32, 64, 128, 192, 320, 512.
 CTRL and the eight lengths reach the core domain as one snapshot through a
 request and acknowledge handshake, with the data held stable. The APB side
 starts a transfer when a register has changed, after either reset ends, and
-whenever one is due and none is in flight. ``CFG_PENDING`` is 1 until the
-lengths in use equal the registers. The core copy takes the reset values on
-a core reset until the next transfer arrives.
+whenever one is due and none is in flight. ``CFG_PENDING`` is 1 while a
+snapshot is due or in flight: from a register change, from a core reset
+(within two ``apb_clk`` cycles of its assertion) and from an APB reset,
+until the snapshot that follows has landed in the core. ``INIT_DONE`` reads
+0 from a core reset assertion and rises within three ``apb_clk`` cycles
+after ``retire_ready``. The core copy takes the reset values on a core reset
+until the next transfer arrives.
 
 Resets
 ------
@@ -401,7 +413,8 @@ resets directly.
   core copy of the configuration. ``retire_ready`` drops as the reset is
   asserted. ``pred_*`` read 0 from the third ``core_clk`` edge after the
   assertion. The APB registers keep their values and are sent again when the
-  core reset ends. ``STATUS.INIT_DONE`` reads 0 until initialization ends.
+  core reset ends. ``STATUS.INIT_DONE`` reads 0 until initialization has
+  ended (see APB registers).
 - ``apb_rst_n`` alone returns the APB registers to their reset values.
   ``apb_pready`` is 0 from assertion until the synchronized reset is
   released. Lookups and training go on, and the reset values are sent to
@@ -410,7 +423,9 @@ resets directly.
   (40 ns, 32 core cycles), which covers both synchronizers and a handshake
   in flight.
 
-No port completes a transfer while the logic behind it is in reset.
+No port completes a transfer while the logic behind it is in reset. Either
+clock may stop outside a reset; a configuration transfer then finishes once
+both clocks run.
 
 Table disable (release 1.4)
 ---------------------------
@@ -433,10 +448,9 @@ Every other unlisted address still answers with an error.
 
 The mask travels to the core domain in the configuration snapshot, beside
 ``CTRL`` and the lengths. A write that changes it starts a transfer,
-``CFG_PENDING`` is 1 until the core copy equals the register, and the core
-copy is 0 (every table enabled) from a core reset until the next transfer
-arrives. After either reset ends the register is sent again, as the lengths
-are.
+``CFG_PENDING`` follows the rule in APB registers, and the core copy is 0
+(every table enabled) from a core reset until the next transfer arrives.
+After either reset ends the register is sent again, as the lengths are.
 
 A disabled table is treated by the top as a table that missed.
 
@@ -457,10 +471,11 @@ With all eight tables disabled, nothing predicts and nothing trains, and
 ``retire_ready`` keeps its rules. The partitions still run their bank rules
 on every lookup.
 
-A lookup uses the core copy in force at edge 5. A retired jump's operations
-are chosen with the core copy in force in the cycle after the group is
-taken, and a queued jump keeps them. A lookup or a jump in flight while a
-new mask arrives may therefore see either mask.
+A lookup uses the core copy of the mask in force at edge 5. It folds with
+the lengths in force at edge 1 and uses the ``PRED_EN`` in force at edge 6.
+A retired jump's operations are chosen with the core copy in force in the
+cycle after the group is taken, and a queued jump keeps them. A lookup or a
+jump in flight while a new mask arrives may therefore see either mask.
 
 Where requests meet
 -------------------

@@ -65,8 +65,8 @@ partitions (1,107 broadcast nets). The other groups are each partition's own
 Lookup pipeline
 ---------------
 
-Latency is exactly six core cycles. A lookup sampled at edge 0 has its
-prediction on ``pred_*``, from registers, after edge 6.
+Latency is exactly six core cycles. A lookup launched at edge 0 and sampled
+at edge 1 has its prediction on ``pred_*``, from registers, after edge 6.
 
 =====  =========  ==========================================================
 edge   where      work before the edge
@@ -140,16 +140,15 @@ Retire and dispatch
   footprint and enters a four-entry retire queue.
 - ``retire_ready`` is low while the queue is full, while the core domain is
   in reset and until every partition has finished initialization.
-- Dispatch takes one queue entry a cycle. It searches the region table for
-  the target's upper 32 bits and chooses per table one operation on
-  ``up_op``. The rule for the allocated table is the interface
+- Retire chooses each table's operation before the queue, and dispatch
+  sends it on ``up_op``. The rule for the allocated table is the interface
   specification's (Training, Dispatch). A provider update goes to the
   provider table whenever the meta says a table hit. A mispredict also
   allocates into the shortest longer table whose skip bit is 0, or into the
   shortest longer table when all of them were skipped.
-- Dispatch is two hub stages (planned), the region search and then the
-  operation choice with the credit check. A region allocation holds
-  dispatch for one cycle.
+- Dispatch takes one queue entry a cycle: it searches the region table for
+  the target's upper 32 bits, allocates on a miss and checks the credits in
+  one cycle, so a region allocation costs no cycle.
 
 Region table
 ~~~~~~~~~~~~
@@ -237,15 +236,17 @@ one cycle back, about 133 core cycles (est.).
 Configuration and registers
 ---------------------------
 
-The APB4 registers (CTRL, STATUS, ID and the eight HIST_LEN registers) are
-defined in the interface specification (APB registers). They sit in the
-``apb_clk`` domain and complete every transfer with no wait state. CTRL and
-the eight lengths reach the core domain as one 82-bit snapshot through a
-request and acknowledge handshake, with the data held stable. The hub keeps
-the core copy and drives each partition's registered ``cfg_hist_len``. The
-APB side sends the snapshot when a register has changed and after either
-reset ends, so the lengths in use always equal what APB reads back once
-``STATUS.CFG_PENDING`` is 0.
+The APB4 registers (CTRL, STATUS, ID, the eight HIST_LEN registers and
+TBL_DIS) are defined in the interface specification (APB registers, Table
+disable). They sit in the ``apb_clk`` domain and complete every transfer
+with no wait state. CTRL, the eight lengths and TBL_DIS (bits 89:82) reach
+the core domain as one 90-bit snapshot through a request and acknowledge
+handshake, with the data held stable. The hub keeps the core copy and
+drives each partition's registered ``cfg_hist_len``. The APB side sends the
+snapshot when a register has changed and after either reset ends, so the
+lengths in use equal what APB reads back whenever ``STATUS.CFG_PENDING`` is
+0, but for up to two ``apb_clk`` cycles after a core reset asserts
+(interface specification, APB registers).
 
 Resets
 ------
@@ -318,7 +319,7 @@ before the two-flop synchronized request is used.
    * - configuration request
      - APB to core
      - level, ``itp_sync`` of two ``core_clk`` flops
-   * - configuration snapshot (82 bits)
+   * - configuration snapshot (90 bits)
      - APB to core
      - held from request to acknowledge, captured after the synchronized
        request
@@ -943,8 +944,9 @@ and each crossing of the L is one full cycle of top wire with no logic.
    * - partition
      - ``scan_en``
      - both
-     - 600
-     - no pin register, feeds every flop and gate
+     - 3,800
+     - 600 as the layout setting; no pin register, feeds every flop and
+       gate
 
 Budgets count from the mean clock arrival at the registers. A partition
 port keeps 1,250 - 1,000 - 40 = 210 ps for its pin buffer, a short wire and

@@ -124,7 +124,7 @@ reason = "test_mode drives every reset straight from its pin during scan"
 # Until the chip's bump map exists, the rails are fed from staggered bumps
 # 50 um apart on each rail (VDD at 25 + 50i, 25 + 50j um and VSS at
 # 50 + 50i, 50 + 50j um, outside the notch). Each bump is a 16 um pad above
-# the nearest M9 strap of its net (VDD every 10.8 um from 4.6 um, VSS from
+# the nearest M9 strap of its net (VDD every 5.4 um from 4.6 um, VSS from
 # 2.0 um), whose vias land along 16 um of that strap, so it stands as five
 # points 3.6 um apart on the strap.
 sources.VDD = [

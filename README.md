@@ -192,9 +192,12 @@ Open:
   with that.
 - Release 1.4's `nets_rerouted` goal stays open as that release's
   (doc/release.rst); it was not tried again.
-- Four hot rows in one bank that lookups read every cycle train at about
-  15 updates per 1,000 cycles (review row 22). The interface specification
-  states this bound, and the bench tests it.
+- Training falls below one jump every two cycles in two cases that the
+  interface specification bounds (Training, Rate): updates at distinct rows
+  of one bank of one table, under random lookups on both ports, at about
+  9/32 of an update a cycle, which the bench does not measure; and four hot
+  rows in one bank that lookups read every cycle, at about 15 updates per
+  1,000 cycles (review row 22), which the bench tests.
 - The partition's SLVT cells are its input clock gates and the cells on
   their enables; the rest of the design is RVT and LVT.
 - The top's drop rests on an assumed bump map.
