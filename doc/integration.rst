@@ -191,13 +191,14 @@ Initialization
 --------------
 
 After ``core_rst_n`` is released, each table clears its memories in 128
-cycles. Until ``INIT_DONE`` is 1, about 133 core cycles after the release
-(est.):
+cycles. Until ``retire_ready`` rises, 128 to 140 core cycles after the
+release:
 
 - lookups are still sampled every cycle, and every prediction has
   ``pred_valid`` at 0
 - ``retire_ready`` stays at 0, so retire must hold its groups
-- ``STATUS.INIT_DONE`` reads 0, and APB transfers complete as usual
+- ``STATUS.INIT_DONE`` reads 0; it rises within three ``apb_clk`` cycles
+  after ``retire_ready``, and APB transfers complete as usual
 
 Scan
 ----
